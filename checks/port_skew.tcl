@@ -50,6 +50,9 @@ if {$spef ne ""} {
   set source "extracted parasitics $spef"
 } else {
   source $platform/setRC.tcl
+  # Clock wires on M5, as the flow estimates them (flow/cts_pre.tcl); the
+  # platform's default clock layer has nearly three times the resistance.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set source "placement parasitics"
 }

@@ -36,8 +36,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
 # The die is twice as wide as tall. FLOOR_HEIGHT is the one size to change once
-# the routed area is known; margins keep the core on the site and row grid.
-FLOOR_HEIGHT ?= 175.5
+# the routed area is known; margins keep the core on the site and row grid,
+# so FLOOR_HEIGHT is 2.7 um plus a whole number of 0.27 um rows. 184.14 um
+# (672 rows) puts the placed area of run place3, 34,514 um2, at 52% of the
+# core, so that the cells that the tree and repair add bring it near the
+# plan's 54%.
+FLOOR_HEIGHT ?= 184.14
 CORE_MARGIN_X = 1.62
 CORE_MARGIN_Y = 1.35
 FLOOR_WIDTH = $(shell awk 'BEGIN { printf "%.3f", 2 * $(FLOOR_HEIGHT) }')
@@ -52,7 +56,7 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/passthrough_place.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

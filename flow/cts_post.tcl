@@ -78,6 +78,13 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Lane clock padding against the port registers (clock_balance.tcl)
+source [file join [file dirname [info script]] clock_balance.tcl]
+::clock_balance::run
+global_connect
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 
 # Repair

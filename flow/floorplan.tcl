@@ -167,12 +167,16 @@ for {set bit 0} {$bit < [llength $pass_bits]} {incr bit} {
 
 # Lane regions
 # Each lane's cells stay in a fence over its column of the north band and its
-# two collar channels. The west and east ends of the band stay outside every
-# fence for the demux, register file and bridge (west) and the merge (east), and
-# gaps between the columns take the clock tree and repair buffers.
-set end_zone 24.0
+# two collar channels. A column spans the lane's own four banks, so that the
+# logic above the band lies over the channels it reads from. The west end of
+# lane 0's column and the east end of the last lane's are left outside every
+# fence for the demux, register file and bridge (west, about 420 um2) and the
+# merge (east, about 310 um2), and gaps between the columns take the clock tree
+# and repair buffers. An earlier layout that shared the core less its end zones
+# equally among the columns moved the last lane's column 6 to 26 um west of its
+# banks, and its logic filled its west channel (runs/grt5.rst).
+set end_zone 10.0
 set region_gap 2.0
-set column_width [expr {($core_width - 2 * $end_zone) / $lanes}]
 # The column starts at the top of the band, so that it meets the channels and
 # takes in the rows of the pass-through flops, which are fixed.
 set column_bottom $band_top
@@ -181,8 +185,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set region [odb::dbRegion_create $block "lane$lane"]
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region "lane$lane"]
-  set left [expr {$core_x + $end_zone + $lane * $column_width + $region_gap}]
-  set right [expr {$core_x + $end_zone + ($lane + 1) * $column_width - $region_gap}]
+  set lane_x [expr {$core_x + $lane * $lane_width}]
+  set left [expr {$lane == 0 ? $core_x + $end_zone : $lane_x + $region_gap}]
+  set right [expr {$lane == $lanes - 1 ? $core_right - $end_zone : $lane_x + $lane_width - $region_gap}]
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($column_bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
   foreach channel $::floor(channels) {
@@ -205,6 +210,25 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   puts "floorplan: region lane$lane holds $members cells"
 }
+
+# Channel density
+# A collar channel is walled by macros that block M1 to M4 on both sides, so
+# what is placed in it routes out only upwards. The collars take about 100 um2
+# a bank and the neighbor fetch's read side some 150 to 400 um2 a channel; on
+# run grt5 the global placer also filled one channel to 82% with the lane's
+# frequency model and predictor, and 78% of that run's overflow lay there.
+# Partial blockages hold each channel to CHANNEL_DENSITY (percent) during
+# global placement; scan_stitch.tcl removes them afterwards, so that
+# legalisation and repair see free rows.
+set channel_density [expr {[info exists ::env(CHANNEL_DENSITY)] ? $::env(CHANNEL_DENSITY) : 35}]
+foreach channel $::floor(channels) {
+  lassign $channel channel_lane channel_left channel_right
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round(($channel_left + $channel_halo) * $dbu)}] [expr {round($core_y * $dbu)}] \
+    [expr {round(($channel_right - $channel_halo) * $dbu)}] [expr {round($band_top * $dbu)}]]
+  $blockage setMaxDensity $channel_density
+}
+puts "floorplan: [llength $::floor(channels)] channels held to $channel_density% during global placement"
 
 puts [format "floorplan: core %.2f x %.2f um, channels %.3f um, lane columns %.3f um" \
   $core_width [expr {$core_top - $core_y}] $channel_width $lane_width]

@@ -5,7 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/base
-NUM_CORES ?= 8
+# Thread counts are pinned, since a run repeats exactly only at the same count:
+# seven for the stages up to the clock tree, so that two placements can run
+# side by side on the 15 cores, and fourteen for routing and the final stage.
+NUM_CORES ?= 7
+ROUTE_CORES ?= 14
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -35,11 +39,11 @@ flow-cts:
 	$(ORFS) cts
 
 flow-route:
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # Fill, final report and GDS
 flow-final:
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 flow-placed-timing: $(addprefix flow-placed-timing-,$(FLOW_MODES))
 

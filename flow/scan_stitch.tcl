@@ -354,3 +354,13 @@ foreach group [[ord::get_db_block] getGroups] {
   }
 }
 puts "scan_stitch: $released cells released from the lane fences"
+
+# The channels' partial blockages (floorplan.tcl) served global placement only.
+set blockages 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr blockages
+  }
+}
+puts "scan_stitch: $blockages channel blockages removed"

@@ -61,3 +61,39 @@ reason = "state_q holds one of three named codes from reset on, and no assignmen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold the last reg_clk flop's bit for half a cycle where a scan chain passes to clk flops"
+
+# Write data bits that no register keeps
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map (interface, Registers) has no writable field above bit 2 with three lanes: ERROR clears with bits 1:0, BIST_START takes one bit a lane, a DROP_COUNT write clears whatever the data, and every other field is read-only or reads 0"
+
+# Clock-domain crossings (interface, Register port and Resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.meta_q"]
+reason = "rst_n is asynchronous to clk; it clears the two-stage reset synchroniser at once and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.meta_q"]
+reason = "reg_rst_n is asynchronous to reg_clk; it clears the two-stage reset synchroniser at once and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_flag", "u_reg_file.ack_flag"]
+reason = "four-phase request and acknowledge flags of the register port, each into a two-stage synchroniser on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.req_we", "u_reg_bridge.req_addr", "u_reg_bridge.req_wdata"]
+to = ["u_reg_file.we_q", "u_reg_file.addr_q", "u_reg_file.wdata_q"]
+reason = "the request word is held while req_flag is high and copied one cycle after the synchronised flag rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.resp_rdata"]
+to = ["u_reg_bridge.rdata_q"]
+reason = "the read word is held while ack_flag is high and copied when the synchronised acknowledge is seen in the REQUEST state"
