@@ -86,7 +86,8 @@ own checks.
        model round trip
    * - DR8
      - 265 ``SDFHx1`` need 358 um of row, more than the core's width (346 um
-       planned, 347.76 um built).
+       planned; the core built since run place6 is 365.04 um wide, but the
+       row buffers take part of the rows above the band).
      - moderate
      - A band of three rows north of the macro band, in bit order, skipping the
        row buffers.
@@ -131,8 +132,10 @@ own checks.
      - Macro clocks 70 to 80 ps early, a 0.5 um row halo, and the compare
        logic moves north if a channel passes 60%. As built, each lane's
        macros hang on one buffer at the root of the lane's gated clock, early
-       by about the depth of the lane's tree, on a trunk and three leaf buffers, and the channels are 24.46 um
-       wide with three lanes.
+       by about the depth of the lane's tree, on a trunk and three leaf buffers, and the channels are 27.32 um
+       wide with three lanes, held to 35% density in global placement. On
+       run cts6 (placement parasitics) the banks lead the mean register
+       arrival by 63.4 to 71.8 ps and the row buffers by 73.7 to 75.6 ps.
      - placement density map, timing: hold at FF, macro clock offset on the
        routed design (not yet measured)
    * - DR15
@@ -189,11 +192,12 @@ followed:
        four-lane build.
      - ``+test=workload`` (lane rate), ``+test=serial``
    * - T2
-     - Placement already reaches 57% utilisation on the 347.76 x 172.8 um
-       core, against 54%, before the clock tree and hold buffers.
+     - Placement reached 57% utilisation on the 347.76 x 172.8 um core of
+       run place3, against 54%, before the clock tree and hold buffers.
      - serious
      - The outline is set at RTL freeze from the routed area, as the plan
-       says; until then the floorplan check allows 50% to 58%.
+       says; until then the floorplan check allows 50% to 58%. Since run
+       place6 the die is 368.28 x 184.14 um, 52.5% full at placement.
      - floorplan check, checks/utilization.tcl
    * - T3
      - Exclusive lane fences over the whole north band keep top-level

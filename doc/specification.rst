@@ -653,9 +653,9 @@ Floorplan
 The die is a rectangle twice as wide as it is tall, at 54% utilization.
 Utilization counts standard cells (taps and repair buffers included, fill and
 decap left out) plus macros, over the core. The outline is fixed at RTL freeze
-from the area measured on the routed design. Until then the flow uses a die of
-351 x 175.5 um (``FLOOR_HEIGHT`` in ``flow/config.mk``) with a core of
-347.76 x 172.8 um, 60,093 um2.
+from the area measured on the routed design. Since run place6 the flow uses a
+die of 368.28 x 184.14 um (``FLOOR_HEIGHT`` in ``flow/config.mk``, 672 rows)
+with a core of 365.04 x 181.44 um, 66,233 um2.
 
 .. list-table:: Area
    :header-rows: 1
@@ -667,13 +667,12 @@ from the area measured on the routed design. Until then the flow uses a die of
      - 12 x 16.72 x 84.00 = 16,858 um2
    * - row buffer macros
      - 3 x 8.36 x 28.00 = 702 um2
-   * - standard cells, taps and repair buffers, placed (run place1)
-     - 16,693 um2
+   * - standard cells, taps and repair buffers, placed (run place6a)
+     - 17,210 um2
 
-The placed design filled 57.0% of that core (run place1). At 54% the same
-area would need ``(17,560 + 16,693) / 0.54 = 63,430`` um2, about 356 x 178 um.
-Routing adds clock and hold buffers, so the routed area will be larger still,
-and the final outline is not yet known.
+The placed design fills 52.5% of that core (run place6a), so that the cells
+that the clock tree and repair add bring the routed design near 54%. The
+earlier die of 351 x 175.5 um was 57.4% full at placement (run place3).
 
 The floorplan below is to scale in neither direction. ``rb`` marks a row
 buffer, ``ch`` a collar channel, and the ``=`` line the three-row pass-through
@@ -686,7 +685,7 @@ band.
    | demux |       lane 0      |       lane 1      |       lane 2      | merge |
    | bridge|       fence       |       fence       |       fence       |       |
    |  regs |                   |                   |                   |       |
-   | 24 um |                   |                   |                   | 24 um |
+   | 10 um |                   |                   |                   | 10 um |
    |==========[rb]=====================[rb]====================[rb]===========|
    |   MY ch R0 MY ch R0    |   MY ch R0 MY ch R0    |   MY ch R0 MY ch R0    |
    +--------------------------------------------------------------------------+
@@ -703,16 +702,20 @@ Backs of neighboring macros abut. Macros use R0 and MY only.
 
 The 12 banks take ``12 * 16.72 = 200.6`` um. The floorplan script rounds each
 bank up to whole sites (16.74 um) and gives the six channels what is left,
-rounded down to a site: ``(347.76 - 12 * 16.74) / 6 = 24.46`` um each. A lane's
-macro group is therefore 115.9 um wide.
+rounded down to a site: ``(365.04 - 12 * 16.74) / 6 = 27.32`` um each. A lane's
+macro group is therefore 121.6 um wide.
 
 Each channel holds the collars of its two banks (the input muxes, the read
-data registers and the compare logic) and their hold buffers. Trial synthesis
-gives about 130 um2 of cells for two collars, against about
-``(24.46 - 1.0) * 84 = 1,970`` um2 of rows inside the 0.5 um row halo. The
-channel also lies inside its lane's fence, so other lane cells can use it.
-Read and write data leave the channel upward over the macros on M5 and M7. The
-channel density is not yet measured.
+data registers and the compare logic), the neighbor fetch's read side and
+their hold buffers: about 200 um2 of collars and 150 to 400 um2 of fetch
+logic, against about ``(27.32 - 1.0) * 84 = 2,211`` um2 of rows inside the
+0.5 um row halo. A channel is walled by macros that block M1 to M4 on both
+sides, so what is placed in it routes out only upwards. Global placement
+holds each channel to 35% density with a partial placement blockage
+(``CHANNEL_DENSITY``), removed before legalisation: without it the placer
+filled one channel to 82% with a lane's frequency model and predictor, and
+global routing overflowed there (run grt5). Read and write data leave the
+channel upward over the macros on M5 and M7.
 
 North band and pass-through band
 --------------------------------
@@ -722,12 +725,15 @@ group. Each lane's row buffer sits on the first row above the macro band,
 centred where the backs of the lane's middle banks meet. Each lane's cells are
 kept in an exclusive fence over its column of the north band and its two
 collar channels, found by instance name, so synthesis keeps the lane
-hierarchy. The fences leave 24 um at the west and east ends of the north band
-for the demux, the register bridge and file (west) and the merge (east), and
-2 um gaps between the columns for the clock tree and repair buffers.
+hierarchy. A column spans the lane's own four banks, so that its logic lies
+over the channels it reads. Lane 0's column leaves 10 um at the west end for
+the demux, the register bridge and file (about 420 um2 of cells), and the last
+lane's 10 um at the east end for the merge (about 310 um2); 2 um gaps between
+the columns take the clock tree and repair buffers. The fences hold the lanes
+during global placement and are released before legalisation.
 
 The 265 pass-through flops (``SDFHx1``, 1.35 um wide) need
-``265 * 1.35 = 358`` um of row, more than the core's 347.76 um. They are fixed
+``265 * 1.35 = 358`` um of row, less than the core's 365.04 um but more than its rows leave free beside the row buffers. They are fixed
 in a band of three rows just north of the macro band, in bit order, each under
 its own pins and stepping over the row buffers. The band is about 85 um from
 the south edge and 89 um from the north edge, so each side of the flop is one

@@ -98,3 +98,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - not run
      - 
      - grt5.rst
+   * - place6a
+     - 184e342
+     - detailed placement
+     - 
+     - 
+     - 
+     - 88 (probe with five iterations)
+     - not run
+     - 34,766 (52.5% of the core)
+     - place6.rst
+   * - place6b
+     - 184e342, ``PLACE_DENSITY=0.55``
+     - detailed placement (then a clock tree, not continued)
+     - 
+     - 
+     - 
+     - 220 (probe with five iterations)
+     - not run
+     - 34,789
+     - place6.rst
+   * - cts6
+     - 184e342
+     - clock tree
+     - +0.228 (flow view, after repair)
+     - 0
+     - +0.013 (flow view, 32 hold buffers)
+     - 
+     - 
+     - +0.4% over place6a
+     - cts6.rst
