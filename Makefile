@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all ci model docs function early signoff signoff-run own-checks power-sources
+.PHONY: all ci model docs function early signoff signoff-run signoff-record own-checks power-sources
 
 all: ci
 
@@ -38,6 +38,10 @@ signoff: flow-final views signoff-run own-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gazelle_fpc
+
+# The same run, writing its main figures to runs/signoff.csv for the record check
+signoff-record:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gazelle_fpc
 
 # Our own scripts for what the command does not measure, and their negative tests
 own-checks: checks checks-negative four-state four-state-negative

@@ -75,6 +75,9 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Grid vias in front of the macro pin edges go before detailed routing
+# (run route6 stopped on DRT-0255 at pins behind them).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_edge_clear.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -39,3 +39,36 @@ Repair with global-route parasitics (both corners loaded, zero margins):
   GRT-0246).
 
 The global-route stage took 1 h 31 min, 47 min of it in repair_timing.
+
+Detailed routing, first attempt
+-------------------------------
+
+Detailed routing stopped in its first iteration, 14 minutes in, with 54
+errors of one kind, all at macro pins::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net g_lane\[2\].u_lane/u_bank1/macro_wdata\[6\] in worker of routeBox ( 287280 39900 ) ( 291270 43890 ).
+    Failed to find a path between pin g_lane\[2\].u_lane/u_bank1/u_macro/wd_in[111] and source aps:
+    Error: detail_route.tcl, 54 DRT-0255
+
+They name 11 pins of lane 1's bank 2, 10 of lane 2's bank 1 and 3 of lane 0's
+row buffer. A probe of the grid in front of lane 2's bank 1 (west edge at
+x = 288.90 um) found a core VSS strap on M5 at 288.06 to 288.18 um, with a
+stack of V2, V3 and V4 down to every VSS rail, so an M3 and an M4 pad every
+0.54 um, 0.72 um from the edge. The pins are on M4 and only an M4 wire from
+the channel reaches them; there is no room for a jog between the pads and
+the edge. Lane 1's bank 2 has a strap pair 0.9 um from its east edge; the
+other banks' nearest straps are farther off. The grid is placed from the
+core's origin at a 5.4 um pitch, so which banks meet a strap near their pin
+edge follows from the channel width.
+
+Fix (``flow/pin_edge_clear.tcl``, ``PRE_DETAIL_ROUTE_TCL``): before
+detailed routing, remove the supply nets' V2 to V4 vias within 2.8 um of
+every macro's pin edge, over the macro's height. The straps stay, and each
+rail keeps the vias of its other straps (a channel's rails cross four or
+five strap pairs)::
+
+    pin_edge_clear: 4824 grid vias removed within 2.80 um of 15 macro pin edges
+
+Only the detailed routing step was repeated, from the same ``5_1_grt.odb``.
+A later pass should keep the straps off the pin edges in the grid itself
+(``flow/pdn.tcl``), so that the grid is whole before placement.
