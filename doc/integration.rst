@@ -12,9 +12,10 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The flow has run through placement (run place1),
-and every figure below that needs the routed design is marked as not yet
-measured.
+The block is not signed off. The flow has run through the clock tree and
+global routing (runs place6a, cts6 and route6); detailed routing has not yet
+completed, and every figure below that needs the routed design is marked as
+not yet measured.
 
 
 Hand-off views
@@ -277,14 +278,13 @@ Scan
      - 16
      - Chain ``i`` ends at ``scan_out[i]``
 
-There are 16 chains over all 16,978 scan flops of run place1, 1,054 to 1,062
-flops long (0.76% spread), with two ``DLLx1`` lockup latches (chains 12 and
-13, where ``reg_clk`` flops pass to ``clk`` flops) and 11 synchronizer pairs
+There are 16 chains over all 16,978 scan flops of run place6a, 1,061 to 1,062
+flops long (0.09% spread), with six ``DLLx1`` lockup latches (chains 9 to 14,
+where ``reg_clk`` flops pass to ``clk`` flops) and 14 synchronizer pairs
 stitched first stage directly ahead of second. Every flop is
 ``SDFHx1_ASAP7_75t_L`` and drives the next through QN, so each flop inverts.
 The length, clocks and polarity of each chain are in the Gazelle-FPC test
-structure document, section Chain lengths. The scan flush simulation
-(``make check-scan-flush``) passed all 16 chains on the placed netlist.
+structure document, section Chain lengths.
 
 
 Open items
@@ -292,17 +292,21 @@ Open items
 
 The block is not signed off. These are open:
 
-* Routing, sign-off and the hand-off views have not been run. Timing exists
-  only at placement with ideal clocks (run place1: ``func`` and ``mbist``
-  setup +34.5 ps, ``shift`` +950 ps, hold +26.8 ps at SS).
-* Placement inside the lane fences has not completed yet (run place2 stopped
-  at global placement, and the scan swap was fixed after it).
-* The netlist has 128,434 cells against a size bar of 97,500 logic cells.
-* The placed utilization was 57.0% against 54%. The outline is fixed at RTL
-  freeze from the routed area and will grow from 351 x 175.5 um.
-* The macro clock offset, the port register skew, the macro margin on the
-  routed design, static IR drop and power are not yet measured.
-* Run place1 left 7 flops off the scan chains. The stitch script was fixed,
-  and the next stitching is not yet measured.
-* The BIST simulation on the netlist is not yet run. On the RTL every lane
-  passes in 5,144 cycles (``+test=mbist``).
+* Detailed routing stops in its first iteration with DRT-0255 at a few macro
+  pins (run route6), so there is no routed database, GDS, extraction,
+  hand-off view or whole sign-off run yet. Global routing is clean.
+* Timing exists in the flow's view only: after the clock tree and repair,
+  setup +0.228 ps and hold +0.013 ps (run cts6); at global route, after
+  repair, setup -44.2 ps on one endpoint and hold +0.007 ps (run route6).
+* The outline is 368.28 x 184.14 um: the routed netlist's cells and macros
+  fill 54.08% of its core, the plan's utilisation.
+* The netlist has 116,660 logic cells against a size bar of 97,500.
+* The port registers lie within 38.1 ps of the mean register arrival on the
+  built tree (placement parasitics); the macro clock pins lead it by 63.4 to
+  75.6 ps against the plan's 70 to 80 ps. Neither is yet read on extracted
+  parasitics.
+* The macro margin on the routed design, static IR drop and power are not
+  yet measured.
+* The bench's runs pass on the synthesised netlist and on the unrouted
+  netlist of run cts5 (gatesim), the BIST run included; not yet on a routed
+  netlist.

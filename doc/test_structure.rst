@@ -171,14 +171,13 @@ synchronizers' first stages as unknown after capture.
 Chain lengths
 -------------
 
-The table comes from the stitching report of run place1: 16,978 scan flops,
-11 synchronizer pairs kept together, two lockup latches, and lengths of 1,054
-to 1,062 flops (0.76% spread). That run left 7 flops off the chains, which is
-why the lengths add up to 16,971. The stitch script was fixed after it, and the
-lengths of the next stitching are not yet measured. The scan flush simulation
-(``make check-scan-flush``) passed all 16 chains on the placed netlist of
-run place1, shifting through each chain and comparing the bits at
-``scan_out``.
+The table comes from the stitching report of run place6a (the database that
+was routed): 16,978 scan flops, all on a chain, 14 synchronizer pairs kept
+together, six lockup latches, and lengths of 1,061 to 1,062 flops (0.09%
+spread). The polarity follows from the length, since every flop inverts and a
+lockup latch does not. The scan flush simulation (``make check-scan-flush``)
+shifts through each chain and compares the bits at ``scan_out``; its result on
+the routed netlist is in the README's table of targets.
 
 .. list-table::
    :header-rows: 1
@@ -196,27 +195,23 @@ run place1, shifting through each chain and comparing the bits at
      - 1,062
      - ``clk``
      - none, true
-   * - 4 to 10
+   * - 4 to 8
      - 1,061
      - ``clk``
      - none, inverted
+   * - 9, 10
+     - 1,061
+     - ``reg_clk``, then ``clk``
+     - ``scan_lockup_9``, ``scan_lockup_10``, inverted
    * - 11
      - 1,062
-     - ``clk``
-     - none, true
-   * - 12
+     - ``reg_clk``, then ``clk``
+     - ``scan_lockup_11``, true
+   * - 12 to 14
      - 1,061
      - ``reg_clk``, then ``clk``
-     - ``scan_lockup_12``, inverted
-   * - 13
-     - 1,061
-     - ``reg_clk``, then ``clk``
-     - ``scan_lockup_13``, inverted
-   * - 14
+     - ``scan_lockup_12`` to ``scan_lockup_14``, inverted
+   * - 15
      - 1,061
      - ``clk``
      - none, inverted
-   * - 15
-     - 1,054
-     - ``clk``
-     - none, true

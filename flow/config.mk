@@ -81,4 +81,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_edge_clear.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
-export OR_SEED = 7
+# The detailed router's net order (its only user). With 7 its first iteration
+# found no path to three pins of lane 0's row buffer, with 3 to 26 bank
+# and row-buffer pins (runs/route6.rst).
+export OR_SEED = 1

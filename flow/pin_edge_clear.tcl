@@ -9,16 +9,37 @@
 # bank 2 and lane 2's bank 1 (straps 0.7 to 0.9 um from the edge) and of lane
 # 0's row buffer (2.1 um).
 #
-# This removes the M2-M5 via stacks (VIA23, VIA34, VIA45) of the supply nets
-# that lie within PIN_EDGE_CLEAR um of a macro's pin edge, over the macro's
-# height. The straps stay, and every rail keeps the vias of the other straps
-# along it: a collar channel is 27.3 um wide and its rails cross four or five
-# strap pairs, of which at most one at each edge is cleared.
+# Removing the via stacks alone (V2 to V4) left the same 54 errors, so the
+# strap itself is in the way: a pin is reached on M4 and through V4 and M5
+# beside the edge, and an M5 strap pair within about 2 um leaves no room for
+# that. Failing pins had a strap 0.72 um (lane 2 bank 1), 0.91 um (lane 1 bank
+# 2) and 2.04 um (lane 0's row buffer, whose pins are twice as dense) from the
+# edge; banks with a strap 1.7 um or more away routed.
+#
+# Cutting the straps too cleared lane 2's bank 1 but left 14 errors at lane 1's
+# bank 2 and lane 0's row buffer, where the stacks' M3 pads (shapes of their
+# own, left behind by the via removal) and the first cells beside the halo
+# take the M3 jogs from a pin's track to the track the router arrives on.
+#
+# Clearing M3 to M5 cleared lane 1's bank 2 and left three errors at lane 0's
+# row buffer, whose pin edge has an M7 strap pair 0.5 to 1.9 um west of it,
+# with V6 arrays at every M6 strap; the nets reach that row buffer from far
+# off on M6 and M7 and come down beside the edge.
+#
+# This removes, within PIN_EDGE_CLEAR um (3.5) of a macro's pin edge and over
+# the macro's height (0.5 um more at each end), the supply nets' M5 and M7
+# strap segments, their vias from V2 to V7 and their M3 and M4 pads, and keeps
+# the rest of each strap.
+# Every rail keeps the vias of the other straps along it: a collar channel is
+# 27.3 um wide and its rails cross four or five strap pairs, of which at most
+# one at each edge is cut, and the cut straps stay joined to the M6 straps
+# above and beside the macro.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clear [expr {round([expr {[info exists ::env(PIN_EDGE_CLEAR)] ? $::env(PIN_EDGE_CLEAR) : 2.8}] * $dbu)}]
-set cut_layers {V2 V3 V4}
+set clear [expr {round([expr {[info exists ::env(PIN_EDGE_CLEAR)] ? $::env(PIN_EDGE_CLEAR) : 3.5}] * $dbu)}]
+set cut_layers {V2 V3 V4 V5 V6 V7}
+set end [expr {round(0.5 * $dbu)}]
 
 # Pin edge of each macro from its signal pins
 set zones {}
@@ -44,14 +65,19 @@ foreach inst [$block getInsts] {
     error "pin_edge_clear: [$inst getName] has pins on both edges ($west west, $east east)"
   }
   if {$west} {
-    lappend zones [list [$inst getName] [expr {[$box xMin] - $clear}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend zones [list [$inst getName] [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $end}] \
+      [$box xMin] [expr {[$box yMax] + $end}]]
   } elseif {$east} {
-    lappend zones [list [$inst getName] [$box xMax] [$box yMin] [expr {[$box xMax] + $clear}] [$box yMax]]
+    lappend zones [list [$inst getName] [$box xMax] [expr {[$box yMin] - $end}] \
+      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $end}]]
   }
 }
 
 # Via stacks of the supply nets in those zones
 set removed 0
+set straps_cut 0
+set pads_removed 0
+set pad_max [expr {round(0.5 * $dbu)}]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} || ![$net isSpecial]} {
     continue
@@ -90,7 +116,58 @@ foreach net [$block getNets] {
       odb::dbSBox_destroy $sbox
       incr removed
     }
+
+    # The stacks' own M3 and M4 pads are shapes of their own: they go too
+    set pads {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M3 M4}
+          || [$sbox getDX] > $pad_max || [$sbox getDY] > $pad_max} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach zone $zones {
+        lassign $zone name x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend pads $sbox
+          break
+        }
+      }
+    }
+    foreach sbox $pads {
+      odb::dbSBox_destroy $sbox
+      incr pads_removed
+    }
+
+    # M5 and M7 strap segments in the zones: keep what lies below and above
+    set cuts {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M5 M7}} {
+        continue
+      }
+      foreach zone $zones {
+        lassign $zone name x0 y0 x1 y1
+        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          lappend cuts [list $sbox $y0 $y1]
+          break
+        }
+      }
+    }
+    foreach cut $cuts {
+      lassign $cut sbox y0 y1
+      set layer [$sbox getTechLayer]
+      set type [$sbox getWireShapeType]
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] sx0 sy0 sx1 sy1
+      odb::dbSBox_destroy $sbox
+      if {$sy0 < $y0} {
+        odb::dbSBox_create $swire $layer $sx0 $sy0 $sx1 $y0 $type
+      }
+      if {$sy1 > $y1} {
+        odb::dbSBox_create $swire $layer $sx0 $y1 $sx1 $sy1 $type
+      }
+      incr straps_cut
+    }
   }
 }
-puts [format "pin_edge_clear: %d grid vias removed within %.2f um of %d macro pin edges" \
-  $removed [expr {$clear / double($dbu)}] [llength $zones]]
+puts [format "pin_edge_clear: %d grid vias, %d M3 and M4 pads removed and %d M5 and M7 straps cut within %.2f um of %d macro pin edges" \
+  $removed $pads_removed $straps_cut [expr {$clear / double($dbu)}] [llength $zones]]

@@ -41,3 +41,15 @@ Repair after the tree (flow view, both corners loaded)::
 
 against cts5's 70 hold buffers and -42.4 ps left. Legalisation moved every
 cell by diamond search, none by rip-up. The stage took 17 minutes.
+
+``make check-port-skew`` on cts6's ``4_cts.odb`` (placement parasitics,
+clock wires on M5, each mode and corner in a session of its own) passed::
+
+      clk: 16925 flops, insertion delay min 410.6 mean 457.0 max 496.5 ps
+    PASS port_skew func SS clk: 835 port registers, worst -38.1 ps from the mean at u_passthrough/out_data[68]$_DFF_P_, 0 beyond 50 ps
+    PASS port_skew func SS reg_clk: 20 port registers, worst -2.4 ps from the mean at u_reg_bridge/rdata_q[29]$_DFFE_PP_, 0 beyond 50 ps
+      clk: 16925 flops, insertion delay min 275.3 mean 302.4 max 339.3 ps
+    PASS port_skew func FF clk: 835 port registers, worst +32.9 ps from the mean at g_lane[0].u_lane/u_fifo/data_q[1][11]$_DFFE_PP_, 0 beyond 50 ps
+
+and the same in mbist and shift. Its pending row goes; the figure on
+extracted parasitics is not yet measured.

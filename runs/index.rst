@@ -128,3 +128,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - +0.4% over place6a
      - cts6.rst
+   * - route6
+     - 184e342 to the current commit (detailed routing only)
+     - global route; detailed route stopped in its first iteration (DRT-0255), six attempts
+     - -44.2 at global route, after repair (flow view)
+     - -44.2
+     - +0.007 (flow view, 335 hold buffers)
+     - 0 (13 iterations)
+     - not reached
+     - 35,819 (54.08% of the core)
+     - route6.rst

@@ -72,3 +72,58 @@ five strap pairs)::
 Only the detailed routing step was repeated, from the same ``5_1_grt.odb``.
 A later pass should keep the straps off the pin edges in the grid itself
 (``flow/pdn.tcl``), so that the grid is whole before placement.
+
+Detailed routing, later attempts
+--------------------------------
+
+Each attempt repeated only the detailed routing step from the same
+``5_1_grt.odb``, with ``flow/pin_edge_clear.tcl`` grown between them. The
+errors come in the router's first iteration, about 14 minutes in, and stop
+the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cleared within the pin-edge zone
+     - ``OR_SEED``
+     - DRT-0255 errors
+   * - 1
+     - nothing
+     - 7
+     - 54: lane 1 bank 2, lane 2 bank 1, lane 0 row buffer
+   * - 2
+     - V2 to V4 vias, 2.8 um (4,824 vias)
+     - 7
+     - 54, the same pins
+   * - 3
+     - V2 to V5 vias and the M5 straps, 2.8 um (5,018 vias, 16 straps)
+     - 7
+     - 14: lane 1 bank 2 and lane 0 row buffer; lane 2 bank 1 routed
+   * - 4
+     - as 3 and the stacks' M3 and M4 pads, 3.5 um (5,989 vias, 1,930 pads)
+     - 7
+     - 3: lane 0 row buffer only
+   * - 5
+     - as 4 and the M7 straps with V6 and V7, 3.5 um (6,142 vias, 30 straps)
+     - 7
+     - 3: the same three row-buffer pins
+   * - 6
+     - as 5
+     - 3
+     - 26: lane 1 bank 2, lane 2 bank 1 and lane 0 row buffer again
+
+Attempt 6 shows that the failures depend on the order in which the router
+takes the nets, so clearing the grid only changed the odds. What the failing
+edges share is logic packed against the pin edge: in front of lane 1's bank 2
+the first sites beside the 0.5 um halo hold a tap cell, three hold buffers
+and a BUFx16f, and lane 0's row buffer has the predictor and neighbor fetch
+right up to its halo. The pins are 24 nm squares on M4 at the macro edge,
+reached only by an M4 wire from outside, and a net that arrives on another
+M4 track needs an M3 or M5 jog beside the edge, which the cells' own
+connections there take first.
+
+Next pass: a placement blockage of about 2 um in front of every macro pin
+edge (in the floorplan, so that global placement and legalisation keep
+cells out of it), and the grid's straps kept out of the same strip in
+``flow/pdn.tcl`` rather than cut before routing.

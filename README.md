@@ -9,7 +9,7 @@ out on a second 128-bit stream. Each lane holds the previous plane in four
 March C- controller per lane. The block is hardened flat in ASAP7 at 1.0 GHz
 with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
-![placed layout, run place3: macros grey, lanes 0 to 2 red, blue and green, shared logic yellow](runs/placed.png)
+![placed layout, run place6a: macros grey, lanes 0 to 2 red, blue and green, shared logic yellow](runs/placed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it.
@@ -17,30 +17,41 @@ figure measured, the commit and the run that gave it.
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | b52e332, `signoff --only bench` | closed on RTL |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro | b52e332, `+test=mbist`, `+test=mbist_stuck` | closed on RTL; netlist run not done |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro | b52e332, `+test=mbist`, `+test=mbist_stuck` | closed on RTL; on cts5's netlist in gatesim (below) |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 100% branches; 30 of 30 and 19 of 20 | b52e332, `signoff --only bench,coverage,mutants` | closed on RTL |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 22 of 22 items (11 runs on the synthesised netlist and on cts5's netlist) | 03a00d8 netlist, run in runs/netlist_probe.rst | closed before routing; not run on a routed netlist |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, cts5's netlist | runs/netlist_probe.rst | closed before routing |
+| netlist against the RTL (rtl) | proved | 4 of 6 items: 4,836 registers differ, 4,452 RTL registers unmatched (register naming in synthesis) | runs/netlist_probe.rst | open (pending) |
+| structure, crossings | nothing unlisted | pass once the crossings and unread write bits were listed | 184e342, runs/netlist_probe.rst | closed before routing |
 | four-state run after reset | no unknown control output | passes; fails on two broken copies | b52e332, `checks/four_state/run.sh` | closed on RTL |
 | size | at most 97,500 logic cells | 116,660 logic cells, 128,450 in all | b52e332, `signoff --only size` | open (pending) |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | -270.1 ps placed with ideal clocks; +0.019 ps after the clock tree and setup repair | cb99672, place3 and cts3 | open: no routed design |
-| hold at FF, every mode | 0 | -42.4 ps (TNS -1.65 ns) after 70 hold buffers, flow's view | 03a00d8, cts5 | open |
-| shift at 200 MHz | WNS 0 | +933.5 ps placed, ideal clocks | cb99672, place3 | open: no routed design |
-| port-register skew | within 50 ps of the mean | worst +124.0 ps at SS, +141.9 ps at FF; 246 of 839 beyond 50 ps; insertion 410 to 621 ps | 03a00d8, cts5, `make check-port-skew` | open (pending) |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | placed, ideal clocks: -241.9 ps (lane 1's predictor sum); after the tree and repair +0.228 ps; at global route, after repair, -44.2 ps on one endpoint (flow view) | 184e342, place6a, cts6, route6 | open: not routed in detail |
+| hold at FF, every mode | 0 | +0.013 ps after the tree (32 hold buffers); +0.007 ps at global route (335 more) (flow view) | 184e342, cts6, route6 | open: not extracted |
+| shift at 200 MHz | WNS 0 | +933.5 ps placed, ideal clocks | cb99672, place3 | open: not routed |
+| port-register skew | within 50 ps of the mean | cts6 tree (placement parasitics, clock wires on M5): worst -38.1 ps at SS, +32.9 ps at FF, none of 835 beyond 50 ps in any mode; insertion 411 to 497 ps at SS | 184e342, cts6, `make check-port-skew` | passes on the tree; open until extracted |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | banks 63.4 to 71.8 ps, row buffers 73.7 to 75.6 ps (placement parasitics) | 184e342, cts6 | open: ten banks short by up to 6.6 ps |
 | 50 ps setup margin at macros | 50 ps | 584.7 ps in, 669.4 ps out (placed, ideal clocks) | 85b0038, place1, `checks/macro_margin.tcl` | open: not read on extracted parasitics |
 | SLVT share | at most 35% of cells | 21.3% (placed) | 85b0038, place1, `checks/vt_share.tcl` | open until routed |
-| utilisation, 2:1 outline | 54%, die twice as wide as tall | 57.4% placed on a 351 x 175.5 um die | cb99672, place3 | open: outline set at RTL freeze |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops (0.09%), 16,978 flops, three lockup latches; flush passes on place1's netlist | cb99672, place3; 85b0038, place1 | closed at placement |
-| floorplan and settings | the check's rules | 17 rules pass; lane columns open (lane 2 has 2.7% of its cells outside) | cb99672, place3, `make check-floorplan` | open (pending) |
-| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | 85b0038, place1 | closed at placement |
+| utilisation, 2:1 outline | 54%, die twice as wide as tall | 54.08% of the 365.04 x 181.44 um core on the 368.28 x 184.14 um die, with every cell of the routed netlist (35,819 um2 with the macros) | 184e342, route6 (`checks/utilization.tcl` on 5_1_grt.odb) | closed on the routed netlist |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops (0.09%), 16,978 flops, six lockup latches | 184e342, place6a | closed at placement; flush not run on the routed netlist |
+| floorplan and settings | the check's rules | all 18 rules pass, lane columns included | 184e342, place6a, `make check-floorplan` | closed at placement |
+| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | 85b0038, place1 | closed at placement; not repeated on place6a |
 | static IR drop | 2.5% a rail | not measured | | open |
-| routing on M1 to M7, DRC, LVS | no violation | global route overflow 92,600, 78% in lane 2's west collar channel; not routed in detail | 165c01b, grt5 | open |
+| routing on M2 to M7, DRC, LVS | no violation | global route: no overflow (13 iterations); detailed route stops in its first iteration with DRT-0255 at 3 to 54 macro pins (six attempts) | 184e342 and later, route6 | open |
 
-The whole sign-off run (`make signoff`) has not been made. The first clock
-tree stage stopped in legalisation after hold repair (runs/cts3.rst); the
-second passed with hold still 42 ps short, and global routing overflowed in
-lane 2's west collar channel (runs/grt5.rst), so there is no routed database,
-GDS or extracted timing yet. The design is flat, so
-flat timing across a hierarchy does not apply. Open items with their figures
-stand in `signoff/pending`; runs/index.rst lists every run.
+There is no routed database yet, so no GDS, extraction, hand-off views or
+whole sign-off run (`make signoff`). Global routing of the current placement
+is clean (run route6, against 92,600 overflow on run grt5), and with every
+repair buffer in, the cells and macros fill 54.08% of the core, which is the
+plan's utilisation: the die of 368.28 x 184.14 um is the outline for RTL
+freeze. Detailed routing stops in its first iteration on macro pins that the
+router cannot reach past the cells packed against the pin edges
+(runs/route6.rst); the next pass keeps a strip in front of every pin edge
+free of cells and straps. The logic checks ran on the unrouted netlist of run
+cts5 (runs/netlist_probe.rst): equiv and gatesim pass, rtl fails on register
+matching. The design is flat, so flat timing across a hierarchy does not
+apply. Open items with their figures stand in `signoff/pending`;
+runs/index.rst lists every run.
 
 ## Layout of the repository
 
@@ -72,7 +83,7 @@ This runs the model's tests, the document check, `signoff run --only
 lock,design,bench,mutants`, the flow through placement, the floorplan check
 and its negative test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it. The flow through placement
-takes about 35 minutes on 8 cores, over the 20 minutes that CI aims at.
+takes about 50 minutes on 7 cores, over the 20 minutes that CI aims at.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS,
 the hand-off views (`make views`), the whole sign-off run and our own scripts
