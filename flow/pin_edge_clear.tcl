@@ -73,6 +73,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Whether a shape's centre lies in one of the zones
+proc ::pin_edge_in_zone {zones sbox} {
+  set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+  set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+  foreach zone $zones {
+    lassign $zone name x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Via stacks of the supply nets in those zones
 set removed 0
 set straps_cut 0
@@ -102,14 +115,8 @@ foreach net [$block getNets] {
       if {$cut ni $cut_layers} {
         continue
       }
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach zone $zones {
-        lassign $zone name x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          lappend doomed $sbox
-          break
-        }
+      if {[::pin_edge_in_zone $zones $sbox]} {
+        lappend doomed $sbox
       }
     }
     foreach sbox $doomed {
@@ -124,14 +131,8 @@ foreach net [$block getNets] {
           || [$sbox getDX] > $pad_max || [$sbox getDY] > $pad_max} {
         continue
       }
-      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-      foreach zone $zones {
-        lassign $zone name x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          lappend pads $sbox
-          break
-        }
+      if {[::pin_edge_in_zone $zones $sbox]} {
+        lappend pads $sbox
       }
     }
     foreach sbox $pads {
