@@ -82,6 +82,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
 # The detailed router's net order (its only user). With 7 its first iteration
-# found no path to three pins of lane 0's row buffer, with 3 to 26 bank
-# and row-buffer pins (runs/route6.rst).
-export OR_SEED = 1
+# found no path to three pins of lane 0's row buffer, with 3 and 1 to 26 and 14
+# bank and row-buffer pins (runs/route6.rst); 7, the fewest, stays.
+export OR_SEED = 7

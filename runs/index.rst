@@ -130,7 +130,7 @@ taps and repair buffers, without fill and decap, plus macros.
      - cts6.rst
    * - route6
      - 184e342 to the current commit (detailed routing only)
-     - global route; detailed route stopped in its first iteration (DRT-0255), six attempts
+     - global route; detailed route stopped in its first iteration (DRT-0255), seven attempts
      - -44.2 at global route, after repair (flow view)
      - -44.2
      - +0.007 (flow view, 335 hold buffers)

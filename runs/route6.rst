@@ -112,8 +112,12 @@ the step.
      - as 5
      - 3
      - 26: lane 1 bank 2, lane 2 bank 1 and lane 0 row buffer again
+   * - 7
+     - as 5
+     - 1
+     - 14: lane 1 bank 2
 
-Attempt 6 shows that the failures depend on the order in which the router
+Attempts 6 and 7 show that the failures depend on the order in which the router
 takes the nets, so clearing the grid only changed the odds. What the failing
 edges share is logic packed against the pin edge: in front of lane 1's bank 2
 the first sites beside the 0.5 um halo hold a tap cell, three hold buffers
@@ -122,6 +126,8 @@ right up to its halo. The pins are 24 nm squares on M4 at the macro edge,
 reached only by an M4 wire from outside, and a net that arrives on another
 M4 track needs an M3 or M5 jog beside the edge, which the cells' own
 connections there take first.
+
+The configuration keeps ``OR_SEED`` at 7, which gave the fewest errors.
 
 Next pass: a placement blockage of about 2 um in front of every macro pin
 edge (in the floorplan, so that global placement and legalisation keep

@@ -37,7 +37,7 @@ figure measured, the commit and the run that gave it.
 | floorplan and settings | the check's rules | all 18 rules pass, lane columns included | 184e342, place6a, `make check-floorplan` | closed at placement |
 | constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | 85b0038, place1 | closed at placement; not repeated on place6a |
 | static IR drop | 2.5% a rail | not measured | | open |
-| routing on M2 to M7, DRC, LVS | no violation | global route: no overflow (13 iterations); detailed route stops in its first iteration with DRT-0255 at 3 to 54 macro pins (six attempts) | 184e342 and later, route6 | open |
+| routing on M2 to M7, DRC, LVS | no violation | global route: no overflow (13 iterations); detailed route stops in its first iteration with DRT-0255 at 3 to 54 macro pins (seven attempts) | 184e342 and later, route6 | open |
 
 There is no routed database yet, so no GDS, extraction, hand-off views or
 whole sign-off run (`make signoff`). Global routing of the current placement
