@@ -35,7 +35,7 @@ figure measured, the commit and the run that gave it.
 | utilisation, 2:1 outline | 54%, die twice as wide as tall | 54.08% of the 365.04 x 181.44 um core on the 368.28 x 184.14 um die, with every cell of the routed netlist (35,819 um2 with the macros) | 184e342, route6 (`checks/utilization.tcl` on 5_1_grt.odb) | closed on the routed netlist |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops (0.09%), 16,978 flops, six lockup latches | 184e342, place6a | closed at placement; flush not run on the routed netlist |
 | floorplan and settings | the check's rules | all 18 rules pass, lane columns included | 184e342, place6a, `make check-floorplan` | closed at placement |
-| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | 85b0038, place1 | closed at placement; not repeated on place6a |
+| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | 184e342, place6a | closed at placement |
 | static IR drop | 2.5% a rail | not measured | | open |
 | routing on M2 to M7, DRC, LVS | no violation | global route: no overflow (13 iterations); detailed route stops in its first iteration with DRT-0255 at 3 to 54 macro pins (seven attempts) | 184e342 and later, route6 | open |
 
