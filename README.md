@@ -87,4 +87,7 @@ takes about 50 minutes on 7 cores, over the 20 minutes that CI aims at.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS,
 the hand-off views (`make views`), the whole sign-off run and our own scripts
-(`make own-checks`). It takes hours and runs outside CI.
+(`make own-checks`). It takes hours and runs outside CI. At present it stops
+in detailed routing (DRT-0255, runs/route6.rst), so it has not yet run to the
+end. `make signoff-record` is the same sign-off run with `--record`, which
+writes the run's main figures to runs/signoff.csv for the record check.
