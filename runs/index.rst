@@ -138,3 +138,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - not reached
      - 35,819 (54.08% of the core)
      - route6.rst
+   * - place7
+     - e88614e with rows and the core grid 3.5 um off the macros (not committed)
+     - global placement (failed, GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - place7.rst
