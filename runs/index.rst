@@ -140,7 +140,7 @@ taps and repair buffers, without fill and decap, plus macros.
      - route6.rst
    * - place7
      - e88614e with rows and the core grid 3.5 um off the macros (not committed)
-     - global placement (failed, GPL-0305)
+     - global placement (failed, GPL-0305, twice: with and without the routability mode)
      - 
      - 
      - 

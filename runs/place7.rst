@@ -23,7 +23,15 @@ Run place6a had already needed +74.2% of routability inflation
 (weighted routing congestion about 1.12 to 1.13 at each routability
 iteration) and converged; with 3 um less of rows on each side of every
 channel the placer's routability loop inflated the cells further and
-diverged. The change was not committed. Next: the same strip with the
-routability-driven mode off (global routing of place6a needed no help from
-it: 88 overflow with five iterations) or a halo of about 2 um, judged at
-global placement first.
+diverged. A second run from a fresh floorplan with the same change and
+``GPL_ROUTABILITY_DRIVEN=0`` on the command line diverged as well, with
+hardly any inflation::
+
+    [INFO GPL-1014] Final placement area: 18237.00 (+2.30%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+So the routability loop is not the cause; the narrower channel rows, with
+the lane fences and the 35% blockages laid over them, are the likely one,
+and neither was examined further. The change was not committed. Next: a
+smaller halo (about 2 um) or the channel blockage and fence boxes
+re-derived for the narrower rows, judged at global placement first.
