@@ -191,19 +191,26 @@ foreach row [$block getRows] {
 rule "$halo um row halo round every macro" [expr {![llength $bad]}] \
   [expr {[llength $bad] ? "[llength $bad] rows, first [lindex $bad 0]" : "[llength [$block getRows]] rows clear"}]
 
-# Lane regions: the lane's cells lie in its column
+# Lane regions: the lane's cells lie in its column or, for the bank collars,
+# in its channels
 # Cells are found by the lane's instance path, since the fences are released
-# after global placement. A cell counts as outside when its centre lies more
-# than 5 um from every box of its region; at most 1% of a lane may.
+# after global placement. A lane's boxes are those of its regions laneN (the
+# column) and laneN_channels (the collar channels). A cell counts as outside
+# when its centre lies more than 5 um from every box of its lane; at most 1%
+# of a lane may.
 set bad {}
 set regions 0
 set slack [expr {round(5.0 * $dbu)}]
+array unset lane_boxes
 foreach region [$block getRegions] {
-  if {![regexp {^lane(\d+)$} [$region getName] -> lane]} {
+  if {![regexp {^lane(\d+)(_channels)?$} [$region getName] -> lane]} {
     continue
   }
   incr regions
-  set boxes [$region getBoundaries]
+  lappend lane_boxes($lane) {*}[$region getBoundaries]
+}
+foreach lane [lsort -integer [array names lane_boxes]] {
+  set boxes $lane_boxes($lane)
   set prefix "g_lane\\\[$lane\\\].u_lane/"
   set members 0
   set outside 0
@@ -229,7 +236,7 @@ foreach region [$block getRegions] {
     }
   }
   if {$members == 0 || $outside > 0.01 * $members} {
-    lappend bad "[$region getName] has $outside of $members cells outside"
+    lappend bad "lane $lane has $outside of $members cells outside"
   }
 }
 rule "lane cells inside their regions" [expr {$regions > 0 && ![llength $bad]}] \

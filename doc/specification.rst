@@ -618,13 +618,20 @@ Clock tree
 Most ``clk`` flops sit behind the three lane gates. The macro clock pins are
 taken off their nets before clock tree synthesis (``flow/cts_pre.tcl``), so
 the tree is built for the registers alone. After the tree, each lane's five
-macros hang on a small tree of their own (``flow/cts_post.tcl``): one
-``BUFx4f`` trunk buffer beside the lane's clock gate, fed from the gate's
-output, and one ``BUFx6f`` leaf for each collar channel and one for the row
-buffer. The macros are then clocked ahead of the lane's registers by the depth
-of the lane's tree less these two buffers, which gives the macros' hold at the
-fast corner. The plan asked for 70 to 80 ps at SS. The offset can only be
-measured on the routed design and is not yet measured.
+macros hang on a small tree of their own (``flow/cts_post.tcl``): one leaf
+buffer for each collar channel and one for the row buffer, driven from the
+lane clock gate's output. The macros are then clocked ahead of the lane's
+registers by the depth of the lane's tree less the leaf, which gives the
+macros' hold at the fast corner. The plan asks for 70 to 80 ps at SS. After
+the lane padding below, ``flow/clock_balance.tcl`` reads each leaf's lead
+over the mean register arrival from the late (slow-corner) arrivals and
+tunes it: every leaf master from ``BUFx12f`` down to ``BUFx2`` is measured
+on every leaf, then one ``BUFx4f`` pad ahead of each leaf, and each leaf gets
+the master and number of pads whose predicted lead lies nearest 75 ps. The
+result is measured again and a leaf outside the window is reported. An earlier
+tree with a ``BUFx4f`` trunk between the gate and the leaves gave the banks
+only 58.2 to 67.6 ps (run cts10, read from the mean of early and late
+arrivals over both corners).
 
 The port registers (the demux and merge registers, the pass-through flops and
 the bridge) must land within 50 ps of the mean register arrival in every mode
@@ -719,30 +726,39 @@ rounded down to a site: ``(365.04 - 12 * 16.74) / 6 = 27.32`` um each. A lane's
 macro group is therefore 121.6 um wide.
 
 Each channel holds the collars of its two banks (the input muxes, the read
-data registers and the compare logic), the neighbor fetch's read side and
-their hold buffers: about 200 um2 of collars and 150 to 400 um2 of fetch
-logic, against about ``(27.32 - 1.0) * 84 = 2,211`` um2 of rows inside the
-0.5 um row halo. A channel is walled by macros that block M1 to M4 on both
-sides, so what is placed in it routes out only upwards. Global placement
-holds each channel to 35% density with a partial placement blockage
-(``CHANNEL_DENSITY``), removed before legalisation: without it the placer
-filled one channel to 82% with a lane's frequency model and predictor, and
-global routing overflowed there (run grt5). Read and write data leave the
-channel upward over the macros on M5 and M7.
+data registers and the compare logic) and nothing else of the lane: 847
+cells a bank, about 113 um2 (454 um2 a lane by global placement's count), against about ``(27.32 - 1.0) * 84 = 2,211`` um2
+of rows inside the 0.5 um row halo. A channel is walled by macros that block
+M1 to M4 on both sides, so what is placed in it routes out only upwards, and
+each of its two pin edges carries some 390 signal pins. The collars of a
+lane are kept in an exclusive fence of their own over its two channels,
+which leaves a 3 um strip in front of each pin edge (``PIN_EDGE_KEEP``) free
+for the pins' wires; before global routing, ``flow/grt_pre.tcl`` moves out
+any cell that legalisation or repair put into a strip and clears the grid's
+vias there. The neighbor fetch and the rest of the lane sit north of the
+band. Earlier floorplans shared the channels with the lane's own fence and
+held them to 35% density during global placement: the placer then filled
+them with the neighbor fetch, symbol map, packers and FIFO, and 98% of
+detailed routing's violations lay in them (run route8). Read and write data
+leave the channel upward over the macros on M5 and M7.
 
 North band and pass-through band
 --------------------------------
 
 The north band, about 88 um tall, holds each lane's logic above its macro
 group. Each lane's row buffer sits on the first row above the macro band,
-centred where the backs of the lane's middle banks meet. Each lane's cells are
-kept in an exclusive fence over its column of the north band and its two
-collar channels, found by instance name, so synthesis keeps the lane
-hierarchy. A column spans the lane's own four banks, so that its logic lies
+centred where the backs of the lane's middle banks meet. Each lane's cells other than the collars are
+kept in an exclusive fence over its column of the north band, found by
+instance name, so synthesis keeps the lane hierarchy. A column spans the lane's own four banks, so that its logic lies
 over the channels it reads. Lane 0's column leaves 10 um at the west end for
 the demux, the register bridge and file (about 420 um2 of cells), and the last
-lane's 10 um at the east end for the merge (about 310 um2); 2 um gaps between
-the columns take the clock tree and repair buffers. The fences hold the lanes
+lane's 16 um at the east end, whose top 60 um hold the merge in a fence of
+its own, beside the ``m_axis`` pins: the merge's holding register is
+enabled from ``m_axis_tready``, and left free, the placer put most of the
+merge between lanes 1 and 2, 120 um from that port (placed slack -95 ps);
+fenced into an 8 um strip over the zone's whole height, its enable became a
+chain of 25 repeaters (-50.1 ps). 2 um gaps between the columns take the
+clock tree and repair buffers. The fences hold the lanes and the merge
 during global placement and are released before legalisation.
 
 The 265 pass-through flops (``SDFHx1``, 1.35 um wide) need

@@ -10,7 +10,11 @@
 # register, so the mean is theirs: this step delays each lane's clock gate
 # input by a chain of buffers until the lane's mean register arrival meets the
 # mean of the port registers. The macros hang on the gated nets (cts_post.tcl),
-# so they move with their lane.
+# so they move with their lane. Where the lanes instead run behind the port
+# registers (the first tree of the floorplan with the collar fences: lanes
+# 436 to 453 ps, port registers 359 ps), the step pads the ungated branches:
+# the highest inputs of the clk tree whose cone reaches registers but no
+# clock gate.
 #
 # Port registers are found as checks/port_skew.tcl finds them: the first flop
 # behind an input and the last ahead of an output, scan_en and test_mode left
@@ -70,29 +74,43 @@ proc ::clock_balance::port_registers {pins} {
   return [dict keys $found]
 }
 
-proc ::clock_balance::mean {pins names} {
+# Mean arrival of registers by name; reader gives one pin's arrival or ""
+proc ::clock_balance::mean {pins names {reader arrival}} {
   set sum 0.0
   set count 0
   foreach name $names {
-    set value [arrival [dict get $pins $name]]
+    set value [$reader [dict get $pins $name]]
     if {$value ne ""} {
       set sum [expr {$sum + $value}]
       incr count
     }
   }
   if {$count == 0} {
-    error "clock_balance: no arrival among [llength $names] registers"
+    error "clock_balance: no $reader among [llength $names] registers"
   }
   return [expr {$sum / $count}]
 }
 
+# Late arrival of one pin (the slow corner's, with its late derate), or ""
+proc ::clock_balance::late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
 # Put one buffer between the net that feeds the gate's CLK pin and the pin
 proc ::clock_balance::pad_gate {gate index} {
+  pad_iterm [$gate findITerm CLK] \
+    "lane_clock_pad_[string map {/ _ [ _ ] _ . _} [$gate getName]]_$index"
+}
+
+# Put one buffer between an input pin and the net that feeds it
+proc ::clock_balance::pad_iterm {iterm name} {
   variable buffer_master
   set block [ord::get_db_block]
-  set iterm [$gate findITerm CLK]
   set net [$iterm getNet]
-  set name "lane_clock_pad_[string map {/ _ [ _ ] _ . _} [$gate getName]]_$index"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
   set out [odb::dbNet_create $block "${name}_net"]
   $out setSigType CLOCK
@@ -100,9 +118,114 @@ proc ::clock_balance::pad_gate {gate index} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
   $iterm connect $out
-  lassign [$gate getLocation] x y
+  lassign [[$iterm getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+# Whether a clock net's fanout cone reaches a clock gate
+proc ::clock_balance::reaches_gate {net} {
+  variable gate_memo
+  set key [$net getName]
+  if {[info exists gate_memo($key)]} {
+    return $gate_memo($key)
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set found 1
+      break
+    }
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [reaches_gate $out]} {
+        set found 1
+        break
+      }
+    }
+  }
+  set gate_memo($key) $found
+  return $found
+}
+
+# The highest input pins of the clk tree whose cone holds registers but no
+# clock gate: the inputs of ungated branches, and the clock pins of registers
+# that share a net with a branch that leads to a gate
+proc ::clock_balance::ungated_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      if {[reaches_gate $out]} {
+        lappend found {*}[ungated_inputs $out]
+      } else {
+        lappend found $iterm
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Delay the ungated registers when they run ahead of the lanes
+proc ::clock_balance::pad_ungated {pins ports} {
+  variable gate_memo
+  array unset gate_memo
+  set block [ord::get_db_block]
+  set names [dict keys $pins]
+  set all_before [mean $pins $names]
+  set port_before [mean $pins $ports]
+  set target [expr {$all_before - $port_before}]
+  if {$target < 5.0} {
+    puts [format "clock_balance: port registers %.1f ps from the mean, ungated branches not padded"       [expr {-$target}]]
+    return
+  }
+  set clock_net [[$block findBTerm clk] getNet]
+  set inputs [ungated_inputs $clock_net]
+  if {![llength $inputs]} {
+    error "clock_balance: no ungated branch found on the clk tree"
+  }
+  set index 0
+  foreach iterm $inputs {
+    pad_iterm $iterm "ungated_clock_pad_${index}_0"
+    incr index
+  }
+  estimate_parasitics -placement
+  set all_step [expr {[mean $pins $names] - $all_before}]
+  set port_step [expr {[mean $pins $ports] - $port_before}]
+  set gain [expr {$port_step - $all_step}]
+  if {$gain <= 1.0} {
+    error "clock_balance: a pad buffer on the ungated branches gained [format %.1f $gain] ps"
+  }
+  set count [expr {max(1, round($target / $gain))}]
+  set index 0
+  foreach iterm $inputs {
+    for {set step 1} {$step < $count} {incr step} {
+      pad_iterm $iterm "ungated_clock_pad_${index}_$step"
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  puts [format "clock_balance: %d ungated branch inputs padded with %d buffers each (%.1f ps a buffer against the mean), port registers %.1f -> %.1f ps from the mean" \
+    [llength $inputs] $count $gain [expr {$port_before - $all_before}] \
+    [expr {[mean $pins $ports] - [mean $pins $names]}]]
 }
 
 proc ::clock_balance::run {} {
@@ -156,6 +279,9 @@ proc ::clock_balance::run {} {
     puts [format "clock_balance: %s: %d buffers of %.1f ps, lane mean %.1f -> %.1f ps against the port registers' %.1f ps" \
       [$gate getName] $count $step $before $after $port_mean]
   }
+  # Ungated registers: padded when the lanes run behind them
+  pad_ungated $pins $ports
+
   set all_after [mean $pins [dict keys $pins]]
   set port_after [mean $pins $ports]
   set worst 0.0
@@ -186,5 +312,185 @@ proc ::clock_balance::run {} {
           [$inst getName] [[$iterm getMTerm] getName] $value [expr {$all_after - $value}]]
       }
     }
+  }
+}
+
+# Macro clock lead
+# The plan clocks the macros 70 to 80 ps ahead of the mean register arrival
+# at SS. The flow loads the slow and fast corners together, so the lead is
+# read from late arrivals alone, which are the slow corner's (with its late
+# derate). Every timing update here re-estimates the whole design's
+# parasitics (about 20 s), so the leaves are measured together: each leaf
+# master in turn on every leaf, then one pad buffer (BUFx4f, as for the lane
+# gates) ahead of every leaf. Each leaf then gets the master and the number
+# of pads whose predicted lead lies nearest the window's middle; the result
+# is measured, each leaf's prediction is corrected by its miss, and the
+# choice is made again, up to four rounds. A leaf left outside the window is
+# reported.
+namespace eval ::clock_balance {
+  variable lead_low 70.0
+  variable lead_high 80.0
+  # Every buffer size, strongest first: with six of them and pads of about
+  # 18 ps, two of nine leaves found no setting within the window.
+  variable leaf_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+    BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  variable max_pads 10
+}
+
+proc ::clock_balance::late_mean {pins names} {
+  return [mean $pins $names late_arrival]
+}
+
+# Lead of a leaf's macro pins over the register mean (late arrivals)
+proc ::clock_balance::leaf_lead {leaf register_mean} {
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set sum 0.0
+  set count 0
+  foreach iterm [$leaf_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set value [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    if {$value eq "" || abs($value) > 1e20} {
+      error "clock_balance: macro pin [[$iterm getInst] getName] has no late arrival"
+    }
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_balance: leaf net [$leaf_net getName] drives no macro"
+  }
+  return [expr {$register_mean - $sum / $count}]
+}
+
+proc ::clock_balance::swap_all {leaves master} {
+  foreach leaf $leaves {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+proc ::clock_balance::macro_lead {} {
+  variable lead_low
+  variable lead_high
+  variable leaf_masters
+  variable max_pads
+  set block [ord::get_db_block]
+  set middle [expr {($lead_low + $lead_high) / 2.0}]
+  set pins [register_pins]
+  set names [dict keys $pins]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match macro_clock_buffer_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  if {![llength $leaves]} {
+    error "clock_balance: no macro clock leaf buffers"
+  }
+
+  # Each master on every leaf, no pads
+  foreach master $leaf_masters {
+    swap_all $leaves $master
+    estimate_parasitics -placement
+    set register_mean [late_mean $pins $names]
+    foreach leaf $leaves {
+      set lead($leaf,$master) [leaf_lead $leaf $register_mean]
+    }
+  }
+  # One pad ahead of every leaf, with the weakest master
+  set weakest [lindex $leaf_masters end]
+  foreach leaf $leaves {
+    pad_iterm [$leaf findITerm A] "[$leaf getName]_pad_0"
+  }
+  estimate_parasitics -placement
+  set register_mean [late_mean $pins $names]
+  foreach leaf $leaves {
+    set pad_delay($leaf) [expr {$lead($leaf,$weakest) - [leaf_lead $leaf $register_mean]}]
+  }
+
+  foreach leaf $leaves {
+    set row {}
+    foreach master $leaf_masters {
+      lappend row [format "%s %.1f" [regsub {_ASAP7_75t_L} $master ""] $lead($leaf,$master)]
+    }
+    puts [format "clock_balance: macro leaf %s leads, no pads: %s; a pad %.1f ps" \
+      [$leaf getName] [join $row {, }] $pad_delay($leaf)]
+  }
+
+  # Choice per leaf, then up to three rounds in which each leaf's prediction
+  # is corrected by what the last measurement missed it by (pads in series
+  # and the leaf's own master interact, by a few ps)
+  foreach leaf $leaves {
+    set offset($leaf) 0.0
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    foreach leaf $leaves {
+      set best ""
+      for {set pads 0} {$pads <= $max_pads} {incr pads} {
+        foreach master $leaf_masters {
+          set predicted [expr {$lead($leaf,$master) - $pads * $pad_delay($leaf) + $offset($leaf)}]
+          if {$best eq "" || abs($predicted - $middle) < abs([lindex $best 2] - $middle)} {
+            set best [list $master $pads $predicted]
+          }
+        }
+      }
+      lassign $best master pads predicted
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      set_pads $leaf $pads
+      set choice($leaf) [list $master $pads $predicted]
+    }
+    estimate_parasitics -placement
+    set register_mean [late_mean $pins $names]
+    set outside 0
+    foreach leaf $leaves {
+      lassign $choice($leaf) master pads predicted
+      set final($leaf) [leaf_lead $leaf $register_mean]
+      set offset($leaf) [expr {$offset($leaf) + $final($leaf) - $predicted}]
+      if {$final($leaf) < $lead_low || $final($leaf) > $lead_high} {
+        incr outside
+      }
+    }
+    puts "clock_balance: macro lead round $round, $outside of [llength $leaves] leaves outside the window"
+    if {!$outside} {
+      break
+    }
+  }
+  foreach leaf $leaves {
+    lassign $choice($leaf) master pads predicted
+    set state [expr {$final($leaf) >= $lead_low && $final($leaf) <= $lead_high ? "within" : "OUTSIDE"}]
+    puts [format "clock_balance: macro leaf %s: %s, %d pads of %.1f ps, lead %.1f ps at SS (late; predicted %.1f), %s %.0f to %.0f ps" \
+      [$leaf getName] $master $pads $pad_delay($leaf) $final($leaf) $predicted $state $lead_low $lead_high]
+  }
+}
+
+# Number of pad buffers ahead of a leaf, and setting it
+proc ::clock_balance::pad_count {leaf} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst "[$leaf getName]_pad_$count"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+proc ::clock_balance::set_pads {leaf wanted} {
+  set block [ord::get_db_block]
+  set have [pad_count $leaf]
+  # The pad with the highest index drives the leaf
+  while {$have > $wanted} {
+    incr have -1
+    set pad [$block findInst "[$leaf getName]_pad_$have"]
+    set in [[$pad findITerm A] getNet]
+    set out [[$pad findITerm Y] getNet]
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out
+    [$leaf findITerm A] connect $in
+  }
+  while {$have < $wanted} {
+    pad_iterm [$leaf findITerm A] "[$leaf getName]_pad_$have"
+    incr have
   }
 }

@@ -7,13 +7,18 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Macro clocks
 # Each lane's macros hang on a small tree of their own, fed from the root of
-# the lane's gated clock: one trunk buffer beside the clock gate and one leaf
-# buffer for each collar channel (two banks) and for the row buffer. They are
-# then clocked ahead of the lane's registers by the depth of its tree, less
-# these two buffers, which gives the macros' 50 ps hold at the fast corner.
-# The trunk keeps the gate's own load to one buffer pin.
-set trunk_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# the lane's gated clock: one leaf buffer for each collar channel (two banks)
+# and one for the row buffer, each behind a root buffer of its own beside the
+# lane's clock gate. They are then clocked ahead of the lane's registers by
+# the depth of its tree, less these two buffers, which gives the macros' hold
+# at the fast corner. The plan hangs them
+# 70 to 80 ps ahead of the mean register arrival at SS; clock_balance.tcl
+# measures each leaf after the lane padding and sets its master and pads.
+# Leaves driven straight from the gate's net changed the gate's load, and with
+# it the lane's own arrivals, with every choice, so the tuning did not
+# converge; the root buffers keep that load fixed.
 set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set feed_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 proc ::place_at {inst x y} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -30,13 +35,6 @@ dict for {net_name pins} $roots {
   set root [$block findNet $net_name]
   set gate [[$root getFirstOutput] getInst]
   lassign [$gate getLocation] gate_x gate_y
-
-  set trunk_net [odb::dbNet_create $block "macro_clock_trunk_$index"]
-  $trunk_net setSigType CLOCK
-  set trunk [odb::dbInst_create $block $trunk_master "macro_clock_trunk_buffer_$index"]
-  [$trunk findITerm A] connect $root
-  [$trunk findITerm Y] connect $trunk_net
-  place_at $trunk $gate_x $gate_y
 
   set leaves {}
   foreach pin $pins {
@@ -59,8 +57,16 @@ dict for {net_name pins} $roots {
     set count [llength $leaf_pins]
     set leaf_net [odb::dbNet_create $block "macro_clock_${index}_$leaf"]
     $leaf_net setSigType CLOCK
+    # A root buffer beside the gate keeps the gate's load the same whatever
+    # leaf master and pads clock_balance.tcl chooses
+    set feed_net [odb::dbNet_create $block "macro_clock_feed_${index}_$leaf"]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block $feed_master "macro_clock_root_${index}_$leaf"]
+    [$feed findITerm A] connect $root
+    [$feed findITerm Y] connect $feed_net
+    place_at $feed $gate_x $gate_y
     set buffer [odb::dbInst_create $block $leaf_master "macro_clock_buffer_${index}_$leaf"]
-    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $leaf_net
     place_at $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     foreach pin $leaf_pins {
@@ -82,14 +88,23 @@ estimate_parasitics -placement
 # Lane clock padding against the port registers (clock_balance.tcl)
 source [file join [file dirname [info script]] clock_balance.tcl]
 ::clock_balance::run
+::clock_balance::macro_lead
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
 # Repair
-# Hold buffers crowd the lane columns, so legalisation may move a cell up to
-# 1,000 sites and 200 rows.
-repair_timing_helper
+# Setup is repaired with scan_en and test_mode held at 0, as the func and
+# mbist modes hold them: left free, every flop's scan enable pin is timed at
+# 1 GHz from the port (about -2 ns on the first tree of the collar-fence
+# floorplan) and the repair spends itself there. Hold is repaired with both
+# free, so that the shift paths get their buffers (DR6). Hold buffers crowd
+# the lane columns, so legalisation may move a cell up to 1,000 sites and 200
+# rows.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose

@@ -175,69 +175,125 @@ for {set bit 0} {$bit < [llength $pass_bits]} {incr bit} {
 }
 
 # Lane regions
-# Each lane's cells stay in a fence over its column of the north band and its
-# two collar channels. A column spans the lane's own four banks, so that the
-# logic above the band lies over the channels it reads from. The west end of
-# lane 0's column and the east end of the last lane's are left outside every
-# fence for the demux, register file and bridge (west, about 420 um2) and the
-# merge (east, about 310 um2), and gaps between the columns take the clock tree
-# and repair buffers. An earlier layout that shared the core less its end zones
-# equally among the columns moved the last lane's column 6 to 26 um west of its
+# Each lane's cells stay in a fence over its column of the north band. A
+# column spans the lane's own four banks, so that the logic above the band
+# lies over the channels it reads from. The west end of lane 0's column and
+# the east end of the last lane's are left outside every fence for the demux,
+# register file and bridge (west, about 420 um2) and the merge (east, about
+# 310 um2), and gaps between the columns take the clock tree and repair
+# buffers. An earlier layout that shared the core less its end zones equally
+# among the columns moved the last lane's column 6 to 26 um west of its
 # banks, and its logic filled its west channel (runs/grt5.rst).
+#
+# The collar channels hold the bank collars only (their input muxes, read
+# registers and compare logic), in a fence of their own per lane, as the
+# architecture's floorplan has it. While the channels were part of the lane
+# fence, global placement filled them with the neighbor fetch, symbol map,
+# packers and FIFO up to the channel density, and 98% of detailed routing's
+# violations lay there (runs/route8.rst). The channel fence leaves out a strip
+# of PIN_EDGE_KEEP um in front of each pin edge, which flow/pin_edge_keepout.tcl
+# clears again before detailed routing.
 set end_zone 10.0
+set east_zone 16.0
 set region_gap 2.0
 # The column starts at the top of the band, so that it meets the channels and
 # takes in the rows of the pass-through flops, which are fixed.
 set column_bottom $band_top
 set channel_halo 0.5
+set pin_keep [expr {[info exists ::env(PIN_EDGE_KEEP)] ? $::env(PIN_EDGE_KEEP) : 3.0}]
+set collar_keep [expr {[info exists ::env(COLLAR_FENCE_KEEP)] ? $::env(COLLAR_FENCE_KEEP) : $pin_keep}]
+proc ::fence_members {block group prefix filter} {
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string equal -length [string length $prefix] $prefix $name] && ![[$inst getMaster] isBlock]
+        && [{*}$filter $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  return $members
+}
+# Instance names keep the netlist's escapes: g_lane\[1\].u_lane/u_bank0/...
+proc ::is_collar {lane name} {
+  foreach bank {0 1 2 3} {
+    set prefix "g_lane\\\[$lane\\\].u_lane/u_bank$bank/"
+    if {[string equal -length [string length $prefix] $prefix $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::is_not_collar {lane name} {
+  return [expr {![::is_collar $lane $name]}]
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set region [odb::dbRegion_create $block "lane$lane"]
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region "lane$lane"]
-  set lane_x [expr {$core_x + $lane * $lane_width}]
-  set left [expr {$lane == 0 ? $core_x + $end_zone : $lane_x + $region_gap}]
-  set right [expr {$lane == $lanes - 1 ? $core_right - $end_zone : $lane_x + $lane_width - $region_gap}]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($column_bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+  set prefix "g_lane\\\[$lane\\\].u_lane/"
+  set channel_region [odb::dbRegion_create $block "lane${lane}_channels"]
+  $channel_region setRegionType EXCLUSIVE
+  set channel_group [odb::dbGroup_create $channel_region "lane${lane}_channels"]
   foreach channel $::floor(channels) {
     lassign $channel channel_lane channel_left channel_right
     if {$channel_lane != $lane} {
       continue
     }
-    odb::dbBox_create $region \
-      [expr {round(($channel_left + $channel_halo) * $dbu)}] [expr {round($core_y * $dbu)}] \
-      [expr {round(($channel_right - $channel_halo) * $dbu)}] [expr {round($band_top * $dbu)}]
+    odb::dbBox_create $channel_region \
+      [expr {round(($channel_left + $collar_keep) * $dbu)}] [expr {round($core_y * $dbu)}] \
+      [expr {round(($channel_right - $collar_keep) * $dbu)}] [expr {round($band_top * $dbu)}]
   }
-  set prefix "g_lane\\\[$lane\\\].u_lane/"
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string equal -length [string length $prefix] $prefix $name] && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr members
-    }
+  set collars [::fence_members $block $channel_group $prefix [list ::is_collar $lane]]
+
+  set region [odb::dbRegion_create $block "lane$lane"]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region "lane$lane"]
+  set lane_x [expr {$core_x + $lane * $lane_width}]
+  set left [expr {$lane == 0 ? $core_x + $end_zone : $lane_x + $region_gap}]
+  set right [expr {$lane == $lanes - 1 ? $core_right - $east_zone : $lane_x + $lane_width - $region_gap}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($column_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+  set members [::fence_members $block $group $prefix [list ::is_not_collar $lane]]
+  puts "floorplan: region lane$lane holds $members cells, lane${lane}_channels $collars collar cells"
+  if {!$collars || !$members} {
+    error "floorplan: lane $lane has an empty fence"
   }
-  puts "floorplan: region lane$lane holds $members cells"
 }
 
-# Channel density
-# A collar channel is walled by macros that block M1 to M4 on both sides, so
-# what is placed in it routes out only upwards. The collars take about 100 um2
-# a bank and the neighbor fetch's read side some 150 to 400 um2 a channel; on
-# run grt5 the global placer also filled one channel to 82% with the lane's
-# frequency model and predictor, and 78% of that run's overflow lay there.
-# Partial blockages hold each channel to CHANNEL_DENSITY (percent) during
-# global placement; scan_stitch.tcl removes them afterwards, so that
-# legalisation and repair see free rows.
-set channel_density [expr {[info exists ::env(CHANNEL_DENSITY)] ? $::env(CHANNEL_DENSITY) : 35}]
-foreach channel $::floor(channels) {
-  lassign $channel channel_lane channel_left channel_right
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round(($channel_left + $channel_halo) * $dbu)}] [expr {round($core_y * $dbu)}] \
-    [expr {round(($channel_right - $channel_halo) * $dbu)}] [expr {round($band_top * $dbu)}]]
-  $blockage setMaxDensity $channel_density
+# Merge region
+# The merge's output register sits behind m_axis_tready, a port on the east
+# edge whose enable reaches every bit of the 128-bit holding register. Left
+# free, global placement put 1,223 of the merge's cells in the 4 um gap
+# between lanes 1 and 2, about 120 um from the port, and the placed path from
+# m_axis_tready missed by 95 ps through a chain of 15 repeaters; fenced into
+# an 8 um strip over the whole height of the east end zone, it missed by
+# 50.1 ps through a chain of 25 along the strip. The east end zone is 16 um
+# wide, and the merge is fenced into its top 60 um, beside the m_axis pins
+# (which run down about 38 um from the top).
+set merge_height 60.0
+set merge_region [odb::dbRegion_create $block merge]
+$merge_region setRegionType EXCLUSIVE
+set merge_group [odb::dbGroup_create $merge_region merge]
+odb::dbBox_create $merge_region [expr {round(($core_right - $east_zone + $region_gap) * $dbu)}] \
+  [expr {round(($core_top - $merge_height) * $dbu)}] [expr {round($core_right * $dbu)}] \
+  [expr {round($core_top * $dbu)}]
+set merge_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_merge/* [$inst getName]]} {
+    $merge_group addInst $inst
+    incr merge_cells
+  }
 }
-puts "floorplan: [llength $::floor(channels)] channels held to $channel_density% during global placement"
+if {!$merge_cells} {
+  error "floorplan: no merge cells (u_merge/*)"
+}
+puts "floorplan: region merge holds $merge_cells cells"
+
+# Channel density
+# The channels once carried partial blockages (35%) during global placement,
+# to keep the lane logic that shared their fence from filling them. The
+# global placer counts every partial blockage against each region's free
+# area, which with the lane fences over the columns alone put them at 273%
+# (GPL-0301), and the collar fences now do that work: the collars spread at
+# the placement density over the part of the channel next to their pins.
 
 puts [format "floorplan: core %.2f x %.2f um, channels %.3f um, lane columns %.3f um" \
   $core_width [expr {$core_top - $core_y}] $channel_width $lane_width]

@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-placed-timing flow-image
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-placed-timing flow-image
 FLOW_MODES = func mbist shift
 .PHONY: check-floorplan check-floorplan-negative
 
@@ -44,6 +44,10 @@ flow-cts:
 # 22% (run route7); jemalloc hands the memory back between batches.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ENV = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:0,muzzy_decay_ms:0
+
+# Global route and its repair alone, to judge a change before detailed routing
+flow-grt:
+	$(ORFS) 5_1_grt
 
 flow-route:
 	test -f $(JEMALLOC) || { echo "flow-route: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }

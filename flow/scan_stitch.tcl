@@ -355,7 +355,8 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 puts "scan_stitch: $released cells released from the lane fences"
 
-# The channels' partial blockages (floorplan.tcl) served global placement only.
+# Partial blockages serve global placement only (the floorplan of run place10
+# held its channels with them; the current one sets none).
 set blockages 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
