@@ -22,6 +22,8 @@
 
 namespace eval ::clock_balance {
   variable buffer_master BUFx4f_ASAP7_75t_L
+  # Drives a leaf's 15 to 30 registers
+  variable after_master BUFx12f_ASAP7_75t_L
 }
 
 proc ::clock_balance::arrival {pin} {
@@ -123,6 +125,17 @@ proc ::clock_balance::pad_iterm {iterm name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Input pins on a net
+proc ::clock_balance::input_iterms {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 # Whether a clock net's fanout cone reaches a clock gate
 proc ::clock_balance::reaches_gate {net} {
   variable gate_memo
@@ -131,10 +144,7 @@ proc ::clock_balance::reaches_gate {net} {
     return $gate_memo($key)
   }
   set found 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
+  foreach iterm [input_iterms $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
@@ -158,10 +168,7 @@ proc ::clock_balance::reaches_gate {net} {
 # that share a net with a branch that leads to a gate
 proc ::clock_balance::ungated_inputs {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
+  foreach iterm [input_iterms $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] || [[$inst getMaster] isBlock]} {
@@ -228,6 +235,208 @@ proc ::clock_balance::pad_ungated {pins ports} {
     [expr {[mean $pins $ports] - [mean $pins $names]}]]
 }
 
+# Clock buffers of the ungated branches whose output nets drive registers
+# directly (the leaves of those branches)
+proc ::clock_balance::ungated_leaves {inputs} {
+  set leaves {}
+  set queue {}
+  foreach iterm $inputs {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [input_iterms $out] {
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend queue $sink
+      } else {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# Registers' clock pins on a leaf buffer's output net, by instance name
+proc ::clock_balance::leaf_registers {pins leaf} {
+  set names {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    # The database keeps the netlist's escapes (out_data\[190\]); the timer's
+    # names, the keys of pins, do not
+    set name [string map {"\\\[" "\[" "\\\]" "\]"} [[$iterm getInst] getName]]
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $pins $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Leaves of the ungated branches get pads of their own where that brings
+# their port registers nearer the mean. The tree builder spreads the ungated
+# registers by about 110 ps at SS (first tree of the collar-fence floorplan:
+# the pass-through flops 69 ps ahead of the mean, the demux's late ones 45 ps
+# behind it at FF), more than one pad at the branch inputs can centre. Each
+# leaf whose port registers all run 10 ps or more early gets one pad after
+# its leaf buffer, which
+# measures what a pad adds there, and then the number of pads (0 to 8) that
+# makes its port registers' worst offset from the mean smallest, read from
+# late arrivals (the slow corner's, where the spread is widest). Padding a
+# leaf by its registers' mean instead made the main reset synchroniser, late
+# on an early leaf, 81 ps late.
+# Pads after a leaf buffer: pad i takes over the leaf net's sinks from the
+# leaf (i = 0) or from pad i - 1. Pads ahead of a leaf buffer changed the
+# load on the nets above it, and with it every branch below them (one pad on
+# each of 40 leaves moved most of them 50 to 65 ps earlier); pads after it
+# leave the tree above unchanged.
+proc ::clock_balance::pad_after {leaf index} {
+  variable after_master
+  set block [ord::get_db_block]
+  set driver [expr {$index == 0 ? $leaf : [$block findInst "[$leaf getName]_early_pad_[expr {$index - 1}]"]}]
+  set net [[$driver findITerm Y] getNet]
+  set name "[$leaf getName]_early_pad_$index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $after_master] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  set sinks [input_iterms $net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc ::clock_balance::unpad_after {leaf index} {
+  set block [ord::get_db_block]
+  set pad [$block findInst "[$leaf getName]_early_pad_$index"]
+  set in [[$pad findITerm A] getNet]
+  set out [[$pad findITerm Y] getNet]
+  set sinks [input_iterms $out]
+  odb::dbInst_destroy $pad
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbNet_destroy $out
+}
+
+proc ::clock_balance::pad_ungated_leaves {pins ports} {
+  set block [ord::get_db_block]
+  array unset ::clock_balance::gate_memo
+  set inputs [ungated_inputs [[$block findBTerm clk] getNet]]
+  set leaves [ungated_leaves $inputs]
+  set port_set {}
+  foreach name $ports {
+    dict set port_set $name 1
+  }
+  # Port registers of each leaf, and their late offsets from the mean
+  set target [mean $pins [dict keys $pins] late_arrival]
+  set members {}
+  foreach leaf $leaves {
+    set names {}
+    foreach name [leaf_registers $pins $leaf] {
+      if {[dict exists $port_set $name] && [late_arrival [dict get $pins $name]] ne ""} {
+        lappend names $name
+      }
+    }
+    if {[llength $names]} {
+      dict set members $leaf $names
+    }
+  }
+  set offsets {}
+  set worst_before 0.0
+  dict for {leaf names} $members {
+    set list {}
+    foreach name $names {
+      set offset [expr {[late_arrival [dict get $pins $name]] - $target}]
+      lappend list $offset
+      set worst_before [expr {max($worst_before, abs($offset))}]
+    }
+    dict set offsets $leaf $list
+  }
+  # One pad on every leaf whose port registers all run early by 10 ps or
+  # more, to measure what a pad adds on that leaf (a BUFx4f ahead of the
+  # leaf's own large buffer added 15 to 27 ps)
+  set trial {}
+  dict for {leaf list} $offsets {
+    if {[tcl::mathfunc::max {*}$list] <= -10.0} {
+      pad_after $leaf 0
+      lappend trial $leaf
+    }
+  }
+  estimate_parasitics -placement
+  set target_after [mean $pins [dict keys $pins] late_arrival]
+  set padded 0
+  set buffers 0
+  foreach leaf $trial {
+    set names [dict get $members $leaf]
+    set list [dict get $offsets $leaf]
+    set shift 0.0
+    foreach name $names offset $list {
+      set now [expr {[late_arrival [dict get $pins $name]] - $target_after}]
+      set shift [expr {$shift + ($now - $offset) / [llength $names]}]
+    }
+    set best_count 1
+    set best_worst ""
+    for {set count 0} {$count <= 8} {incr count} {
+      set worst 0.0
+      foreach offset $list {
+        set worst [expr {max($worst, abs($offset + $count * $shift))}]
+      }
+      if {$best_worst eq "" || $worst < $best_worst - 1.0} {
+        set best_count $count
+        set best_worst $worst
+      }
+      if {$shift <= 1.0} {
+        break
+      }
+    }
+    if {$shift <= 1.0} {
+      puts [format "clock_balance: ungated leaf %s: a pad moved its port registers by %.1f ps, pad removed" \
+        [$leaf getName] $shift]
+    }
+    if {$best_count == 0} {
+      unpad_after $leaf 0
+      continue
+    }
+    for {set index 1} {$index < $best_count} {incr index} {
+      pad_after $leaf $index
+    }
+    incr padded
+    incr buffers $best_count
+    puts [format "clock_balance: ungated leaf %s: %d port registers, offsets %.1f to %.1f ps, %d pads of %.1f ps" \
+      [$leaf getName] [llength $names] [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] \
+      $best_count $shift]
+  }
+  estimate_parasitics -placement
+  set target [mean $pins [dict keys $pins] late_arrival]
+  set worst_after 0.0
+  dict for {leaf names} $members {
+    foreach name $names {
+      set worst_after [expr {max($worst_after, abs([late_arrival [dict get $pins $name]] - $target))}]
+    }
+  }
+  puts [format "clock_balance: %d of %d ungated leaves with port registers padded with %d buffers; their worst late offset %.1f -> %.1f ps" \
+    $padded [dict size $members] $buffers $worst_before $worst_after]
+}
+
 proc ::clock_balance::run {} {
   set block [ord::get_db_block]
   set pins [register_pins]
@@ -281,6 +490,7 @@ proc ::clock_balance::run {} {
   }
   # Ungated registers: padded when the lanes run behind them
   pad_ungated $pins $ports
+  pad_ungated_leaves $pins $ports
 
   set all_after [mean $pins [dict keys $pins]]
   set port_after [mean $pins $ports]
