@@ -218,3 +218,83 @@ taps and repair buffers, without fill and decap, plus macros.
      - not reached
      - 
      - cts10.rst
+   * - place11
+     - f00e57d's floorplan without the merge fence, dfe22b9 RTL
+     - placement (lane and collar fences; merge free)
+     - -95.5 (placed, ideal clocks, func)
+     - not read
+     - 
+     - 
+     - 
+     - 
+     - place11.rst
+   * - place12
+     - as place11, merge fenced in an 8 um strip
+     - placement
+     - -50.1 (placed, ideal clocks)
+     - -1,881
+     - +7.5 (SS, ideal clocks)
+     - 
+     - 
+     - 35,279 (53.5% of the core)
+     - place11.rst
+   * - cts11
+     - place11's database, post-tree step in development
+     - clock tree (macro lead tuning and ungated padding tried; stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cts11.rst
+   * - cts12, grt12
+     - place12's database, post-tree step of f00e57d
+     - clock tree and global route with repair
+     - +0.002 (flow view at global route, scan enables held at 0)
+     - 
+     - -23.4 (flow view at global route, scan input pins)
+     - 0 (11 iterations)
+     - 
+     - 
+     - cts11.rst
+   * - place13
+     - f00e57d
+     - placement
+     - +0.51 (placed, ideal clocks)
+     - 0
+     - +7.3 (SS, ideal clocks)
+     - 
+     - 
+     - 35,286 (53.5% of the core)
+     - place11.rst
+   * - cts13
+     - 5c7dd05 (place13's database)
+     - clock tree and repair
+     - +0.165 (flow view, scan enables held at 0)
+     - 
+     - +0.069 (flow view, 1,412 hold buffers)
+     - 
+     - 
+     - 
+     - cts11.rst
+   * - grt13
+     - 5c7dd05 (cts13's database)
+     - global route and its repair
+     - +0.274 (flow view, scan enables held at 0)
+     - 
+     - -16.2 (flow view, 30 scan input pins left by the repair)
+     - 0 (13 iterations, 1,323,163 um)
+     - 
+     - 
+     - route9.rst
+   * - route9
+     - grt12's database (f00e57d's route hooks)
+     - detailed route, iterations 0 to 2 (running)
+     - 
+     - 
+     - 
+     - 
+     - 91,367, 43,798, 38,821 after iterations 0 to 2
+     - 
+     - route9.rst

@@ -9,7 +9,7 @@ out on a second 128-bit stream. Each lane holds the previous plane in four
 March C- controller per lane. The block is hardened flat in ASAP7 at 1.0 GHz
 with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
-![placed layout, run place10: macros grey, lanes 0 to 2 red, blue and green, shared logic yellow](runs/placed.png)
+![placed layout, run place13: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right)](runs/placed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it.
@@ -18,47 +18,66 @@ figure measured, the commit and the run that gave it.
 |---|---|---|---|---|
 | lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | b52e332, `signoff --only bench` | closed on RTL |
 | March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro | b52e332, `+test=mbist`, `+test=mbist_stuck` | closed on RTL; on cts5's netlist in gatesim (below) |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 100% branches; 29 of 30 and 19 of 20 (mutant 14, the range register's reset value, never reaches an output; mutant 110, a row-buffer read in the first plane, whose data the fetch masks there, since that plane has no plane below) | this commit, `signoff --only lock,design,bench,coverage,mutants` (run place10) | closed on RTL; both survivors are equivalent by our reasoning, not by a proof |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 100% branches; 29 of 30 and 19 of 20 (mutant 14, the range register's reset value, never reaches an output; mutant 110, a row-buffer read in the first plane, whose data the fetch masks there, since that plane has no plane below) | dfe22b9, `signoff --only lock,design,bench,coverage,mutants` (run place10) | closed on RTL; both survivors are equivalent by our reasoning, not by a proof |
 | bench on the netlists (gatesim) | every run passes from random and all-ones starts | 22 of 22 items (11 runs on the synthesised netlist and on cts5's netlist) | 03a00d8 netlist, run in runs/netlist_probe.rst | closed before routing; not run on a routed netlist |
 | netlist equal to synthesis (equiv) | proved | 6 of 6 items, cts5's netlist | runs/netlist_probe.rst | closed before routing |
 | netlist against the RTL (rtl) | proved | 7 of 7 items on the synthesised netlist of 2baa1af (packed register arrays), 33 of 53,650 points on random cycles; cts5's older netlist failed 4 of 6 | 2baa1af, run place8 (runs/place8.rst) | open until run on a routed netlist (pending) |
 | structure, crossings | nothing unlisted | pass once the crossings and unread write bits were listed | 184e342, runs/netlist_probe.rst | closed before routing |
 | four-state run after reset | no unknown control output | passes; fails on two broken copies | b52e332, `checks/four_state/run.sh` | closed on RTL |
 | size | at most 97,500 logic cells | 116,660 logic cells, 128,450 in all | b52e332, `signoff --only size` | open (pending) |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | placed, ideal clocks: -49.8 ps, TNS -3,522 ps (worst the output `m_axis_tvalid`, whose budget assumes the tree's latency); earlier RTL: after the tree and repair +0.228 ps, at global route -44.2 ps (flow view) | this commit, place10; 184e342, cts6, route6 | placed bar of -50 ps met; sign-off open (not routed) |
-| hold at FF, every mode | 0 | +0.013 ps after the tree (32 hold buffers); +0.007 ps at global route (335 more) (flow view) | 184e342, cts6, route6 | open: not extracted |
-| shift at 200 MHz | WNS 0 | +933.5 ps placed, ideal clocks | cb99672, place3 | open: not routed |
-| port-register skew | within 50 ps of the mean | cts6 tree (placement parasitics, clock wires on M5): worst -38.1 ps at SS, +32.9 ps at FF, none of 835 beyond 50 ps in any mode; insertion 411 to 497 ps at SS | 184e342, cts6, `make check-port-skew` | passes on the tree; open until extracted |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | banks 58.2 to 67.6 ps, row buffers 68.7 to 71.8 ps (placement parasitics); cts6 on older RTL: banks 63.4 to 71.8 ps | this commit, cts10 | open: every bank short, by up to 11.8 ps |
-| 50 ps setup margin at macros | 50 ps | 584.7 ps in, 669.4 ps out (placed, ideal clocks) | 85b0038, place1, `checks/macro_margin.tcl` | open: not read on extracted parasitics |
-| SLVT share | at most 35% of cells | 21.3% (placed) | 85b0038, place1, `checks/vt_share.tcl` | open until routed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | placed, ideal clocks: +0.51 ps, TNS 0 (`make flow-placed-timing`); after the tree and repair +0.165 ps, at global route after repair +0.274 ps (flow view, scan enables held at 0) | f00e57d, place13; 5c7dd05, cts13, grt13 | placed bar of -50 ps met; sign-off open (not routed) |
+| hold at FF, every mode | 0 | +0.069 ps after the tree (1,412 hold buffers); -16.2 ps at global route, 30 scan inputs that the repair left (flow view, scan enables free) | 5c7dd05, cts13, grt13 | open: not extracted |
+| shift at 200 MHz | WNS 0 | +949.4 ps placed, ideal clocks | f00e57d, place13 | open: not routed |
+| port-register skew | within 50 ps of the mean | cts13 tree (placement parasitics, clock wires on M5): worst +13.4 ps at SS and +43.7 ps at FF, none of 834 beyond 50 ps in any mode; insertion 375 to 523 ps at SS (mean 452) | 5c7dd05, cts13, `make check-port-skew` | passes on the tree; open until extracted |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 74.2 to 79.1 ps over the nine leaves (banks and row buffers), late arrivals at SS, placement parasitics | 5c7dd05, cts13 | met on the tree; open until extracted |
+| 50 ps setup margin at macros | 50 ps | 538.9 ps in, 642.7 ps out (placed, ideal clocks; 192 macro input pins untimed) | f00e57d, place13, `checks/macro_margin.tcl` | open: not read on extracted parasitics |
+| SLVT share | at most 35% of cells | 24.2% (placed) | f00e57d, place13, `checks/vt_share.tcl` | open until routed |
 | utilisation, 2:1 outline | 54%, die twice as wide as tall | 54.08% of the 365.04 x 181.44 um core on the 368.28 x 184.14 um die, with every cell of the routed netlist (35,819 um2 with the macros) | 184e342, route6 (`checks/utilization.tcl` on 5_1_grt.odb) | closed on the routed netlist |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,060 to 1,061 flops (0.09%), 16,975 flops, three lockup latches | this commit, place10 | closed at placement; flush not run on the routed netlist |
-| floorplan and settings | the check's rules | all 18 rules pass, lane columns included; the negative test fails as it must | this commit, place10, `make check-floorplan` | closed at placement |
-| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | this commit, place10 | closed at placement |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,060 to 1,061 flops (0.09%), 16,975 flops, three lockup latches | f00e57d, place13 | closed at placement; flush not run on the routed netlist |
+| floorplan and settings | the check's rules | all 18 rules pass, lane columns and channel fences included; utilisation 53.5% placed; the negative test fails as it must | f00e57d, place13, `make check-floorplan` | closed at placement |
+| constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | f00e57d, place13 | closed at placement |
 | static IR drop | 2.5% a rail | not measured | | open |
-| routing on M2 to M7, DRC, LVS | no violation | route6's database (older RTL): 88,268 violations after the first iteration, 15,768 after the sixth (run route8, with 40 GB of swap), 98% of them in lane 1's 8 um collar channels; place10's global route has no overflow (run cts10) | route6, route7, route8, cts10 | open: not routed |
+| routing on M2 to M7, DRC, LVS | no violation | global route without overflow on place13 (grt13, 1,323,163 um) and place12 (grt12); detailed routing of place12's database (run route9, 8 threads): ROUTE9_FIGURES; route8 on the old floorplan: 88,268, then 15,768 after iteration 5, 98% in the collar channels | grt13, route9, route8 | open: not routed |
 
 There is no routed database yet, so no GDS, extraction, hand-off views or
-whole sign-off run (`make signoff`). The current RTL places within the -50 ps
-bar at SS with ideal clocks (run place10); its clock tree and global route
-are the next steps. Global routing of an earlier placement was clean (run
-route6), and with every repair buffer in, the cells and macros filled 54.08%
-of the core, which is the plan's utilisation: the die of 368.28 x 184.14 um is
-the outline for RTL freeze. Detailed routing of that database (run route8)
-now gets past the memory peaks: they come from the router's batches of work,
-not from its thread count, and reach 44 GB, so the route needs about 48 GB of
-memory with swap behind it (we added 40 GB of swap by hand; the flow does not
-set it up). Its violations fell slowly (88,268, then 15,768 after six
-iterations of about 40 minutes), and 98% of them lie in lane 1's collar
-channels, where placement packs lane logic against the bank pin edges, so
-the channels' contents are the next floorplan change and detailed routing is
-the main open item. Run place10 has been through the clock tree and a global
-route without overflow (run cts10). The logic
-checks ran on the unrouted netlist of run cts5 (runs/netlist_probe.rst):
-equiv and gatesim pass; rtl passes on the synthesised netlist of 2baa1af. The
-design is flat, so flat timing across a hierarchy does not apply. Open items
-with their figures stand in `signoff/pending`; runs/index.rst lists every run.
+whole sign-off run (`make signoff`). The floorplan changed in this pass
+(runs/place11.rst): each collar channel now holds only the collars of its two
+banks, in a fence of their own clear of a 3 um strip in front of each pin
+edge, the lane logic stays in the lane columns above the band, and the merge
+is fenced beside the `m_axis` pins. The RTL of dfe22b9 places at +0.51 ps at
+SS with ideal clocks (run place13). Its clock tree (run cts13,
+runs/cts11.rst) hangs every macro leaf 74.2 to 79.1 ps ahead of the mean
+register arrival, the plan's window, and pads the ungated branches so that
+the port-register check passes in every mode and corner. Global routing of
+this placement has no overflow (run grt13). After its repair
+(612 buffers for slew, setup repaired with the scan enables held at 0), setup
+in the flow view is +0.274 ps; hold is -16.2 ps at 30 scan inputs (worst
+`g_lane[1].u_lane/u_fetch/row_waddr[2]`, one chain step from the row
+buffer's read register; the same step meets +8.5 ps with placement
+parasitics), which the hold repair left (RSZ-0066, no buffer inserted, cause
+not found). Shift-mode hold at sign-off will judge it.
+
+Detailed routing is the main open item. The route needs about 48 GB of
+memory with swap behind it: the router's peaks come from its batches of
+work, not from its thread count, and reached 41 to 44 GB (we added 40 GB of
+swap by hand; the flow does not set it up). On the old floorplan (run route8)
+the violations fell slowly, 88,268 after the first iteration and 15,768
+after the sixth, with 98% of them in lane 1's collar channels. On the new
+floorplan (run route9, on the database of runs place12, cts12 and grt12,
+which differs from place13's in the merge's fence, the second repair after
+legalisation and the clock tree's port padding) the counts so far follow
+route8's: 91,367 after the first iteration, 43,798 and 38,821 after the
+next two (runs/route9.rst), so emptying the channels of lane logic has not
+yet changed how fast the router converges. Where its markers lie was not
+read: the router writes them only at iteration 5.
+
+The die of 368.28 x 184.14 um is the outline for RTL freeze: with every repair
+buffer in, the cells and macros of route6 filled 54.08% of the core, the
+plan's utilisation, and place13 fills 53.5% placed. The logic checks ran on
+the unrouted netlist of run cts5 (runs/netlist_probe.rst): equiv and gatesim
+pass; rtl passes on the synthesised netlist of 2baa1af. The design is flat,
+so flat timing across a hierarchy does not apply. Open items with their
+figures stand in `signoff/pending`; runs/index.rst lists every run.
 
 ## Known weaknesses of the checks
 
@@ -104,9 +123,9 @@ This runs the model's tests, the document check, `signoff run --only
 lock,design,bench,mutants`, the flow through placement, the floorplan check
 and its negative test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it. The flow through placement
-takes about 75 minutes on 7 cores (run place10: global placement with scan
-stitching 34 minutes, legalisation and repair 29), well over the 20 minutes
-that CI aims at.
+takes about 22 minutes on 7 cores (run place13: floorplan and grid 2
+minutes, global placement with scan stitching 12, repair and legalisation 8),
+so CI as a whole runs over the 20 minutes that it aims at.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS,
 the hand-off views (`make views`), the whole sign-off run and our own scripts
