@@ -72,8 +72,10 @@ own checks.
        it is never repaired.
      - serious
      - After CTS a script pads the ungated branches toward the mean. The flow's
-       SDC leaves ``scan_en`` and ``test_mode`` free. The padding is not
-       implemented yet.
+       SDC leaves ``scan_en`` and ``test_mode`` free. As built,
+       ``flow/clock_balance.tcl`` pads lanes, ungated branch inputs and
+       ungated leaves; on run cts13 no port register lies beyond 50 ps in
+       any mode or corner (placement parasitics).
      - timing: port_skew in every mode and corner (open until measured),
        ``checks/port_skew.tcl``, hold in ``shift``
    * - DR7
@@ -130,12 +132,13 @@ own checks.
        macro inputs still need hold buffers in the collar channels.
      - minor
      - Macro clocks 70 to 80 ps early, a 0.5 um row halo, and the compare
-       logic moves north if a channel passes 60%. As built, each lane's
-       macros hang on one buffer at the root of the lane's gated clock, early
-       by about the depth of the lane's tree, on a trunk and three leaf buffers, and the channels are 27.32 um
-       wide with three lanes, held to 35% density in global placement. On
-       run cts6 (placement parasitics) the banks lead the mean register
-       arrival by 63.4 to 71.8 ps and the row buffers by 73.7 to 75.6 ps.
+       logic moves north if a channel passes 60%. As built, the channels are
+       27.32 um wide with three lanes and hold only the collars, in a fence
+       of their own (about 113 um2 a bank). Each lane's macros hang on three
+       leaf buffers, each behind a root buffer beside the lane's clock gate,
+       whose master and pads the flow chooses from measured arrivals: on run
+       cts13 (placement parasitics) the nine leaves lead the mean register
+       arrival by 74.2 to 79.1 ps at SS (late arrivals).
      - placement density map, timing: hold at FF, macro clock offset on the
        routed design (not yet measured)
    * - DR15

@@ -639,8 +639,17 @@ and corner. The plan expected them early against the gated registers and pads
 their branches after the tree. The first tree showed the opposite: the tree
 builder keeps the three lane gates on a tree of their own, apart from the
 1,031 ungated registers, and the ungated registers arrived about 317 ps after
-the gates (runs/cts3.rst). Balancing the two is open, and
-``checks/port_skew.tcl`` and sign-off measure it.
+the gates (runs/cts3.rst). ``flow/clock_balance.tcl`` therefore balances
+after the tree, from the flow's own arrivals: a lane whose registers run
+ahead of the port registers gets buffers ahead of its clock gate; where the
+lanes run behind, the ungated branch inputs get buffers until the port
+registers' mean meets the mean of all registers; then each leaf of the
+ungated branches whose port registers all run early gets buffers after its
+leaf buffer (about 20 ps each), as many as make its port registers' worst
+offset smallest. On run cts13 that took the port registers from 69.2 ps
+ahead of the mean at SS to a worst of +13.4 ps at SS and +43.7 ps at FF
+(``make check-port-skew``, placement parasitics). ``checks/port_skew.tcl``
+and sign-off measure it on the final layout.
 
 Scan
 ====
