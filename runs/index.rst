@@ -290,11 +290,11 @@ taps and repair buffers, without fill and decap, plus macros.
      - route9.rst
    * - route9
      - grt12's database (f00e57d's route hooks)
-     - detailed route, iterations 0 to 2 (running)
+     - detailed route, iterations 0 to 5 (still running at the landing)
      - 
      - 
      - 
      - 
-     - 91,367, 43,798, 38,821 after iterations 0 to 2
+     - 91,367 after iteration 0, 21,970 after iteration 5, 69% in the lane columns by the band
      - 
      - route9.rst

@@ -80,6 +80,18 @@ floorplan, route6's database) beside them:
      - 38,821
      - 20
      - 37,528
+   * - 3
+     - 26,611
+     - 34
+     - 21,740
+   * - 4
+     - 23,519
+     - 30
+     - 18,230
+   * - 5
+     - 21,970
+     - 25
+     - 15,768
 
 After iteration 2, by layer (markers of the router's table)::
 
@@ -90,7 +102,45 @@ After iteration 2, by layer (markers of the router's table)::
     Short                0   4499    283   2471     62   2031     55    360     13    189      2      4
     eolKeepOut           0   7071      0   4048      0   5038      0   1334      0    309      0      9
 
-Peak memory 41.9 GB. So far the counts follow route8's closely: emptying
-the channels of lane logic has not, by iteration 2, changed how fast the
-router converges. The router writes its marker file only at iteration 5, so
-where the markers lie on the new floorplan was not read.
+Peak memory 41.9 GB. The counts follow route8's, somewhat above them from
+iteration 1 on: emptying the channels of lane logic has not changed how fast
+the router converges. The run was still going (iteration 6) when the session
+landed.
+
+Where the markers lie
+---------------------
+
+The router's marker file after iteration 5 (``5_route_drc.rpt-5.rpt``, 21,970
+markers), binned by the floorplan's geometry with a short script that was
+run here and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers
+   * - lane columns north of the band (lanes 0, 1, 2)
+     - 4,238, 6,945, 4,030 (69%)
+   * - collar fences in the channels
+     - 6,705 (30.5%)
+   * - strips in front of the pin edges
+     - 17
+   * - over the banks
+     - 35
+
+By height, 12,947 lie between y = 80 and 100 um (the top of the band, the
+pass-through rows and the first 14 um of the columns) and 6,294 between 30
+and 50 um (the collar patches in the channels). North of the band they
+gather in one 20 um column a lane: x = 40 to 60, 160 to 180 and 280 to
+300 um, west of each row buffer, over the lane's first channel and bank 1.
+By source net, the neighbor fetch is named in 21,902 markers, lane-level nets
+(the banks' read data among them) in 7,406, the collars of banks 0 and 1 in
+8,145 and the row buffer's collar in 1,347. By layer: M2 7,884, M4 5,346,
+M3 5,279; by kind: end-of-line keep-out 9,643, shorts 6,540.
+
+So the router is fighting the neighbor fetch where it gathers the four
+banks' and the row buffer's read data just north of the band, and the
+collar patches that the placer packs at full density beside the middle
+banks' pins. The next change spreads both (a lower density for the fetch
+and the collars, or their cells padded) and is judged by a short detailed
+route before a full one.

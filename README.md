@@ -37,7 +37,7 @@ figure measured, the commit and the run that gave it.
 | floorplan and settings | the check's rules | all 18 rules pass, lane columns and channel fences included; utilisation 53.5% placed; the negative test fails as it must | f00e57d, place13, `make check-floorplan` | closed at placement |
 | constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | f00e57d, place13 | closed at placement |
 | static IR drop | 2.5% a rail | not measured | | open |
-| routing on M2 to M7, DRC, LVS | no violation | global route without overflow on place13 (grt13, 1,323,163 um) and place12 (grt12); detailed routing of place12's database (run route9, 8 threads): ROUTE9_FIGURES; route8 on the old floorplan: 88,268, then 15,768 after iteration 5, 98% in the collar channels | grt13, route9, route8 | open: not routed |
+| routing on M2 to M7, DRC, LVS | no violation | global route without overflow on place13 (grt13, 1,323,163 um) and place12 (grt12); detailed routing of place12's database (run route9, 8 threads): 91,367 violations after the first iteration, 21,970 after the sixth, 69% of them in the lane columns just north of the band and 30% in the collar patches, nearly all naming the neighbor fetch; route8 on the old floorplan: 88,268, then 15,768 after iteration 5, 98% in the collar channels | grt13, route9, route8 | open: not routed |
 
 There is no routed database yet, so no GDS, extraction, hand-off views or
 whole sign-off run (`make signoff`). The floorplan changed in this pass
@@ -59,17 +59,24 @@ not found). Shift-mode hold at sign-off will judge it.
 
 Detailed routing is the main open item. The route needs about 48 GB of
 memory with swap behind it: the router's peaks come from its batches of
-work, not from its thread count, and reached 41 to 44 GB (we added 40 GB of
-swap by hand; the flow does not set it up). On the old floorplan (run route8)
+work, not from its thread count, and reached 41 to 44 GB (40 GB of
+swap was added by hand; the flow does not set it up). On the old floorplan (run route8)
 the violations fell slowly, 88,268 after the first iteration and 15,768
 after the sixth, with 98% of them in lane 1's collar channels. On the new
 floorplan (run route9, on the database of runs place12, cts12 and grt12,
 which differs from place13's in the merge's fence, the second repair after
-legalisation and the clock tree's port padding) the counts so far follow
-route8's: 91,367 after the first iteration, 43,798 and 38,821 after the
-next two (runs/route9.rst), so emptying the channels of lane logic has not
-yet changed how fast the router converges. Where its markers lie was not
-read: the router writes them only at iteration 5.
+legalisation and the clock tree's port padding) the counts follow
+route8's, somewhat above them: 91,367 after the first iteration, then
+43,798, 38,821, 26,611, 23,519 and 21,970 (runs/route9.rst), so emptying the
+channels of lane logic has not changed how fast the router converges. After
+iteration 5 (21,970), 69% of the markers lie in the lane columns just north
+of the band, west of each row buffer, and 30% in the collar patches in the
+channels; the neighbor fetch's nets are named in nearly all of them. The
+fetch, which gathers four banks' and the row buffer's read data there, and
+the collars, packed at full density beside the middle banks' pins, are the
+next thing to spread.
+
+
 
 The die of 368.28 x 184.14 um is the outline for RTL freeze: with every repair
 buffer in, the cells and macros of route6 filled 54.08% of the core, the
