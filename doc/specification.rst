@@ -744,7 +744,13 @@ lane are kept in an exclusive fence of their own over its two channels,
 which leaves a 3 um strip in front of each pin edge (``PIN_EDGE_KEEP``) free
 for the pins' wires; before global routing, ``flow/grt_pre.tcl`` moves out
 any cell that legalisation or repair put into a strip and clears the grid's
-vias there. The neighbor fetch and the rest of the lane sit north of the
+vias there. It then spreads the patches that placement leaves packed (the
+collars against their fence's edge beside the middle banks' pins, and the
+neighbor fetch beside each row buffer's pin edge): every cell in a 4 x 4 um
+bin whose cells fill more than 75% of its rows gets two sites of padding on
+each side, the design is legalised, and this repeats for the bins around
+until none is left to pad or six rounds have run (``flow/density_spread.tcl``).
+The neighbor fetch and the rest of the lane sit north of the
 band. Earlier floorplans shared the channels with the lane's own fence and
 held them to 35% density during global placement: the placer then filled
 them with the neighbor fetch, symbol map, packers and FIFO, and 98% of

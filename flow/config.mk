@@ -95,6 +95,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
+# Detailed routing stops after its fifth iteration, whatever is left, so that
+# the flow reaches GDS and the whole sign-off run in about five hours: its
+# iterations took 20 to 34 minutes each on eight threads (run route9). The
+# violations left stand in signoff/pending with their count.
+export DETAILED_ROUTE_END_ITERATION ?= 5
+
 export SKIP_REPORT_METRICS = 1
 # The detailed router's net order (its only user). With 7 its first iteration
 # found no path to three pins of lane 0's row buffer, with 3 and 1 to 26 and 14

@@ -7,10 +7,10 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/base
 # Thread counts are pinned, since a run repeats exactly only at the same count:
 # seven for the stages up to the clock tree, so that two placements can run
-# side by side on the 15 cores, and ten for routing and the final stage,
-# which leaves room for a placement on four cores beside them.
+# side by side on the 15 cores, global routing included, and twelve for
+# detailed routing and the final stage, which leave three cores for the rest.
 NUM_CORES ?= 7
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 12
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -49,7 +49,7 @@ ROUTE_ENV = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_deca
 flow-grt:
 	$(ORFS) 5_1_grt
 
-flow-route:
+flow-route: flow-grt
 	test -f $(JEMALLOC) || { echo "flow-route: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }
 	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
@@ -94,6 +94,6 @@ VIEWS ?= $(FLOW_BUILD)/views
 views: flow-final
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner FLOW_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS) \
+	  cd $(PROJECT_ROOT) && VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS) \
 	    openroad -exit -no_init flow/views.tcl > $(VIEWS)/views_$$corner.log || exit 1; \
 	done

@@ -9,6 +9,11 @@
 # again incrementally). Run route7 and route8 cleared the strips before
 # detailed routing and then routed the whole design globally a second time.
 source [file join [file dirname [info script]] pin_edge_keepout.tcl]
+# Then spread the patches that placement packed, and that clearing the strips
+# packed further, keeping the strips clear (run route9's markers gathered in
+# them).
+source [file join [file dirname [info script]] density_spread.tcl]
+::density_spread $block $keep_zones
 source [file join [file dirname [info script]] pin_edge_clear.tcl]
 
 # Repair at global route (the stage's own repair_design and repair_timing)
