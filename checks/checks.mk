@@ -102,3 +102,11 @@ check-port-skew:
 check-port-skew-negative:
 	$(call expect_failure,check-port-skew,cd $(PROJECT_ROOT) && SKEW_PS=1 SKEW_DB=$(CTS_ODB) \
 	  SKEW_SPEF_DIR=$(if $(CHECK_SPEF),$(dir $(CHECK_SPEF)),) FLOW_HOME=$(FLOW_HOME) checks/port_skew.sh,port_skew)
+
+# Four-state run after reset on the RTL (DR4), and its broken copies
+.PHONY: four-state four-state-negative
+four-state:
+	cd $(PROJECT_ROOT) && OUT=$(CHECKS_BUILD)/four_state checks/four_state/run.sh
+
+four-state-negative:
+	cd $(PROJECT_ROOT) && OUT=$(CHECKS_BUILD)/four_state_negative checks/four_state/run.sh --negative
