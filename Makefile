@@ -18,9 +18,10 @@ model:
 docs:
 	for file in doc/*.rst; do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
-# Bench, design rules and mutants on the RTL
+# Bench, design rules, coverage and mutants on the RTL (coverage since the
+# RTL freeze; README, RTL freeze)
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed database
 early: flow-place

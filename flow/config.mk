@@ -95,10 +95,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
-# Detailed routing stops after its fifth iteration, whatever is left, so that
-# the flow reaches GDS and the whole sign-off run in about five hours: its
-# iterations took 20 to 34 minutes each on eight threads (run route9). The
-# violations left stand in signoff/pending with their count.
+# Detailed routing stops after iteration 5 (six iterations, 0 to 5), whatever
+# is left, so that the flow reaches GDS and the whole sign-off run in about
+# five hours: its iterations took 16 to 30 minutes each on twelve threads
+# (run route10). The violations left stand in signoff/pending with their count.
 export DETAILED_ROUTE_END_ITERATION ?= 5
 
 export SKIP_REPORT_METRICS = 1

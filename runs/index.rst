@@ -298,3 +298,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - 91,367 after iteration 0, 21,970 after iteration 5, 69% in the lane columns by the band
      - 
      - route9.rst
+   * - grt14
+     - 07dc7c6's spreading over the whole core (cts13's database)
+     - global route (failed: overflow)
+     - 
+     - 
+     - 
+     - 53 after 30 iterations, 1,664,804 um
+     - 
+     - 
+     - route10.rst
+   * - grt15
+     - 07dc7c6 (cts13's database)
+     - global route and its repair
+     - +0.045 (flow view, scan enables held at 0)
+     - 
+     - -14.5 (flow view, scan input pins left by the repair)
+     - 0 (11 iterations, 1,344,855 um)
+     - 
+     - 36,324 (55.09% of the core)
+     - route10.rst
+   * - route10
+     - 07dc7c6 (grt15's database)
+     - detailed route stopped after iteration 5; fill, final report, GDS; whole sign-off run
+     - -24.5 (extracted, sign-off)
+     - -276
+     - -24.7 at FF func (scan inputs); -284 shift at SS (register port)
+     - 
+     - 79,305 after iteration 0, 14,967 after iteration 5, 98% north of the band around the row buffers
+     - 36,324 (55.09% of the core)
+     - route10.rst

@@ -11,82 +11,116 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run place13: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right)](runs/placed.png)
 
+![routed layout, run route10 (the final report's routing view, scaled down): the white patches are the 14,967 routing violations left after iteration 5, around the three row buffers](runs/routed.png)
+
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | b52e332, `signoff --only bench` | closed on RTL |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro | b52e332, `+test=mbist`, `+test=mbist_stuck` | closed on RTL; on cts5's netlist in gatesim (below) |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 100% branches; 29 of 30 and 19 of 20 (mutant 14, the range register's reset value, never reaches an output; mutant 110, a row-buffer read in the first plane, whose data the fetch masks there, since that plane has no plane below) | dfe22b9, `signoff --only lock,design,bench,coverage,mutants` (run place10) | closed on RTL; both survivors are equivalent by our reasoning, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 22 of 22 items (11 runs on the synthesised netlist and on cts5's netlist) | 03a00d8 netlist, run in runs/netlist_probe.rst | closed before routing; not run on a routed netlist |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, cts5's netlist | runs/netlist_probe.rst | closed before routing |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the synthesised netlist of 2baa1af (packed register arrays), 33 of 53,650 points on random cycles; cts5's older netlist failed 4 of 6 | 2baa1af, run place8 (runs/place8.rst) | open until run on a routed netlist (pending) |
-| structure, crossings | nothing unlisted | pass once the crossings and unread write bits were listed | 184e342, runs/netlist_probe.rst | closed before routing |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies | b52e332, `checks/four_state/run.sh` | closed on RTL |
-| size | at most 97,500 logic cells | 116,660 logic cells, 128,450 in all | b52e332, `signoff --only size` | open (pending) |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | placed, ideal clocks: +0.51 ps, TNS 0 (`make flow-placed-timing`); after the tree and repair +0.165 ps, at global route after repair +0.274 ps (flow view, scan enables held at 0) | f00e57d, place13; 5c7dd05, cts13, grt13 | placed bar of -50 ps met; sign-off open (not routed) |
-| hold at FF, every mode | 0 | +0.069 ps after the tree (1,412 hold buffers); -16.2 ps at global route, 30 scan inputs that the repair left (flow view, scan enables free) | 5c7dd05, cts13, grt13 | open: not extracted |
-| shift at 200 MHz | WNS 0 | +949.4 ps placed, ideal clocks | f00e57d, place13 | open: not routed |
-| port-register skew | within 50 ps of the mean | cts13 tree (placement parasitics, clock wires on M5): worst +13.4 ps at SS and +43.7 ps at FF, none of 834 beyond 50 ps in any mode; insertion 375 to 523 ps at SS (mean 452) | 5c7dd05, cts13, `make check-port-skew` | passes on the tree; open until extracted |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 74.2 to 79.1 ps over the nine leaves (banks and row buffers), late arrivals at SS, placement parasitics | 5c7dd05, cts13 | met on the tree; open until extracted |
-| 50 ps setup margin at macros | 50 ps | 538.9 ps in, 642.7 ps out (placed, ideal clocks; 192 macro input pins untimed) | f00e57d, place13, `checks/macro_margin.tcl` | open: not read on extracted parasitics |
-| SLVT share | at most 35% of cells | 24.2% (placed) | f00e57d, place13, `checks/vt_share.tcl` | open until routed |
-| utilisation, 2:1 outline | 54%, die twice as wide as tall | 54.08% of the 365.04 x 181.44 um core on the 368.28 x 184.14 um die, with every cell of the routed netlist (35,819 um2 with the macros) | 184e342, route6 (`checks/utilization.tcl` on 5_1_grt.odb) | closed on the routed netlist |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,060 to 1,061 flops (0.09%), 16,975 flops, three lockup latches | f00e57d, place13 | closed at placement; flush not run on the routed netlist |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; route10 (07dc7c6), gatesim | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 100% branches; 29 of 30 and 19 of 20 (mutant 14, the range register's reset value, never reaches an output; mutant 110, a row-buffer read in the first plane, whose data the fetch masks there, since that plane has no plane below) | dfe22b9, `signoff --only lock,design,bench,coverage,mutants` (run place10); bench, coverage and mutants pass again in route10's whole run (survivor 110 noted) | closed on RTL; both survivors are equivalent by our reasoning, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 22 of 22 items: the eleven runs on the synthesised netlist and on the routed netlist, the MBIST run included | route10 (07dc7c6), whole `make signoff-record` | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist (scan_en and test_mode at 0) | route10 (07dc7c6), whole `make signoff-record` | closed |
+| netlist against the RTL (rtl) | proved | passes on the routed netlist; 54 of 53,722 compare points rest on 20,000 random cycles, not a full proof | route10 (07dc7c6), whole `make signoff-record` | closed by the check (the two pending rows are gone) |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | route10 (07dc7c6), whole `make signoff-record` | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 07dc7c6, RTL of dfe22b9 | closed on RTL (see the weaknesses below) |
+| size | at most 97,500 logic cells | 116,360 logic cells in the routed netlist | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | -24.5 ps, 48 endpoints, TNS -276 ps (main reset synchroniser to lane 2's coded packer), extracted; +0.045 ps in the flow view at global route (grt15) | route10 (07dc7c6), whole `make signoff-record` | open (pending): no repair after routing yet |
+| hold at FF, every mode | 0 | func and mbist -24.7 ps at FF (79 scan inputs, worst the row buffer's read register to the fetch's `row_waddr[2]` SI); shift -284 ps at SS and -225 ps at FF at the register port's crossing (13 to 92 endpoints) | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
+| shift at 200 MHz | WNS 0 | setup met in shift at every corner; hold misses as above | route10 (07dc7c6), whole `make signoff-record` | open (hold) |
+| port-register skew | within 50 ps of the mean | sign-off's clocks check: +56.7 ps at SS (12 of 841 over), +66.3 at TT, +74.2 at FF, worst `u_passthrough/out_data[38]`; our `make check-port-skew` on the same parasitics reads +114.8 ps at SS with 514 over (the two disagree; cause not found) | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 74.2 to 79.1 ps over the nine leaves (banks and row buffers), late arrivals at SS, placement parasitics | 5c7dd05, cts13 | met on the tree; not yet read on route10's extracted parasitics |
+| 50 ps setup margin at macros | 50 ps | 393.1 ps in, 581.9 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route10 (07dc7c6), whole `make signoff-record`, `make check-macro-margin` | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.31% of 130,994 cells | route10 (07dc7c6), whole `make signoff-record`, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54%, die twice as wide as tall | 55.09% of the 365.04 x 180.63 um core (36,324.0 um2 of cells, taps and macros); the 54% outline is 372.06 x 186.03 um | route10 (07dc7c6), whole `make signoff-record`, `make check-utilization` | open: the check fails (55.09% against 53 to 55); the die moves to the 54% outline at the next floorplan |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,060 to 1,061 flops; the flush through all 16 chains of the routed netlist passes (1,126 bits a chain), and fails on chains 2 and 9 with two flops swapped | route10 (07dc7c6), whole `make signoff-record`, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass, lane columns and channel fences included; utilisation 53.5% placed; the negative test fails as it must | f00e57d, place13, `make check-floorplan` | closed at placement |
 | constraints before routing | `signoff --early` | lock, placement, exceptions, constrained, sdc pass | f00e57d, place13 | closed at placement |
-| static IR drop | 2.5% a rail | not measured | | open |
-| routing on M2 to M7, DRC, LVS | no violation | global route without overflow on place13 (grt13, 1,323,163 um) and place12 (grt12); detailed routing of place12's database (run route9, 8 threads): 91,367 violations after the first iteration, 21,970 after the sixth, 69% of them in the lane columns just north of the band and 30% in the collar patches, nearly all naming the neighbor fetch; route8 on the old floorplan: 88,268, then 15,768 after iteration 5, 98% in the collar channels | grt13, route9, route8 | open: not routed |
+| static IR drop | 2.5% a rail | 5.06% VDD, 6.27% VSS at lane 0's row buffer, bump-site sources | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
+| routing on M2 to M7, DRC, LVS | no violation | detailed routing stopped after iteration 5 with 14,967 violations, 98% north of the band around the row buffers (79,305 after iteration 0; route9 91,367 and 21,970); DRC fails 14 of 17 judged rules there; LVS 252 shorts | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
 
-There is no routed database yet, so no GDS, extraction, hand-off views or
-whole sign-off run (`make signoff`). The floorplan changed in this pass
-(runs/place11.rst): each collar channel now holds only the collars of its two
-banks, in a fence of their own clear of a 3 um strip in front of each pin
-edge, the lane logic stays in the lane columns above the band, and the merge
-is fenced beside the `m_axis` pins. The RTL of dfe22b9 places at +0.51 ps at
-SS with ideal clocks (run place13). Its clock tree (run cts13,
-runs/cts11.rst) hangs every macro leaf 74.2 to 79.1 ps ahead of the mean
-register arrival, the plan's window, and pads the ungated branches so that
-the port-register check passes in every mode and corner. Global routing of
-this placement has no overflow (run grt13). After its repair
-(612 buffers for slew, setup repaired with the scan enables held at 0), setup
-in the flow view is +0.274 ps; hold is -16.2 ps at 30 scan inputs (worst
-`g_lane[1].u_lane/u_fetch/row_waddr[2]`, one chain step from the row
-buffer's read register; the same step meets +8.5 ps with placement
-parasitics), which the hold repair left (RSZ-0066, no buffer inserted, cause
-not found). Shift-mode hold at sign-off will judge it.
+This pass took the design to a routed database and GDS (run route10,
+runs/route10.rst), dirty as it is. Before global routing, the collar cells
+that placement packed against their fence's edge are spread over the
+channels (`flow/density_spread.tcl`, run grt15); spreading the lane
+columns as well made global routing overflow (run grt14). Global routing
+then had no overflow, and setup after its repair was +0.045 ps in the flow
+view. Detailed routing stops after iteration 5 (`DETAILED_ROUTE_END_ITERATION`
+in `flow/config.mk`), so that the flow and a whole sign-off run fit in one
+working session: 79,305 violations after the first iteration and 14,967
+after the sixth (route9: 91,367 and 21,970). The channels now route (238
+markers in the band, against 6,705 in the collar channels in route9); 98%
+of what is left lies north of the band around the three row buffers, where
+the neighbor fetch gathers the banks' and the row buffer's read data and the
+row buffer blocks M1 to M4 in the middle of it. Moving each row buffer to
+one side of its lane, along the band's top edge as the plan places it, is
+the next change. Detailed routing needs about 45 GB at its peak (iteration
+0, twelve threads, jemalloc); 40 GB of swap was added by hand, and the flow
+does not set it up.
 
-Detailed routing is the main open item. The route needs about 48 GB of
-memory with swap behind it: the router's peaks come from its batches of
-work, not from its thread count, and reached 41 to 44 GB (40 GB of
-swap was added by hand; the flow does not set it up). On the old floorplan (run route8)
-the violations fell slowly, 88,268 after the first iteration and 15,768
-after the sixth, with 98% of them in lane 1's collar channels. On the new
-floorplan (run route9, on the database of runs place12, cts12 and grt12,
-which differs from place13's in the merge's fence, the second repair after
-legalisation and the clock tree's port padding) the counts follow
-route8's, somewhat above them: 91,367 after the first iteration, then
-43,798, 38,821, 26,611, 23,519 and 21,970 (runs/route9.rst), so emptying the
-channels of lane logic has not changed how fast the router converges. After
-iteration 5 (21,970), 69% of the markers lie in the lane columns just north
-of the band, west of each row buffer, and 30% in the collar patches in the
-channels; the neighbor fetch's nets are named in nearly all of them. The
-fetch, which gathers four banks' and the row buffer's read data there, and
-the collars, packed at full density beside the middle banks' pins, are the
-next thing to spread.
+The whole sign-off run on this build (`make signoff-record`, all three modes
+at SS, TT and FF, parasitics extracted by the command) ended **SIGNOFF FAIL**:
+19 checks pass, among them bench, coverage, mutants, gatesim on the routed
+netlist (the MBIST run included), equiv, structure, crossings, placement,
+macros, grid, power, parasitics, corners, constrained, exceptions, sdc and
+goals; rtl now passes on the routed netlist, and failed only on its two
+pending rows, which had said it was not yet run and are gone. Failed:
+routing (14,960 violations), drc (14 of 17 judged rules, in the same
+places), lvs (252 shorts), slack (setup -24.5 ps at SS in func and mbist;
+hold -24.7 ps at FF on scan inputs in func and mbist, -284 ps in shift at
+the register port's crossing), clocks (port-register skew +56.7 ps at SS,
++74.2 ps at FF; clock slew 75.7 ps at TT on two pins), electrical (830 pins
+over the slew limit at SS) and ir (5.06% VDD, 6.27% VSS at lane 0's row
+buffer); size stays open. Antenna is not applicable (the kit has no antenna
+rules), and record wrote runs/signoff.csv (the command's output, committed
+as written). Every miss now stands in `signoff/pending` with its figure and
+cause; the run was not repeated with those rows in place, so its verdict
+stays FAIL on record, and the next whole run should read OPEN unless
+something new fails. Our own scripts on this build: the scan flush through
+all 16 chains, the macro margin and the SLVT share pass, and each fails on
+its bad input; the utilisation check fails (55.09% against 53 to 55%), and
+the port-skew script fails too, reading a larger skew than sign-off
+(+114.8 ps at SS, where sign-off reads +56.7 ps on the same parasitics; the
+cause is not found, and sign-off's figure is the one that counts).
 
+## RTL freeze
 
+The RTL is frozen from the commit that declares this section: rtl/ is that
+of dfe22b9, unchanged since. From here on CI also runs coverage
+(`make function`: `signoff run --only lock,design,bench,coverage,mutants`),
+and an RTL change needs a reason from a report, a review or a failing test.
+The freeze is declared with one item open that would call for RTL work:
+size (116,660 logic cells against the bar of 97,500, `signoff/pending`).
 
-The die of 368.28 x 184.14 um is the outline for RTL freeze: with every repair
-buffer in, the cells and macros of route6 filled 54.08% of the core, the
-plan's utilisation, and place13 fills 53.5% placed. The logic checks ran on
-the unrouted netlist of run cts5 (runs/netlist_probe.rst): equiv and gatesim
-pass; rtl passes on the synthesised netlist of 2baa1af. The design is flat,
-so flat timing across a hierarchy does not apply. Open items with their
-figures stand in `signoff/pending`; runs/index.rst lists every run.
+Routed area of this pass (run route10, `checks/utilization.tcl` on
+`6_final.odb`): standard cells with taps and repair buffers 18,768.0 um2
+(130,994 cells and 8,447 taps), macros 17,556.0 um2, together 36,324.0 um2,
+without fill and decap; 55.09% of the 365.04 x 180.63 um core of the
+present 368.28 x 184.14 um die. The 2:1 outline that gives 54% is
+372.06 x 186.03 um (`FLOOR_HEIGHT` 186.03 on the row grid, 53.96%), which
+becomes the die-area goal; the flow still builds the 368.28 x 184.14 um die
+of this pass until the floorplan is moved to it.
+
+The design is flat, so flat timing across a hierarchy does not apply. Open
+items with their figures stand in `signoff/pending`; runs/index.rst lists
+every run.
 
 ## Known weaknesses of the checks
+
+- `make check-port-skew` reads a larger port-register skew than sign-off's
+  clocks check on the same extracted parasitics of run route10 (+114.8 ps
+  against +56.7 ps at SS, 514 against 12 registers over 50 ps); with
+  placement parasitics (cts13) it had read +13.4 ps. The cause is not
+  found; sign-off's figure is the one that counts.
+
+- The four-state run's log shows the frequency model's full-total assertion
+  failing in every lane in the first six cycles of the power-up phase,
+  before the bench's first reset: the pins start released, so the reset
+  synchronisers release at once while the lanes' registers are still
+  unknown. The check judges the outputs after reset only and passes; the
+  assertion lines are printed with it.
 
 - The BIST start sweep in `+test=bist_traffic` meets every cycle of a lane's
   eight-cycle idle wait by holding a warm-up brick's output one cycle longer
@@ -127,16 +161,20 @@ PASS from `signoff run signoff/gazelle_fpc.toml` signs the block off.
     make ci
 
 This runs the model's tests, the document check, `signoff run --only
-lock,design,bench,mutants`, the flow through placement, the floorplan check
+lock,design,bench,coverage,mutants` (coverage since the RTL freeze), the flow through placement, the floorplan check
 and its negative test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it. The flow through placement
 takes about 22 minutes on 7 cores (run place13: floorplan and grid 2
 minutes, global placement with scan stitching 12, repair and legalisation 8),
 so CI as a whole runs over the 20 minutes that it aims at.
 
-`make signoff` rebuilds every result from a clean checkout: the flow to GDS,
-the hand-off views (`make views`), the whole sign-off run and our own scripts
-(`make own-checks`). It takes hours and runs outside CI. At present it stops
-in detailed routing, whose violations fall too slowly (runs/route8.rst), so it
-has not yet run to the end. `make signoff-record` is the same sign-off run with `--record`, which
+`make signoff` is the one command that rebuilds and signs off from a clean
+checkout: the flow to GDS (`make flow-final`), the hand-off views
+(`make views`), the whole sign-off run and our own scripts
+(`make own-checks`). On this machine the flow took about four hours
+and ten minutes (synthesis, floorplan and placement 28 minutes, clock tree
+13, global route 50, detailed route 2 h 32 min, fill, final report and GDS
+7; logs of runs place13, cts13, grt15 and route10), and the sign-off run
+took 46 minutes at ten jobs (its longest check, routing, 2,757 s). It runs outside CI; it needs about 45 GB of memory in detailed routing.
+`make signoff-record` is the same sign-off run with `--record`, which
 writes the run's main figures to runs/signoff.csv for the record check.
