@@ -7,11 +7,13 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/base
 # Thread counts are pinned, since a run repeats exactly only at the same count:
 # seven for the stages up to the clock tree, so that two placements can run
-# side by side on the 15 cores, global routing included, and ten for
+# side by side on the 15 cores, global routing included, and eight for
 # detailed routing and the final stage. Detailed routing's first iteration
-# peaked at 44.7 GB on twelve threads (route10) and 42.9 GB on ten (route11).
+# peaked at 44.7 GB on twelve threads (route10) and 42.9 GB on ten (route11),
+# against about 40 GB that a 48 GB machine without swap leaves; run route12
+# measures eight (runs/route12.rst).
 NUM_CORES ?= 7
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 8
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
