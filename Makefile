@@ -23,7 +23,7 @@ docs:
 # DOC_RUN names the run in the tables
 DOC_RUN ?= $(error name the run whose database this is, DOC_RUN=...)
 doc-tables:
-	TABLES_DB=$(FLOW_RESULTS)/6_final.odb TABLES_SCAN=$(FLOW_REPORTS)/scan_chains.txt TABLES_RUN=$(DOC_RUN) \
+	TABLES_DB=$(FINAL_RESULTS)/6_final.odb TABLES_SCAN=$(FLOW_REPORTS)/scan_chains.txt TABLES_RUN=$(DOC_RUN) \
 	  openroad -exit -no_init doc/tables.tcl
 
 # Bench, design rules, coverage and mutants on the RTL (coverage since the
@@ -42,8 +42,9 @@ power-sources: flow-floorplan
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_DB_NAME=2_floorplan.odb \
 	  openroad -exit -no_init flow/bump_sources.tcl
 
-# Whole sign-off from a clean checkout: flow to GDS, views, the command, our own scripts
-signoff: flow-final views signoff-run own-checks
+# Whole sign-off from a clean checkout: flow to GDS, the post-route ECO, views,
+# the command, our own scripts
+signoff: flow-final flow-eco views signoff-run own-checks
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gazelle_fpc

@@ -115,54 +115,58 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair
-# Changed nets take global-route parasitics; every other net keeps its
-# extracted ones until the routed database is extracted again.
+# Incremental global routing follows every change from here on.
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing_helper -setup
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing_helper -hold
 
-# Scan-input delay cells
-# repair_timing leaves hold misses on scan inputs (RSZ-0066) although the
-# path through the driver has hundreds of ps of setup, so each one gets an
-# explicit delay cell ahead of its SI pin, up to three in series. HB1xp67 is
-# hidden from the resizer by the platform's DONT_USE_CELLS, but
-# insert_buffer takes a named master, one library's only (STA-0116 with
-# both corners' cells).
-set delay_cell [lindex [get_lib_cells -quiet */HB1xp67_ASAP7_75t_L] 0]
-if {$delay_cell eq ""} {
-  error "eco: no HB1xp67_ASAP7_75t_L in the loaded libraries"
-}
-set delay_count 0
-set other_ends {}
-for {set round 0} {$round < 3} {incr round} {
-  set scan_ends {}
-  set other_ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend scan_ends $pin
-    } else {
-      lappend other_ends [get_full_name $pin]
+# Clock slew
+# The ungated leaves' pads (BUFx12f) drive their leaf's registers, which can
+# lie far apart: on run route11 one pad drove 19 register clock pins over
+# 123 um, and the pin at the far end read 74.1 ps of clock slew at TT against
+# the specification's 60 ps. Each clock buffer that drives a register clock
+# pin over the goal at either corner becomes the strongest buffer, and the
+# pins are read again. The port-register offsets below are measured after
+# this.
+set clock_slew_goal 55.0
+proc ::eco_clock_slew_drivers {pins goal} {
+  set drivers {}
+  set worst 0.0
+  dict for {name pin} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || abs($slew) > 1e20} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $goal} {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        set driver_name [[$driver getInst] getName]
+        set before [expr {[dict exists $drivers $driver_name] ? [dict get $drivers $driver_name] : 0.0}]
+        dict set drivers $driver_name [expr {max($slew, $before)}]
+      }
     }
   }
-  if {![llength $scan_ends]} {
-    break
-  }
-  foreach pin $scan_ends {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name eco_si_delay_$delay_count -net_name eco_si_delay_net_$delay_count
-    incr delay_count
-  }
-  puts "eco: round $round, [llength $scan_ends] scan inputs under hold, a delay cell ahead of each"
+  return [list $worst $drivers]
 }
-puts "eco: $delay_count scan-input delay cells; [llength $other_ends] other hold endpoints left"
-foreach name [lrange $other_ends 0 19] {
-  puts "eco: hold left at $name"
+set all_clock_pins [::clock_balance::register_pins]
+lassign [eco_clock_slew_drivers $all_clock_pins $clock_slew_goal] worst_clock_slew slew_drivers
+puts [format "eco: register clock slew worst %.1f ps; %d clock drivers over %.0f ps" \
+  $worst_clock_slew [dict size $slew_drivers] $clock_slew_goal]
+set strongest [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+dict for {driver_name slew} $slew_drivers {
+  set driver [$block findInst $driver_name]
+  set was [[$driver getMaster] getName]
+  if {[string match BUF* $was] && $was ne [$strongest getName]} {
+    $driver swapMaster $strongest
+    puts [format "eco: clock driver %s (%.1f ps at its worst pin): %s -> %s" $driver_name $slew $was [$strongest getName]]
+  } else {
+    puts [format "eco: clock driver %s (%.1f ps at its worst pin) is %s, left" $driver_name $slew $was]
+  }
+}
+if {[dict size $slew_drivers]} {
+  lassign [eco_clock_slew_drivers $all_clock_pins $clock_slew_goal] worst_clock_slew slew_drivers
+  puts [format "eco: register clock slew worst %.1f ps after the change; %d clock drivers over %.0f ps" \
+    $worst_clock_slew [dict size $slew_drivers] $clock_slew_goal]
 }
 
 # Port-register clock pads
@@ -189,6 +193,73 @@ proc ::eco_stage_delay {inst_name} {
     dict set delays $corner [expr {($time - [dict get $in clk $corner]) * 1e12}]
   }
   return $delays
+}
+
+# The ungated branches' root pads (ungated_clock_pad_*) move every ungated
+# register together. Where the port registers' offsets over both corners are
+# centred late (run route11: up to +42.3 ps at SS and +54.9 ps at FF, all on
+# ungated leaves behind one root pad), root pads come out, as many as the
+# pad's measured delay gives for the centre, and the offsets are measured
+# again before the leaves are set.
+proc ::eco_offset_range {offsets} {
+  set high -1e9
+  set low 1e9
+  dict for {name corners} $offsets {
+    dict for {corner offset} $corners {
+      set high [expr {max($high, $offset)}]
+      set low [expr {min($low, $offset)}]
+    }
+  }
+  return [list $low $high]
+}
+proc ::eco_remove_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbNet_destroy $out
+}
+lassign [eco_offset_range $offsets] low high
+set centre [expr {($low + $high) / 2.0}]
+set root_pads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ungated_clock_pad_\d+_(\d+)$} [$inst getName] -> step]} {
+    lappend root_pads [list $step $inst]
+  }
+}
+set root_pads [lsort -integer -decreasing -index 0 $root_pads]
+puts [format "eco: port registers %+.1f to %+.1f ps from the mean over both corners, centre %+.1f ps; %d ungated root pads" \
+  $low $high $centre [llength $root_pads]]
+if {$centre > 8.0 && [llength $root_pads]} {
+  set root_delay [dict get [eco_stage_delay [[lindex $root_pads 0 1] getName]] [lindex $::env(CORNERS) 0]]
+  set remove [expr {min([llength $root_pads], round($centre / $root_delay))}]
+  # Pads of the highest step drive the branch; they go first
+  set removed_names {}
+  foreach entry [lrange $root_pads 0 [expr {$remove - 1}]] {
+    lappend removed_names [[lindex $entry 1] getName]
+    eco_remove_buffer [lindex $entry 1]
+  }
+  if {$remove > 0} {
+    set offsets [eco_offsets $port_names]
+    lassign [eco_offset_range $offsets] low high
+    puts [format "eco: %d ungated root pads of %.1f ps removed (%s), port registers %+.1f to %+.1f ps" \
+      $remove $root_delay [join $removed_names {, }] $low $high]
+    # The leaf groups are formed again, as their drivers may have changed
+    set groups {}
+    dict for {name corners} $offsets {
+      set clock_net [[sta::sta_to_db_pin [dict get $registers $name]] getNet]
+      dict lappend groups [[[$clock_net getFirstOutput] getInst] getName] $name
+    }
+  }
 }
 
 set pad_delays {}
@@ -273,6 +344,176 @@ dict for {driver names} $groups {
 }
 puts "eco: $pads_added clock pads added, $pads_removed removed"
 
+# Macro clock lead
+# The leaves and their pads were chosen at the clock tree on estimated wires,
+# and what the repairs and the routing did after that moves the lead: on run
+# route11's extracted parasitics the 18 macro clock pins led by 70.8 to
+# 89.9 ps, six beyond 80 ps (lane 1). Here each leaf outside the window takes,
+# on the routed parasitics, the master and pad count whose measured lead lies
+# nearest the window's middle. Masters are measured one by one on the leaf; a
+# pad is predicted at the leaf's own pad delay (or the typical 18 ps where it
+# has none) and the result is measured again. Late arrivals are the slow
+# corner's, as the lead is specified at SS.
+proc ::eco_leaf_leads {} {
+  set pins [::clock_balance::register_pins]
+  set mean [::clock_balance::late_mean $pins [dict keys $pins]]
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_clock_buffer_* [$inst getName]]} {
+      dict set leads [$inst getName] [::clock_balance::leaf_lead $inst $mean]
+    }
+  }
+  return [list $mean $leads]
+}
+set middle [expr {($::clock_balance::lead_low + $::clock_balance::lead_high) / 2.0}]
+lassign [eco_leaf_leads] register_mean leaf_leads
+set leads_moved 0
+dict for {leaf_name lead} $leaf_leads {
+  if {$lead >= $::clock_balance::lead_low + 1.0 && $lead <= $::clock_balance::lead_high - 1.0} {
+    puts [format "eco: macro leaf %s leads %.1f ps, kept" $leaf_name $lead]
+    continue
+  }
+  set leaf [$block findInst $leaf_name]
+  set master_was [[$leaf getMaster] getName]
+  set pads_was [::clock_balance::pad_count $leaf]
+  set pad_delay 18.0
+  if {$pads_was > 0} {
+    set pad_delay [dict get [eco_stage_delay "${leaf_name}_pad_[expr {$pads_was - 1}]"] \
+      [lindex $::env(CORNERS) 0]]
+  }
+  set best [list $master_was $pads_was $lead]
+  foreach master $::clock_balance::leaf_masters {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    set measured [::clock_balance::leaf_lead $leaf $register_mean]
+    for {set pads 0} {$pads <= $::clock_balance::max_pads} {incr pads} {
+      set predicted [expr {$measured - ($pads - $pads_was) * $pad_delay}]
+      if {abs($predicted - $middle) < abs([lindex $best 2] - $middle)} {
+        set best [list $master $pads $predicted]
+      }
+    }
+  }
+  lassign $best master pads predicted
+  $leaf swapMaster [[ord::get_db] findMaster $master]
+  ::clock_balance::set_pads $leaf $pads
+  incr leads_moved
+  puts [format "eco: macro leaf %s leads %.1f ps: %s with %d pads -> %s with %d pads, predicted %.1f ps" \
+    $leaf_name $lead $master_was $pads_was $master $pads $predicted]
+}
+if {$leads_moved} {
+  lassign [eco_leaf_leads] register_mean leaf_leads
+  dict for {leaf_name lead} $leaf_leads {
+    puts [format "eco: macro leaf %s leads %.1f ps after the change" $leaf_name $lead]
+  }
+}
+
+# Register clock against the register file
+# The reg_clk root pads were counted at the clock tree on estimated wires,
+# which overstate the clk tree's insertion more than the pad chain's: on run
+# route11's extracted parasitics the register bridge's reg_clk registers came
+# 116 ps after the register file's clk registers (shift hold -86.8 ps at SS
+# from scan_in[11], -32 ps on the acknowledge synchroniser). Pads nearest the
+# port are removed (or added) by the count that the chain's measured pad
+# delay gives, and the result is measured.
+proc ::eco_reg_clk_means {} {
+  set reg_pins {}
+  set file_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock [get_full_name $clocks]
+    if {$clock eq "reg_clk"} {
+      dict set reg_pins $cell $pin
+    } elseif {$clock eq "clk" && [string match u_reg_file/* $cell]} {
+      dict set file_pins $cell $pin
+    }
+  }
+  return [list [::clock_balance::mean $reg_pins [dict keys $reg_pins]] \
+    [::clock_balance::mean $file_pins [dict keys $file_pins]]]
+}
+set port_net [[$block findBTerm reg_clk] getNet]
+set reg_pads 0
+while {[$block findInst "reg_clk_pad_$reg_pads"] ne "NULL"} {
+  incr reg_pads
+}
+lassign [eco_reg_clk_means] reg_mean file_mean
+if {$reg_pads >= 2} {
+  set first [::clock_balance::arrival [get_pins "reg_clk_pad_[expr {$reg_pads - 1}]/A"]]
+  set last [::clock_balance::arrival [get_pins reg_clk_pad_0/Y]]
+  set reg_pad_delay [expr {($last - $first) / $reg_pads}]
+} else {
+  set reg_pad_delay 18.0
+}
+set reg_change [expr {-round(($reg_mean - $file_mean) / $reg_pad_delay)}]
+set reg_change [expr {max($reg_change, -$reg_pads)}]
+puts [format "eco: reg_clk registers %.1f ps, register file's clk registers %.1f ps, %d pads of %.1f ps, change %+d" \
+  $reg_mean $file_mean $reg_pads $reg_pad_delay $reg_change]
+for {set step 0} {$step > $reg_change} {incr step -1} {
+  incr reg_pads -1
+  ::clock_balance::unpad_root $port_net $reg_pads
+}
+for {set step 0} {$step < $reg_change} {incr step} {
+  ::clock_balance::pad_root $port_net $reg_pads
+  incr reg_pads
+}
+if {$reg_change != 0} {
+  lassign [eco_reg_clk_means] reg_mean file_mean
+  puts [format "eco: reg_clk registers %.1f ps with %d pads, register file's clk registers %.1f ps" \
+    $reg_mean $reg_pads $file_mean]
+}
+
+# Repair
+# Changed nets take global-route parasitics; every other net keeps its
+# extracted ones until the routed database is extracted again. The clock
+# steps above come first, so that hold is repaired against the clocks as
+# they will be built.
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing_helper -hold
+
+# Scan-input delay cells
+# repair_timing leaves hold misses on scan inputs (RSZ-0066) although the
+# path through the driver has hundreds of ps of setup, so each one gets an
+# explicit delay cell ahead of its SI pin, up to three in series. HB1xp67 is
+# hidden from the resizer by the platform's DONT_USE_CELLS, but
+# insert_buffer takes a named master, one library's only (STA-0116 with
+# both corners' cells).
+set delay_cell [lindex [get_lib_cells -quiet */HB1xp67_ASAP7_75t_L] 0]
+if {$delay_cell eq ""} {
+  error "eco: no HB1xp67_ASAP7_75t_L in the loaded libraries"
+}
+set delay_count 0
+set other_ends {}
+for {set round 0} {$round < 3} {incr round} {
+  set scan_ends {}
+  set other_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend scan_ends $pin
+    } else {
+      lappend other_ends [get_full_name $pin]
+    }
+  }
+  if {![llength $scan_ends]} {
+    break
+  }
+  foreach pin $scan_ends {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name eco_si_delay_$delay_count -net_name eco_si_delay_net_$delay_count
+    incr delay_count
+  }
+  puts "eco: round $round, [llength $scan_ends] scan inputs under hold, a delay cell ahead of each"
+}
+puts "eco: $delay_count scan-input delay cells; [llength $other_ends] other hold endpoints left"
+foreach name [lrange $other_ends 0 19] {
+  puts "eco: hold left at $name"
+}
+
 # Legalisation of new and resized cells alone
 set changed_insts {}
 set locked {}
@@ -328,6 +569,20 @@ puts "eco: [dict size $changed_insts] cells new, resized or moved; wires of $rer
 # four threads (runs/eco1.rst)
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+# The detailed router routes every net that has guides, over the wires it
+# already has: with the routed database's guides kept (run eco2) it assigned
+# tracks to about a million wires and counted 1.78 million violations at 30%
+# of its first iteration. Nets that keep their wires lose their guides, so
+# that only the nets whose wires were destroyed are routed.
+set guides_cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr guides_cleared
+  }
+}
+puts "eco: guides cleared on $guides_cleared nets that keep their wires"
 
 # Routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \

@@ -66,21 +66,40 @@ flow-final: flow-route
 	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # Post-route ECO (flow/eco.tcl) on the base variant's final database, as the
-# variant eco: its 6_1_fill.odb then takes the stock final report and GDS.
-# ECO_SOURCE names another build's results folder.
+# variant eco: its 6_1_fill.odb then takes the stock final report and GDS, and
+# its 6_final.* are the database that sign-off, the views and our own checks
+# read (FINAL_RESULTS). ECO_SOURCE names another build's results folder.
+# Each step is redone only when the content of its inputs changed (a SHA-1
+# stamp beside the outputs), since the stock steps go by file dates.
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
-flow-eco-db:
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc \
+  $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk
+ECO_STAMP = cat $(ECO_INPUTS) | sha1sum | cut -c1-40
+FINAL_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc | sha1sum | cut -c1-40
+flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)
 	test -f $(JEMALLOC) || { echo "flow-eco-db: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
-	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	stamp=$$($(ECO_STAMP)) || exit 1; \
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "flow-eco-db: inputs unchanged, $(ECO_RESULTS)/6_1_fill.odb kept"; exit 0; fi; \
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
 	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(ECO_RESULTS)/6_0_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	cp $(ECO_RESULTS)/6_0_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	echo $$stamp > $(ECO_RESULTS)/eco_inputs.sha1
 
 flow-eco: flow-eco-db
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	stamp=$$($(FINAL_STAMP)) || exit 1; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/final_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "flow-eco: inputs unchanged, $(ECO_RESULTS)/6_final.* kept"; exit 0; fi; \
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/final_inputs.sha1 && \
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	echo $$stamp > $(ECO_RESULTS)/final_inputs.sha1
 
 flow-placed-timing: $(addprefix flow-placed-timing-,$(FLOW_MODES))
 
@@ -139,18 +158,18 @@ VIEWS ?= $(FLOW_BUILD)/views
 VIEW_JOBS ?= 2
 VIEW_CORNERS = SS TT FF
 VIEW_TIMING = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)-$(corner)))
-VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS)
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS)
 
 .PHONY: views write-views views-abstract $(addprefix views-timing-,$(VIEW_TIMING))
-views: flow-final
+views: flow-eco
 	rm -rf $(VIEWS)
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) write-views
 
 # The kit has one set of extraction rules, so the three corners' SPEF are one extraction.
 write-views: views-abstract $(addprefix views-timing-,$(VIEW_TIMING))
 	cd $(PROJECT_ROOT) && $(VIEW_ENV) openroad -exit -no_init flow/views_sdc.tcl
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/gazelle_fpc.gds
-	for corner in $(VIEW_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/gazelle_fpc_$$corner.spef || exit 1; done
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/gazelle_fpc.gds
+	for corner in $(VIEW_CORNERS); do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/gazelle_fpc_$$corner.spef || exit 1; done
 	ls -l $(VIEWS)
 
 views-abstract:
