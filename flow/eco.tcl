@@ -152,13 +152,41 @@ set all_clock_pins [::clock_balance::register_pins]
 lassign [eco_clock_slew_drivers $all_clock_pins $clock_slew_goal] worst_clock_slew slew_drivers
 puts [format "eco: register clock slew worst %.1f ps; %d clock drivers over %.0f ps" \
   $worst_clock_slew [dict size $slew_drivers] $clock_slew_goal]
+# A pad of our own (clock_balance.tcl places it on its leaf) also moves to
+# the middle of its sinks, which halves its longest wire; the legalisation
+# below takes it with the new and resized cells.
 set strongest [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set ::eco_moved {}
 dict for {driver_name slew} $slew_drivers {
   set driver [$block findInst $driver_name]
   set was [[$driver getMaster] getName]
+  set actions {}
   if {[string match BUF* $was] && $was ne [$strongest getName]} {
     $driver swapMaster $strongest
-    puts [format "eco: clock driver %s (%.1f ps at its worst pin): %s -> %s" $driver_name $slew $was [$strongest getName]]
+    lappend actions "$was -> [$strongest getName]"
+  }
+  if {[string match *_pad_* $driver_name]} {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+    set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+    $driver setLocation $middle_x $middle_y
+    dict set ::eco_moved $driver_name 1
+    lappend actions [format "moved to the median of its %d sinks (%.2f, %.2f um)" [llength $xs] \
+      [expr {double($middle_x) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($middle_y) / [$block getDbUnitsPerMicron]}]]
+  }
+  if {[llength $actions]} {
+    puts [format "eco: clock driver %s (%.1f ps at its worst pin): %s" $driver_name $slew [join $actions {; }]]
   } else {
     puts [format "eco: clock driver %s (%.1f ps at its worst pin) is %s, left" $driver_name $slew $was]
   }
@@ -359,7 +387,8 @@ proc ::eco_leaf_leads {} {
   set mean [::clock_balance::late_mean $pins [dict keys $pins]]
   set leads {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match macro_clock_buffer_* [$inst getName]]} {
+    # Leaves only, not the pads ahead of them (<leaf>_pad_<n>)
+    if {[regexp {^macro_clock_buffer_\d+_\d+$} [$inst getName]]} {
       dict set leads [$inst getName] [::clock_balance::leaf_lead $inst $mean]
     }
   }
@@ -519,7 +548,8 @@ set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]
+      || [dict exists $::eco_moved $name]} {
     dict set changed_insts $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

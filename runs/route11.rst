@@ -195,9 +195,64 @@ of hold beyond its +10.0 ps, now at the demux's spare register and the
 pass-through flops; that is what the post-route ECO stage is for. The routed
 picture (runs/routed.png) is the final report's routing view, scaled down.
 
+Sign-off checks on route11 (run so11)
+-------------------------------------
+
+``signoff run --only timing,routing,antenna,drc,lvs -j 7`` on route11's
+``6_final.odb`` and GDS (commit a1fbc00's configuration, a scratch checkout
+whose ``build/flow`` pointed at this build), 35 minutes. It is no sign-off
+(``--only``), and it read the old grid and route10's netlist. The
+command's own lines, shortened:
+
+.. code-block:: text
+
+    FAIL  lvs          7 of 8 items passed  (pending/shorts: nothing fails under the row)
+    PASS  parasitics   3 of 3
+    OPEN  electrical   10 of 19  slew/func/SS: 815 pins over; worst g_lane[1].u_lane/u_fetch/_08408_/B2 0.435 ns (at most 0.32)
+                                 slew/func/TT: 56 pins over; slew/func/FF: 121 pins over (u_demux/_2181_/A 0.3665 ns)
+    OPEN  slack        45 of 54  setup/func/SS: -0.019761 ns, s_axis_tvalid to u_demux/spare_data_q[38]/D; 57 endpoints
+                                 hold/func/FF: -0.007955 ns, pt_in_data[150] to u_passthrough/out_data[150]/D; 7 endpoints
+                                 hold/func/TT: -0.002226 ns, the same path, 1 endpoint
+                                 hold/shift/SS: -0.086812 ns, scan_in[11] to u_reg_bridge/req_we/SI; 6 endpoints
+                                 hold/shift/FF: -0.026005 ns, 24 endpoints
+    PASS  corners      14 of 14
+    PASS  exceptions   3 of 3
+    PASS  constrained  26 of 26
+    OPEN  clocks       19 of 24  slew/func/TT: 74.085 ps (at most 60), u_reg_file/brick_count_q[22]/CLK; 1 pin
+                                 port_skew/func/FF/clk: 0.054934 ns (at most 0.05), u_demux/ready_q/CLK; 76 of 839 over
+    PASS  sdc          33 of 33
+    FAIL  drc          3 of 4   (pending/rule/*: nothing fails under the row; the deck ran on 145 of 722 windows)
+    FAIL  routing      6 of 7   (pending/rules/*: nothing fails under the row)
+
+So the new floorplan routes clean by the command's routing, DRC (on the
+windows drawn) and LVS checks: the three FAIL lines are pending rows that
+no longer fail, and those rows are removed. Read from the reports:
+
+- Shift hold: the ``reg_clk`` registers are clocked at 470 ps, the register
+  file's ``clk`` registers at 354 ps. The 22 root pads were counted on
+  estimated wires at the clock tree (351.8 ps against 354.2 ps there), and
+  the estimate overstates the ``clk`` tree's wire delay much more than that
+  of the pad chain. The misses are the scan inputs into the register
+  bridge's ``reg_clk`` flops (input delay on ``clk``) and the acknowledge
+  synchroniser (-32 ps). The post-route ECO now sets the pad count again on
+  extracted parasitics.
+- Port-register skew: the ungated port registers sit +42.3 ps (SS) and
+  +54.9 ps (FF) after the mean, all on ungated leaves behind one root pad
+  that the tree step added on estimated wires. The ECO now takes root pads
+  out where the offsets are centred late.
+- Clock slew: one ungated leaf pad (BUFx12f) drives 19 register clock pins
+  spread over 123 um; the ECO now upsizes such drivers.
+- The macro clock lead read on this database with the ECO's extraction
+  (the same rules and cut resistances as sign-off's): 70.8 to 89.9 ps over
+  the 18 pins, six over 80 ps (lane 1's banks and row buffer), so route10's
+  8.7 to 39.0 ps came from its floorplan, not the method. Estimated wires on
+  the same database read 91.9 to 114.5 ps with the platform's clock wire
+  resistance and 71.2 to 81.7 ps with M5's (a probe, not kept). The ECO
+  now sets the macro leaves again on extracted parasitics.
+
 Not checked
 -----------
 
-No extraction by sign-off, DRC, LVS, whole sign-off run or own check has run
-on this build. The run has neither the lanes' reset copies nor the new grid,
+No whole sign-off run, IR drop or own check other than the macro clock lead
+has run on this build. The run has neither the lanes' reset copies nor the new grid,
 which landed while it ran.
