@@ -376,12 +376,36 @@ puts "eco: $pads_added clock pads added, $pads_removed removed"
 # The leaves and their pads were chosen at the clock tree on estimated wires,
 # and what the repairs and the routing did after that moves the lead: on run
 # route11's extracted parasitics the 18 macro clock pins led by 70.8 to
-# 89.9 ps, six beyond 80 ps (lane 1). Here each leaf outside the window takes,
-# on the routed parasitics, the master and pad count whose measured lead lies
-# nearest the window's middle. Masters are measured one by one on the leaf; a
+# 89.9 ps, six beyond 80 ps (lane 1). Here each leaf whose pin farthest from
+# the window's middle lies outside it takes, on the routed parasitics, the
+# master and pad count whose lead lies nearest the middle. Masters are measured one by one on the leaf; a
 # pad is predicted at the leaf's own pad delay (or the typical 18 ps where it
 # has none) and the result is measured again. Late arrivals are the slow
 # corner's, as the lead is specified at SS.
+# The lead of a leaf's macro clock pin farthest from the window's middle
+# (the check judges each pin; a leaf drives two)
+proc ::eco_leaf_lead {leaf register_mean} {
+  set middle [expr {($::clock_balance::lead_low + $::clock_balance::lead_high) / 2.0}]
+  set worst ""
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set value [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    if {$value eq "" || abs($value) > 1e20} {
+      error "eco: macro pin [[$iterm getInst] getName] has no late arrival"
+    }
+    set lead [expr {$register_mean - $value}]
+    if {$worst eq "" || abs($lead - $middle) > abs($worst - $middle)} {
+      set worst $lead
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: leaf [$leaf getName] drives no macro"
+  }
+  return $worst
+}
 proc ::eco_leaf_leads {} {
   set pins [::clock_balance::register_pins]
   set mean [::clock_balance::late_mean $pins [dict keys $pins]]
@@ -389,7 +413,7 @@ proc ::eco_leaf_leads {} {
   foreach inst [[ord::get_db_block] getInsts] {
     # Leaves only, not the pads ahead of them (<leaf>_pad_<n>)
     if {[regexp {^macro_clock_buffer_\d+_\d+$} [$inst getName]]} {
-      dict set leads [$inst getName] [::clock_balance::leaf_lead $inst $mean]
+      dict set leads [$inst getName] [eco_leaf_lead $inst $mean]
     }
   }
   return [list $mean $leads]
@@ -398,7 +422,7 @@ set middle [expr {($::clock_balance::lead_low + $::clock_balance::lead_high) / 2
 lassign [eco_leaf_leads] register_mean leaf_leads
 set leads_moved 0
 dict for {leaf_name lead} $leaf_leads {
-  if {$lead >= $::clock_balance::lead_low + 1.0 && $lead <= $::clock_balance::lead_high - 1.0} {
+  if {$lead >= $::clock_balance::lead_low + 0.5 && $lead <= $::clock_balance::lead_high - 0.5} {
     puts [format "eco: macro leaf %s leads %.1f ps, kept" $leaf_name $lead]
     continue
   }
@@ -410,16 +434,32 @@ dict for {leaf_name lead} $leaf_leads {
     set pad_delay [dict get [eco_stage_delay "${leaf_name}_pad_[expr {$pads_was - 1}]"] \
       [lindex $::env(CORNERS) 0]]
   }
-  set best [list $master_was $pads_was $lead]
+  # A master swap is measured exactly; a pad's new net has no extracted
+  # parasitics until the next extraction, so pads are changed only where no
+  # master alone brings the leaf within 3.5 ps of the middle (on route11 a
+  # leaf given two pads read 87.1 ps against 76.3 predicted).
+  set best_same [list $master_was $pads_was $lead]
+  set best_other ""
   foreach master $::clock_balance::leaf_masters {
     $leaf swapMaster [[ord::get_db] findMaster $master]
-    set measured [::clock_balance::leaf_lead $leaf $register_mean]
+    set measured [eco_leaf_lead $leaf $register_mean]
+    if {abs($measured - $middle) < abs([lindex $best_same 2] - $middle)} {
+      set best_same [list $master $pads_was $measured]
+    }
     for {set pads 0} {$pads <= $::clock_balance::max_pads} {incr pads} {
+      if {$pads == $pads_was} {
+        continue
+      }
       set predicted [expr {$measured - ($pads - $pads_was) * $pad_delay}]
-      if {abs($predicted - $middle) < abs([lindex $best 2] - $middle)} {
-        set best [list $master $pads $predicted]
+      if {$best_other eq "" || abs($predicted - $middle) < abs([lindex $best_other 2] - $middle)} {
+        set best_other [list $master $pads $predicted]
       }
     }
+  }
+  set best $best_same
+  if {abs([lindex $best_same 2] - $middle) > 3.5 && $best_other ne ""
+      && abs([lindex $best_other 2] - $middle) < abs([lindex $best_same 2] - $middle)} {
+    set best $best_other
   }
   lassign $best master pads predicted
   $leaf swapMaster [[ord::get_db] findMaster $master]
@@ -441,8 +481,11 @@ if {$leads_moved} {
 # route11's extracted parasitics the register bridge's reg_clk registers came
 # 116 ps after the register file's clk registers (shift hold -86.8 ps at SS
 # from scan_in[11], -32 ps on the acknowledge synchroniser). Pads nearest the
-# port are removed (or added) by the count that the chain's measured pad
-# delay gives, and the result is measured.
+# port are removed (or added) by the count that leaves the smaller worst gap
+# of the two corners (late arrivals at SS, early ones at FF), with the
+# chain's measured pad delay at each, and the result is measured. On route11
+# this read +98.2 ps (SS) and +22.9 ps (FF) and chose five pads fewer
+# (+3.7 and -23.8 ps after).
 proc ::eco_reg_clk_means {} {
   set reg_pins {}
   set file_pins {}
@@ -459,26 +502,47 @@ proc ::eco_reg_clk_means {} {
       dict set file_pins $cell $pin
     }
   }
-  return [list [::clock_balance::mean $reg_pins [dict keys $reg_pins]] \
-    [::clock_balance::mean $file_pins [dict keys $file_pins]]]
+  # Late arrivals are the slow corner's, early ones the fast corner's
+  return [list \
+    [::clock_balance::mean $reg_pins [dict keys $reg_pins] ::clock_balance::late_arrival] \
+    [::clock_balance::mean $file_pins [dict keys $file_pins] ::clock_balance::late_arrival] \
+    [::clock_balance::mean $reg_pins [dict keys $reg_pins] ::eco_early_arrival] \
+    [::clock_balance::mean $file_pins [dict keys $file_pins] ::eco_early_arrival]]
+}
+proc ::eco_early_arrival {pin} {
+  set value [get_property $pin arrival_min_rise]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
 }
 set port_net [[$block findBTerm reg_clk] getNet]
 set reg_pads 0
 while {[$block findInst "reg_clk_pad_$reg_pads"] ne "NULL"} {
   incr reg_pads
 }
-lassign [eco_reg_clk_means] reg_mean file_mean
-if {$reg_pads >= 2} {
-  set first [::clock_balance::arrival [get_pins "reg_clk_pad_[expr {$reg_pads - 1}]/A"]]
-  set last [::clock_balance::arrival [get_pins reg_clk_pad_0/Y]]
-  set reg_pad_delay [expr {($last - $first) / $reg_pads}]
-} else {
-  set reg_pad_delay 18.0
+if {$reg_pads < 2} {
+  error "eco: $reg_pads reg_clk root pads; the clock tree step puts in at least two"
 }
-set reg_change [expr {-round(($reg_mean - $file_mean) / $reg_pad_delay)}]
-set reg_change [expr {max($reg_change, -$reg_pads)}]
-puts [format "eco: reg_clk registers %.1f ps, register file's clk registers %.1f ps, %d pads of %.1f ps, change %+d" \
-  $reg_mean $file_mean $reg_pads $reg_pad_delay $reg_change]
+lassign [eco_reg_clk_means] reg_late file_late reg_early file_early
+set chain_in [get_pins "reg_clk_pad_[expr {$reg_pads - 1}]/A"]
+set chain_out [get_pins reg_clk_pad_0/Y]
+set pad_late [expr {([::clock_balance::late_arrival $chain_out] - [::clock_balance::late_arrival $chain_in]) / $reg_pads}]
+set pad_early [expr {([eco_early_arrival $chain_out] - [eco_early_arrival $chain_in]) / $reg_pads}]
+set gap_late [expr {$reg_late - $file_late}]
+set gap_early [expr {$reg_early - $file_early}]
+# The count that leaves the smaller of the two corners' worst gap
+set reg_change 0
+set best_gap [expr {max(abs($gap_late), abs($gap_early))}]
+for {set change [expr {-$reg_pads}]} {$change <= 6} {incr change} {
+  set gap [expr {max(abs($gap_late + $change * $pad_late), abs($gap_early + $change * $pad_early))}]
+  if {$gap < $best_gap - 0.5} {
+    set best_gap $gap
+    set reg_change $change
+  }
+}
+puts [format "eco: reg_clk registers after the register file's clk registers by %+.1f ps (SS, late) and %+.1f ps (FF, early); %d pads of %.1f and %.1f ps; change %+d, predicted worst %.1f ps" \
+  $gap_late $gap_early $reg_pads $pad_late $pad_early $reg_change $best_gap]
 for {set step 0} {$step > $reg_change} {incr step -1} {
   incr reg_pads -1
   ::clock_balance::unpad_root $port_net $reg_pads
@@ -488,9 +552,9 @@ for {set step 0} {$step < $reg_change} {incr step} {
   incr reg_pads
 }
 if {$reg_change != 0} {
-  lassign [eco_reg_clk_means] reg_mean file_mean
-  puts [format "eco: reg_clk registers %.1f ps with %d pads, register file's clk registers %.1f ps" \
-    $reg_mean $reg_pads $file_mean]
+  lassign [eco_reg_clk_means] reg_late file_late reg_early file_early
+  puts [format "eco: reg_clk registers after the register file's by %+.1f ps (SS) and %+.1f ps (FF) with %d pads" \
+    [expr {$reg_late - $file_late}] [expr {$reg_early - $file_early}] $reg_pads]
 }
 
 # Repair
