@@ -42,16 +42,21 @@ power-sources: flow-floorplan
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_DB_NAME=2_floorplan.odb \
 	  openroad -exit -no_init flow/bump_sources.tcl
 
-# Whole sign-off from a clean checkout: flow to GDS, the post-route ECO, views,
-# the command, our own scripts
-signoff: flow-final flow-eco views signoff-run own-checks
+# Whole sign-off from a clean checkout: flow to GDS and the post-route ECO,
+# then the views and the command side by side (both read the ECO's final
+# database only), then our own scripts, which read the command's extraction
+signoff: flow-eco
+	$(MAKE) --no-print-directory -j 2 views signoff-run
+	$(MAKE) --no-print-directory own-checks
 
+# SIGNOFF_RECORD=1 adds --record, which writes the run's main figures to
+# runs/signoff.csv for the record check
+SIGNOFF_RECORD ?=
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gazelle_fpc
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/gazelle_fpc
 
-# The same run, writing its main figures to runs/signoff.csv for the record check
 signoff-record:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gazelle_fpc
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_RECORD=1
 
 # Our own scripts for what the command does not measure, and their negative tests
 own-checks: checks checks-negative four-state four-state-negative $(VIEW_CHECKS) $(VIEW_CHECKS_NEGATIVE)
