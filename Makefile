@@ -42,10 +42,11 @@ power-sources: flow-floorplan
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_DB_NAME=2_floorplan.odb \
 	  openroad -exit -no_init flow/bump_sources.tcl
 
-# Whole sign-off from a clean checkout: flow to GDS and the post-route ECO,
-# then the views and the command side by side (both read the ECO's final
-# database only), then our own scripts, which read the command's extraction
-signoff: flow-eco
+# Whole sign-off from a clean checkout: flow to GDS, then the views and the
+# command side by side (both read the final database only), then our own
+# scripts, which read the command's extraction. The post-route ECO
+# (make flow-eco) is left out until its detailed routing converges.
+signoff: flow-final
 	$(MAKE) --no-print-directory -j 2 views signoff-run
 	$(MAKE) --no-print-directory own-checks
 

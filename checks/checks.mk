@@ -7,13 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS ?= $(FLOW_BUILD)/results/asap7/gazelle_fpc/base
 FLOW_REPORTS ?= $(FLOW_BUILD)/reports/asap7/gazelle_fpc/base
-FINAL_RESULTS ?= $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
+FINAL_RESULTS ?= $(FLOW_RESULTS)
 SIGNOFF_OUT ?= build/signoff
 CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
 CHECKS_THREADS ?= 4
 
-# The latest database: the final one (after the post-route ECO) once it
-# exists, else the placed one
+# The latest database: the final one once it exists, else the placed one
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 CHECK_ODB ?= $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(PLACED_ODB))
