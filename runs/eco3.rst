@@ -98,5 +98,6 @@ Not run
 -------
 
 No ECO run has finished detailed routing, so there is no routed, extracted
-result of the ECO and no sign-off run on one. Route12's ECO is the first
-that ``make signoff`` runs.
+result of the ECO and no sign-off run on one. Route12's ECO, run by
+``make signoff`` at eedb22d, counted 2,853,113 violations at 60% of its
+first iteration and was stopped (runs/route12.rst).

@@ -378,3 +378,73 @@ taps and repair buffers, without fill and decap, plus macros.
      - 48,572 after iteration 0, 0 after iteration 8 (router's count)
      - 
      - route11.rst
+   * - so11
+     - a1fbc00 (route11's database; ``--only timing,routing,antenna,drc,lvs``)
+     - sign-off checks on route11: routing, DRC (145 windows) and LVS pass
+     - -19.8 (sign-off, func SS)
+     - 
+     - -8.0 (func FF); shift -86.8 (SS)
+     - 
+     - 0 (the command's routing and DRC checks)
+     - 
+     - route11.rst
+   * - eco2
+     - b399fb1 (ECO on route11's database)
+     - repair done; detailed routing stopped by hand (every net rerouted, 1,779,507 violations at 30% of iteration 0)
+     - -23.3 before (ECO's extraction)
+     - -769.5 before
+     - -5.5 before
+     - 
+     - 
+     - 
+     - eco3.rst
+   * - eco3
+     - 8cd1edf (ECO on route11's database, guides cleared)
+     - clock steps and repair done; killed by the out-of-memory killer in iteration 0
+     - -23.3 before; +11.4 after repair (flow view)
+     - 
+     - +10.0 after repair (flow view)
+     - 
+     - 
+     - 
+     - eco3.rst
+   * - eco4
+     - 522391e's clock steps (probe on route11's database)
+     - clock steps only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco3.rst
+   * - route12
+     - a1fbc00 (new synthesis with the lanes' reset copies, new grid, eight routing threads)
+     - GDS, routed with no violation after iteration 8; the ECO's routing did not converge
+     - -11.2 (ECO's extraction, before its repair)
+     - -165.4
+     - -0.4 (ECO's extraction, both corners)
+     - 0 (3 iterations, 1,244,156 um)
+     - 50,441 after iteration 0, 0 after iteration 8 (router's count)
+     - 18,549.3 cells (sign-off's cell area)
+     - route12.rst
+   * - so12
+     - eedb22d (route12's base database; whole ``signoff run --record``)
+     - SIGNOFF FAIL: 24 checks pass; failed ir, clocks; open slack, electrical
+     - -11.2 (sign-off, func SS)
+     - -165
+     - -0.4 (func FF); shift -64.7 (SS)
+     - 
+     - 0 (the command's routing and DRC checks)
+     - 18,549.3 cells
+     - route12.rst
+   * - views12
+     - ee4adbe's view scripts on route12's base database (``make write-views``)
+     - LEF, Liberty (3 modes x 3 corners), netlists, SPEF, port SDCs; LEF check passes, Liberty check fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route12.rst

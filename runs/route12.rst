@@ -72,7 +72,7 @@ swapped out, so its resident figure may read low by that much. Eight threads
 are kept for this build; ten routed route11 faster with the same peak.
 
 Post-route ECO (``make signoff``, commit eedb22d)
-------------------------------------------------
+-------------------------------------------------
 
 The ECO's own extraction and timing before any change (both corners
 loaded, scan controls held at 0 for setup only)::
@@ -122,3 +122,82 @@ ECO variant's ``6_final.odb`` and ``6_final.gds`` were linked to by hand
 database of ``make flow-final`` without the post-route ECO, which the
 configuration names again from the next commit on, with ``make signoff``
 no longer calling the ECO.
+
+The command's verdict and its failing lines, shortened (43.0 minutes at
+ten jobs; routing took 2,563 s)::
+
+    SIGNOFF FAIL gazelle_fpc (not signed off): 24 passed; failed: ir, clocks; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 824 pins over; worst g_lane[2].u_lane/u_fetch/_09152_/C 0.4233 ns (at most 0.32)
+    fail slew/func/TT: 25 pins over; fail slew/func/FF: 128 pins over (lane 0's coded packer, 0.368 ns)
+    fail setup/func/SS: -0.011247 ns, g_lane[1].u_lane/u_fetch/fetch_bank_q[3] to row_wdata[2]; 25 endpoints
+    fail hold/func/FF: -0.000422 ns, u_merge/m_axis_tkeep[6] to lane 2's tail packer entry_data[133]/SI; 1 endpoint
+    fail hold/shift/SS: -0.064674 ns, scan_in[13] to u_reg_bridge/rdata_q[7]/SI; 4 endpoints
+    fail hold/shift/FF: -0.03525 ns, u_reg_bridge/req_flag to u_reg_file/u_req_sync/meta_q/D; 18 endpoints
+    fail drop/VDD: 2.6914 % (at most 2.5), 18.8 mV at g_lane[2].u_lane/u_rowbuf/u_macro (366.088, 100.32)
+    fail pending/port_skew/*: nothing fails under the pending row: remove the row
+    fail slew/func/TT (clocks): 71.787 ps (at most 60), u_reg_file/error_q[0]/CLK; 1 of 16982 pins over
+
+VSS drops 2.01%. Routing 6 of 6, DRC 3 of 3, LVS 7 of 7, gatesim 24 of 24
+(the MBIST run on the routed netlist included), equiv, rtl, structure,
+crossings, power (129.5 mW), sdc, exceptions and constrained pass. The
+figures went to runs/signoff.csv (``--record``).
+
+Diagnosis, from the reports:
+
+- Shift hold fails in both directions: at SS the ``reg_clk`` registers are
+  late (scan inputs into the register bridge), at FF early (the bridge's
+  request flag into the register file's synchroniser). The root pads scale
+  from 18 ps at SS to 9 ps at FF while the ``clk`` tree does not, so no
+  pad count balances both corners (the ECO predicts +14.8 and -24.4 ps).
+  These crossing paths need hold repair in the shift timing, which the
+  flow's SDC does not give the resizer.
+- IR: lane 2's row buffer now stands at the die's east edge, where VDD
+  drops 2.69%; run ir1 (2.14%) had no row buffer there.
+- Setup, hold in func and data slew are what the post-route ECO repairs;
+  without a routed ECO database they stay.
+
+Own checks and views on this build
+----------------------------------
+
+Run in route12's checkout (eedb22d) or, for the views, from the main
+checkout with ``FLOW_BUILD`` naming route12's build (the view scripts of
+ee4adbe), each with its negative test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - negative test
+   * - ``check-utilization``
+     - PASS 53.99% (53 to 55%)
+     - fails as it must (59.99%)
+   * - ``check-vt-share``
+     - PASS 23.19% SLVT of 131,593 cells
+     - fails as it must
+   * - ``check-scan-flush``
+     - PASS, 16 chains of 1,061 to 1,062 flops, 1,127 to 1,128 bits each
+     - fails on chains 2 and 9
+   * - ``check-macro-margin`` (sign-off's SS parasitics)
+     - PASS 524.5 ps in, 646.1 ps out, 192 pins untimed
+     - fails as it must
+   * - ``check-macro-lead`` (sign-off's SS parasitics)
+     - FAIL 26.6 to 41.0 ps, all 18 pins below 70 ps
+     - fails as it must
+   * - ``four-state``
+     - PASS
+     - PASS (the broken copies fail)
+   * - ``check-lef-pins`` (views12)
+     - PASS: 926 pins, 205 supply shapes, 9 obstruction layers
+     - fails on order and locations
+   * - ``check-liberty-model`` (views12)
+     - FAIL: stream hold +274 ps at m_axis_tvalid, pass-through setup
+       +13.8 ps and hold +35.0 ps, stream setup -10.0 ps
+     - fails as it must (timed_ports)
+
+The macro clock lead disagrees with the ECO's extraction of the same
+database (68.6 to 81.8 ps at each leaf's worst pin); see the README's
+weaknesses. The views were written from the base database with
+``make write-views`` (``make views`` would have called the flow in the main
+checkout's build folder); they are not committed.

@@ -11,7 +11,7 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run route11 (the final report's routing view, scaled down): routed with no violation left, each row buffer at its lane's east end above the band](runs/routed.png)
+![routed layout, run route12 (the final report's routing view, scaled down): routed with no violation left, with the grid laid out from the macro pin edges](runs/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it.
@@ -19,68 +19,84 @@ figure measured, the commit and the run that gave it.
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
 | lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | b52e332, `signoff --only bench` | closed on RTL |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; route10 (07dc7c6), gatesim | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 bench items (12 runs, among them the BIST done-time bound, the idle-wait sweep and the TLAST sweep on every lane); 100% lines, 100% branches; 30 of 30 and 19 of 20 (mutant 14 proved equivalent by the command; mutant 110, a row-buffer read in the first plane, survives) | d5c442a (RTL with the lanes' reset copies), `signoff --only lock,design,bench,coverage,mutants` | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 22 of 22 items: the eleven runs on the synthesised netlist and on the routed netlist, the MBIST run included | route10 (07dc7c6), whole `make signoff-record` | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist (scan_en and test_mode at 0) | route10 (07dc7c6), whole `make signoff-record` | closed |
-| netlist against the RTL (rtl) | proved | passes on the routed netlist; 54 of 53,722 compare points rest on 20,000 random cycles, not a full proof | route10 (07dc7c6), whole `make signoff-record` | closed by the check (the two pending rows are gone) |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | route10 (07dc7c6), whole `make signoff-record` | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 07dc7c6, RTL of dfe22b9 | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,920 synthesised cells (116,360 logic cells routed) | e310714, `signoff --only size` on route10's netlist | closed; the pending row is gone |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | -24.5 ps, 48 endpoints, TNS -276 ps (main reset synchroniser to lane 2's coded packer), extracted (route10); -7.9 ps in the flow view at global route with a 25 ps margin asked and -23.3 ps (TNS -769 ps) on the routed database with the flow's own SPEF (route11, worst at the demux's spare register) | route10 (07dc7c6), whole `make signoff-record`; route11 (ee458e7) | open (pending): the lanes' reset copies (f8f944d) are in no layout yet; the post-route ECO (`make flow-eco`) has not finished a routed database |
-| hold at FF, every mode | 0 | func and mbist -24.7 ps at FF (79 scan inputs); shift -284 ps at SS and -225 ps at FF at the register port's crossing (route10). Route11: +10.0 ps in the flow view at global route with a 10 ps margin, scan inputs included, and -9.0 ps routed with the flow's own SPEF (pass-through flops); the `reg_clk` tree padded to the register file's arrival (66.1 to 351.4 ps, 22 pads) for shift | route10 (07dc7c6), whole `make signoff-record`; route11 (ee458e7) | open (pending): no sign-off run on route11 |
-| shift at 200 MHz | WNS 0 | setup met in shift at every corner; hold misses as above | route10 (07dc7c6), whole `make signoff-record` | open (hold) |
-| port-register skew | within 50 ps of the mean | sign-off's clocks check: +56.7 ps at SS (12 of 841 over), +66.3 at TT, +74.2 at FF, worst `u_passthrough/out_data[38]` | route10 (07dc7c6), whole `make signoff-record` | open (pending) |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 8.7 to 39.0 ps over the 18 macro clock pins, late arrivals at SS with sign-off's SS parasitics (74.2 to 79.1 ps on the tree of cts13, placement parasitics) | route10 (07dc7c6), `make check-macro-lead` of 42aaabd | open: every pin short of 70 ps; the tuning used estimated wires, which overstate the lead (84.5 to 113.4 ps on the same database); negative test fails as it must |
-| 50 ps setup margin at macros | 50 ps | 393.1 ps in, 581.9 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route10 (07dc7c6), whole `make signoff-record`, `make check-macro-margin` | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.31% of 130,994 cells | route10 (07dc7c6), whole `make signoff-record`, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54%, die twice as wide as tall | 55.09% of the 365.04 x 180.63 um core (36,324.0 um2 of cells, taps and macros); the same cells fill 53.96% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | route10 (07dc7c6), `make check-utilization` of 0f752e7 | open: the check fails on route10's core (55.09% against 53 to 55); the die moves to the 54% outline at the next floorplan; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 52 M8/M9 supply pins pass; the negative test (two pins swapped) fails | route10's database, `make check-lef-pins` of 35b8fe5 (run views10) | closed on route10's views |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails: output hold up to +334 ps optimistic (`m_axis_tvalid`, SS), pass-through inputs' setup +15.6 ps; register port setup within 4.4 ps | route10's database, `make check-liberty-model` (run views10) | open (pending): the model writer keeps one clock-to-output arc an output |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on route12's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; route12 (a1fbc00), run so12 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (30 of 30 and 19 of 20 on d5c442a; mutant 110 survives) | route12 (a1fbc00), run so12; d5c442a, `signoff --only lock,design,bench,coverage,mutants` | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | route12 (a1fbc00), run so12 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | route12 (a1fbc00), run so12 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist (some compare points rest on random cycles, as route10's 54 of 53,722 did) | route12 (a1fbc00), run so12 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | route12 (a1fbc00), run so12 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | eedb22d (RTL with the lanes' reset copies), in route12's checkout | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | passes (2 of 2 items) on route12's synthesis with the lanes' reset copies | route12 (a1fbc00), run so12 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | -11.2 ps, 25 endpoints, TNS -165 ps (lane 1's neighbor fetch); route10 -24.5 ps, route11 -19.8 ps | route12 (a1fbc00), run so12; so11 (runs/route11.rst) | open (pending): no post-route repair, since the ECO's routing does not converge |
+| hold at FF, every mode | 0 | func and mbist -0.4 ps at FF (1 scan input); shift -64.7 ps at SS (scan inputs into the register bridge, `reg_clk` late) and -35.3 ps at FF (the bridge's request flag into the register file's synchroniser, `reg_clk` early); route10: -24.7 and -284 ps | route12 (a1fbc00), run so12 | open (pending): no pad count on the `reg_clk` root balances both corners |
+| shift at 200 MHz | WNS 0 | setup met in shift at every corner; hold misses as above | route12 (a1fbc00), run so12 | open (hold) |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner (the ECO's extraction: +23.8 ps at SS, +42.3 ps at FF); route10 +74.2 ps at FF, route11 +54.9 ps | route12 (a1fbc00), run so12 | closed; the pending row is gone |
+| clock slew | 60 ps | 71.8 ps at TT on one register clock pin (u_reg_file/error_q[0]), behind an ungated leaf pad that drives 19 pins over about 120 um | route12 (a1fbc00), run so12 | open (pending) |
+| data slew | Liberty's 0.32 ns | 824 pins over at SS (worst 0.423 ns, lane 2's neighbor fetch), 25 at TT, 128 at FF | route12 (a1fbc00), run so12 | open (pending): no post-route repair |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 26.6 to 41.0 ps over the 18 macro clock pins on sign-off's SS parasitics (`make check-macro-lead`); the ECO's own extraction of the same database reads 68.6 to 81.8 ps | route12 (a1fbc00), run so12, `make check-macro-lead` | open (pending): the two extractions disagree by about 40 ps here; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 524.5 ps in, 646.1 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route12 (a1fbc00), run so12, `make check-macro-margin` | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.19% of 131,593 cells | route12 (a1fbc00), `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 53.99% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | route12 (a1fbc00), `make check-utilization` | closed; the pending row is gone; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | route12's base database, run views12, `make check-lef-pins` | closed on route12's views |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails: output hold up to +274 ps optimistic (`m_axis_tvalid`), pass-through setup +13.8 ps and hold +35.0 ps, stream setup -10.0 ps | route12's base database, run views12, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
 | CI time | 20 minutes | 2,458 s on three cores (run ci2), global placement 1,040 s | 06ada81, `.ci/run` | open |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,060 to 1,061 flops; the flush through all 16 chains of the routed netlist passes (1,126 bits a chain), and fails on chains 2 and 9 with two flops swapped | route10 (07dc7c6), whole `make signoff-record`, `make check-scan-flush` | closed |
-| floorplan and settings | the check's rules | all 18 rules pass at global placement, lane columns and channel fences included (3,188 collar cells still over their own lane's banks until legalisation); utilisation 51.3% at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints before routing | `signoff --early` | placement (taps), exceptions, constrained, sdc pass on the globally placed database; lock not applicable in that checkout | 06ada81, ci2, `make ci` | closed at global placement |
-| static IR drop | 2.5% a rail | 5.06% VDD, 6.27% VSS at lane 0's row buffer, bump-site sources (route10); 2.14% VDD, 2.19% VSS with the new grid rebuilt on route10's database (run ir1); the strap clearance check passes on the new floorplan | route10 (07dc7c6), whole `make signoff-record`; ir1 (8e277d5); `make check-straps` on 2530765 | open (pending): the new grid is in no routed build yet |
-| routing on M2 to M7, DRC, LVS | no violation | route10: stopped after iteration 5 with 14,967 violations around the row buffers (79,305 after iteration 0); DRC fails 14 of 17 judged rules there; LVS 252 shorts. Route11 (row buffers at the lanes' east ends): global route without overflow after 3 extra iterations, 48,572 violations after iteration 0 and none after iteration 8, in 69.5 minutes of routing on ten threads (route10: 79,305 and 14,967 when stopped after iteration 5); GDS written; no DRC, LVS or sign-off extraction on it yet | route10 (07dc7c6), whole `make signoff-record`; route11 (ee458e7), runs/route11.rst | open (pending) |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of route12's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | route12 (a1fbc00), `make check-scan-flush` | closed |
+| floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on route12 | 06ada81, ci2; route12 (a1fbc00), run so12 | closed |
+| static IR drop | 2.5% a rail | VDD 2.69% (18.8 mV) at lane 2's row buffer at the die's east edge, VSS 2.01%, bump-site sources; route10 5.06% and 6.27% | route12 (a1fbc00), run so12 | open (pending): VDD over by 0.19 points |
+| routing on M2 to M7, DRC, LVS | no violation | detailed routing ends with none after iteration 8 (50,441 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; route10 left 14,967 violations and 252 shorts | route12 (a1fbc00), run so12, runs/route12.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads (42.9 on ten, 44.7 on twelve): the first iteration's peak does not follow the thread count | route12 (a1fbc00), runs/route12.rst | open |
 
-The last whole sign-off run is route10's (runs/route10.rst): **SIGNOFF FAIL**,
-19 checks passing, every miss now in `signoff/pending`. Since then, at the
-causes that its reports show:
+The last whole sign-off run is so12 on route12 (runs/route12.rst), the first
+clean build with all the work below: **SIGNOFF FAIL**, 24 checks passing
+(routing, DRC and LVS among them), failed: ir (VDD 2.69%) and clocks (one
+clock pin's slew, and the port-skew pending row, which no longer fails and
+is removed); open: slack and electrical. It read the database of
+`make flow-final` (the post-route ECO did not route), through links that
+stood for the ECO's files, which the configuration named at the time; the
+configuration names the base database from b0ec827 on. Every miss stands
+in `signoff/pending` with its figure and cause.
+
+Since route10, at the causes that its reports showed:
 
 - Each row buffer moved from the middle of its lane, where it blocked the
   neighbor fetch's gather region, to the lane's east end above the band, and
   placement runs at a density of 0.55 from the lanes' measured fill, on the
-  372.06 x 186.03 um outline (run route11, runs/route11.rst). Global routing
-  reached no overflow after 3 extra iterations (route10's grt15: 11) with
-  7% less wire, and detailed routing ended with no violation after nine
-  iterations and 70 minutes (route10: 14,967 left after six iterations and
-  2 h 32 min), and the flow wrote its GDS. On the flow's own extraction it
-  reads -23.3 ps setup and -9.0 ps hold; no sign-off run has read it yet.
+  372.06 x 186.03 um outline (runs route11 and route12). Detailed routing
+  ends with no violation (route11 after nine iterations; route10 left
+  14,967), and on route11 sign-off's routing, DRC and LVS checks pass
+  (run so11, runs/route11.rst).
 - Each lane takes the main reset through a registered copy of its own
   (route10's worst setup path ran from the reset synchroniser across the
   die); the specification, the bench's reset checks and the four-state run
-  follow it. No layout has it yet.
+  follow it, and route12 is the first layout with it.
 - The grid places its straps from the macro pin edges, so nothing is cut in
   front of a pin, with a denser M8/M9 mesh (run ir1: 2.14% and 2.19% on
-  route10's database against 5.06% and 6.27%); no routed build has it yet,
-  so pin access with it is unproved.
-- Setup and hold margins of 25 and 10 ps from route10's change between
-  global route and extraction, and the `reg_clk` tree padded to the register
-  file's arrival for the shift-mode crossing (route11).
-- A post-route ECO stage (`make flow-eco`, `flow/eco.tcl`, run eco1) repairs
-  slew, setup and hold on extracted parasitics, puts delay cells at scan
-  inputs that repair leaves, and sets the port registers' clock pads again.
-  On route10 it stopped in detailed routing at a 16 GB cap, so it has not
-  yet produced a routed database, and `make signoff` does not call it yet.
-- The port-skew script is gone (sign-off's clocks check measures port skew);
-  the macro clock lead is read on extracted parasitics
-  (`make check-macro-lead`), and CI stops after global placement.
+  route10's database against 5.06% and 6.27%); route12 routes with it with
+  no pin left without access.
+- A post-route ECO (`flow/eco.tcl`, `make flow-eco`) works on the routed
+  database with its own extraction, which matches sign-off's
+  slack to a tenth of a picosecond: clock drivers over the clock slew goal
+  are upsized and, if they are our pads, moved to the middle of their
+  sinks; the ungated branches' root pads come out where the port registers
+  sit late; the macro leaves and the `reg_clk` root pads are set again on
+  extracted parasitics (both had been counted on estimated wires, which
+  overstate the `clk` tree's delay); then slew, setup and hold are repaired,
+  with delay cells at any scan input that repair leaves. Its detailed
+  routing does not converge yet: with the guides of unchanged nets cleared
+  only the changed nets get tracks, but the first iteration still counts
+  millions of violations (runs eco2 to eco4 and route12), so `make signoff`
+  leaves the ECO out and nothing has had post-route repair.
+- Sign-off's clocks check measures port skew, so our own port-skew script is
+  gone; the macro clock lead is read on extracted parasitics
+  (`make check-macro-lead`); CI stops after global placement.
 
-Detailed routing peaked at 42.9 GB on ten threads in route11 (44.7 GB on
-twelve in route10), still above the 40 GB that a fresh machine of this size
-leaves without swap; 40 GB of swap was added by hand here, and the flow does
-not set it up.
+Detailed routing peaks at about 43 GB in its first iteration whatever the
+thread count (44.7 GB on twelve threads in route10, 42.9 GB on ten in
+route11, 43.9 GB on eight in route12): the router holds a whole batch of
+workers at once (runs/route12.rst). That is above the 40 GB that a fresh
+machine of this size leaves without swap; 40 GB of swap was added by hand
+here, and the flow does not set it up.
 
 ## RTL freeze
 
@@ -116,8 +132,21 @@ every run.
   of the core of the 372.06 x 186.03 um outline, close to its floor.
 
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
-  route10 every pin already lies outside 70 to 80 ps, so the negative test
-  shows nothing beyond what the check itself reports there.
+  route10 and route12 every pin already lies outside 70 to 80 ps, so the
+  negative test shows nothing beyond what the check itself reports there.
+- The macro clock lead reads 26.6 to 41.0 ps on route12 with sign-off's
+  SS parasitics, and 68.6 to 81.8 ps (each leaf's worst pin) with the
+  post-route ECO's own extraction of the same database, although the two
+  gave the same slack to 0.1 ps on route10. The cause is not found; the
+  check keeps reading sign-off's parasitics, and the ECO's macro-leaf step
+  rests on the other.
+- The post-route ECO (`make flow-eco`) repairs on extracted parasitics but
+  its detailed routing does not converge (2.85 million violations counted
+  at 60% of the first iteration on route12), so no routed database has had
+  post-route repair.
+- doc/integration.rst and doc/test_structure.rst still give route10's
+  figures in their prose (power by mode, clock arrivals); their generated
+  tables (pin map, macro places, scan chains) are route12's.
 
 - The four-state run's log shows the frequency model's full-total assertion
   failing in every lane in the first six cycles of the power-up phase,
@@ -210,13 +239,15 @@ is the largest part, and the mutants the next.
 Make and the loading of each step take the remaining 27 s.
 
 `make signoff` is the one command that rebuilds and signs off from a clean
-checkout: the flow to GDS (`make flow-final`), the hand-off views
-(`make views`), the whole sign-off run and our own scripts
-(`make own-checks`). On this machine the flow took about four hours
-and ten minutes (synthesis, floorplan and placement 28 minutes, clock tree
-13, global route 50, detailed route 2 h 32 min, fill, final report and GDS
-7; logs of runs place13, cts13, grt15 and route10; route11 took 2 h 46 min
-from floorplan to the end of detailed routing, with synthesis reused), and the sign-off run
-took 46 minutes at ten jobs (its longest check, routing, 2,757 s). It runs outside CI; detailed routing needs about 43 GB at ten threads (route11).
-`make signoff-record` is the same sign-off run with `--record`, which
-writes the run's main figures to runs/signoff.csv for the record check.
+checkout: the flow to GDS (`make flow-final`), then the hand-off views
+(`make views`) and the whole sign-off run side by side, then our own
+scripts (`make own-checks`). The post-route ECO (`make flow-eco`) is not
+part of it until its detailed routing converges (runs/route12.rst). On this
+machine the flow took 3 h 15 min from an empty build folder (route12:
+synthesis 4 min, floorplan and placement 24 min, clock tree 17, global
+route 32, detailed route 1 h 49 min on eight threads, fill, final report
+and GDS 7), and the sign-off run 43 minutes (its longest check, routing, 2,563 s) at ten jobs. It runs outside
+CI; detailed routing needs about 44 GB (route12).
+`make signoff SIGNOFF_RECORD=1` (or `make signoff-record` for the sign-off
+run alone) adds `--record`, which writes the run's main figures to
+runs/signoff.csv for the record check.
