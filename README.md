@@ -23,7 +23,7 @@ figure measured, the commit and the run that gave it.
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (30 of 30 and 19 of 20 on d5c442a; mutant 110 survives) | route12 (a1fbc00), run so12; d5c442a, `signoff --only lock,design,bench,coverage,mutants` | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
 | bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | route12 (a1fbc00), run so12 | closed |
 | netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | route12 (a1fbc00), run so12 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist (some compare points rest on random cycles, as route10's 54 of 53,722 did) | route12 (a1fbc00), run so12 | closed by the check |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof | route12 (a1fbc00), run so12 | closed by the check |
 | structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | route12 (a1fbc00), run so12 | closed |
 | four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | eedb22d (RTL with the lanes' reset copies), in route12's checkout | closed on RTL (see the weaknesses below) |
 | size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | passes (2 of 2 items) on route12's synthesis with the lanes' reset copies | route12 (a1fbc00), run so12 | closed |
@@ -43,6 +43,7 @@ figure measured, the commit and the run that gave it.
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of route12's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | route12 (a1fbc00), `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on route12 | 06ada81, ci2; route12 (a1fbc00), run so12 | closed |
+| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views state) | route12 (a1fbc00), run so12 | measured; the same workload drives the IR check |
 | static IR drop | 2.5% a rail | VDD 2.69% (18.8 mV) at lane 2's row buffer at the die's east edge, VSS 2.01%, bump-site sources; route10 5.06% and 6.27% | route12 (a1fbc00), run so12 | open (pending): VDD over by 0.19 points |
 | routing on M2 to M7, DRC, LVS | no violation | detailed routing ends with none after iteration 8 (50,441 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; route10 left 14,967 violations and 252 shorts | route12 (a1fbc00), run so12, runs/route12.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads (42.9 on ten, 44.7 on twelve): the first iteration's peak does not follow the thread count | route12 (a1fbc00), runs/route12.rst | open |
