@@ -39,10 +39,10 @@ endef
 .PHONY: check-scan-flush check-scan-flush-negative check-macro-margin check-macro-margin-negative
 .PHONY: check-vt-share check-vt-share-negative check-utilization check-utilization-negative
 .PHONY: check-lef-pins check-lef-pins-negative check-liberty-model check-liberty-model-negative
-.PHONY: check-macro-lead check-macro-lead-negative
+.PHONY: check-macro-lead check-macro-lead-negative check-extracted-negative
 
 checks: check-scan-flush check-macro-margin check-macro-lead check-vt-share check-utilization
-checks-negative: check-scan-flush-negative check-macro-margin-negative check-macro-lead-negative \
+checks-negative: check-scan-flush-negative check-macro-margin-negative check-macro-lead-negative check-extracted-negative \
   check-vt-share-negative check-utilization-negative
 
 # Hand-off views against the database they were written from
@@ -107,6 +107,15 @@ check-utilization-negative:
 check-macro-lead:
 	cd $(PROJECT_ROOT) && LEAD_DB=$(CHECK_ODB) LEAD_SPEF=$(CHECK_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(CHECKS_THREADS) checks/macro_lead.tcl
+
+# Sign-off's SPEF with the lanes' gated clock nets renamed, so that their
+# drivers find no parasitics, must fail the parasitics guard
+# (checks/read_extracted.tcl) that the timing checks share
+check-extracted-negative:
+	mkdir -p $(CHECKS_BUILD)/negative
+	sed 's/gated_clk/gated_clx/g' $(CHECK_SPEF) > $(CHECKS_BUILD)/negative/renamed.spef
+	$(call expect_failure,check-extracted,cd $(PROJECT_ROOT) && LEAD_DB=$(CHECK_ODB) \
+	  LEAD_SPEF=$(CHECKS_BUILD)/negative/renamed.spef FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init checks/macro_lead.tcl,inputs)
 
 # A window that the built tree cannot meet
 check-macro-lead-negative:

@@ -29,9 +29,8 @@ if {$spef eq "" || ![file exists $spef]} {
 source [file join [file dirname [info script]] slow_corner.tcl]
 
 # Parasitics and constraints as sign-off reads them
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
+source [file join [file dirname [info script]] read_extracted.tcl]
+read_extracted $spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

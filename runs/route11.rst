@@ -244,11 +244,10 @@ no longer fail, and those rows are removed. Read from the reports:
   spread over 123 um; the ECO now upsizes such drivers.
 - The macro clock lead read on this database with the ECO's extraction
   (the same rules and cut resistances as sign-off's): 70.8 to 89.9 ps over
-  the 18 pins, six over 80 ps (lane 1's banks and row buffer). The same
-  check on sign-off's own SS parasitics read 8.7 to 39.0 ps on route10 and
-  26.6 to 41.0 ps on route12 (runs/route12.rst), so the two extractions
-  disagree by about 40 ps on this figure; which one is right is not yet
-  found, and the check keeps reading sign-off's. Estimated wires on
+  the 18 pins, six over 80 ps (lane 1's banks and row buffer). Route10's
+  8.7 to 39.0 ps came from the check's misreading of sign-off's SPEF, which
+  left the lanes' clock tree without parasitics (found on route12,
+  runs/route12.rst). Estimated wires on
   the same database read 91.9 to 114.5 ps with the platform's clock wire
   resistance and 71.2 to 81.7 ps with M5's (a probe, not kept). The ECO
   now sets the macro leaves again on extracted parasitics.

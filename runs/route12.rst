@@ -180,11 +180,13 @@ ee4adbe), each with its negative test:
      - PASS, 16 chains of 1,061 to 1,062 flops, 1,127 to 1,128 bits each
      - fails on chains 2 and 9
    * - ``check-macro-margin`` (sign-off's SS parasitics)
-     - PASS 524.5 ps in, 646.1 ps out, 192 pins untimed
+     - PASS 485.7 ps in, 699.8 ps out, 192 pins untimed (first read
+       524.5 and 646.1 ps, with the SPEF misread, below)
      - fails as it must
    * - ``check-macro-lead`` (sign-off's SS parasitics)
-     - FAIL 26.6 to 41.0 ps, all 18 pins below 70 ps
-     - fails as it must
+     - FAIL 68.5 to 81.8 ps, 7 of 18 pins outside 70 to 80 ps (first read
+       26.6 to 41.0 ps, with the SPEF misread, below)
+     - fails as it must; ``check-extracted-negative`` fails as it must
    * - ``four-state``
      - PASS
      - PASS (the broken copies fail)
@@ -196,8 +198,18 @@ ee4adbe), each with its negative test:
        +13.8 ps and hold +35.0 ps, stream setup -10.0 ps
      - fails as it must (timed_ports)
 
-The macro clock lead disagrees with the ECO's extraction of the same
-database (68.6 to 81.8 ps at each leaf's worst pin); see the README's
-weaknesses. The views were written from the base database with
+The macro clock lead first read 26.6 to 41.0 ps here, against 68.6 to
+81.8 ps from the ECO's own extraction of the same database. The checks had
+read sign-off's SPEF with its hierarchy divider '|'; ``report_parasitic_annotation``
+then found 1,901 drivers without parasitics (STA-1648: instance
+``clkbuf_leaf_12_g_lane\[1\].u_lane/gated_clk`` not found, and the rest of
+the lanes' clock tree), so the lanes' registers arrived early and the mean
+fell from 444.5 to 393.9 ps. Read with '/', only 857 clock-tree dummy loads
+(``clkload*``, no fanout) and 29 input ports stay unannotated, the same as
+with the ECO's SPEF, and the lead reads 68.5 to 81.8 ps. Both checks now
+read that way and fail on any other unannotated driver
+(``checks/read_extracted.tcl``, negative test ``check-extracted-negative``).
+
+The views were written from the base database with
 ``make write-views`` (``make views`` would have called the flow in the main
 checkout's build folder); they are not committed.
