@@ -33,8 +33,8 @@ figure measured, the commit and the run that gave it.
 | port-register skew | within 50 ps of the mean | passes in every mode and corner (the ECO's extraction: +23.8 ps at SS, +42.3 ps at FF); route10 +74.2 ps at FF, route11 +54.9 ps | route12 (a1fbc00), run so12 | closed; the pending row is gone |
 | clock slew | 60 ps | 71.8 ps at TT on one register clock pin (u_reg_file/error_q[0]), behind an ungated leaf pad that drives 19 pins over about 120 um | route12 (a1fbc00), run so12 | open (pending) |
 | data slew | Liberty's 0.32 ns | 824 pins over at SS (worst 0.423 ns, lane 2's neighbor fetch), 25 at TT, 128 at FF | route12 (a1fbc00), run so12 | open (pending): no post-route repair |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 68.5 to 81.8 ps over the 18 macro clock pins, 7 outside the window (lane 0's row buffer 68.5 and 69.2 ps; 80.0 to 81.8 ps at five bank and row-buffer pins), sign-off's SS parasitics (`make check-macro-lead`) | route12 (a1fbc00), run so12; check of the commit after a6ac8a9 | open (pending); negative tests fail as they must |
-| 50 ps setup margin at macros | 50 ps | 485.7 ps in, 699.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route12 (a1fbc00), run so12; check of the commit after a6ac8a9 | closed; negative test fails as it must |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 68.5 to 81.8 ps over the 18 macro clock pins, 7 outside the window (lane 0's row buffer 68.5 and 69.2 ps; 80.0 to 81.8 ps at five bank and row-buffer pins), sign-off's SS parasitics (`make check-macro-lead`) | route12 (a1fbc00), run so12; check of 83539fc | open (pending); negative tests fail as they must |
+| 50 ps setup margin at macros | 50 ps | 485.7 ps in, 699.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route12 (a1fbc00), run so12; check of 83539fc | closed; negative test fails as it must |
 | SLVT share | at most 35% of cells | 23.19% of 131,593 cells | route12 (a1fbc00), `make check-vt-share` | closed; negative test fails as it must |
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 53.99% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | route12 (a1fbc00), `make check-utilization` | closed; the pending row is gone; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | route12's base database, run views12, `make check-lef-pins` | closed on route12's views |
@@ -135,7 +135,7 @@ every run.
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
   route10 and route12 every pin already lies outside 70 to 80 ps, so the
   negative test shows nothing beyond what the check itself reports there.
-- Until the commit after a6ac8a9, the macro clock lead and macro margin
+- Until 83539fc, the macro clock lead and macro margin
   checks read sign-off's SPEF with its own hierarchy divider ('|'). Names
   of the flat database that hold a '/' (the lanes' clock tree buffers) were
   then not found, 1,901 drivers had no parasitics, and the lead read about
