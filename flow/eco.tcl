@@ -474,6 +474,45 @@ if {$leads_moved} {
     puts [format "eco: macro leaf %s leads %.1f ps after the change" $leaf_name $lead]
   }
 }
+# A leaf still outside the window takes the master, for itself or for one of
+# the pads ahead of it that were routed before, whose measured lead lies
+# nearest the middle. On route12 the first pass left one leaf at 80.9 ps
+# (no leaf master and pad count came nearer) and put one at 85.8 ps (a new
+# pad, predicted at 74.9 ps, whose net had no parasitics yet).
+dict for {leaf_name lead} $leaf_leads {
+  if {$lead >= $::clock_balance::lead_low + 0.5 && $lead <= $::clock_balance::lead_high - 0.5} {
+    continue
+  }
+  set leaf [$block findInst $leaf_name]
+  set candidates [list $leaf]
+  for {set index 0} {$index < [::clock_balance::pad_count $leaf]} {incr index} {
+    set pad [$block findInst "${leaf_name}_pad_$index"]
+    if {$pad ne "NULL" && [dict exists $masters_before [$pad getName]]} {
+      lappend candidates $pad
+    }
+  }
+  set best [list "" "" $lead]
+  foreach inst $candidates {
+    set was [[$inst getMaster] getName]
+    foreach master $::clock_balance::leaf_masters {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set measured [eco_leaf_lead $leaf $register_mean]
+      if {abs($measured - $middle) < abs([lindex $best 2] - $middle) - 0.2} {
+        set best [list $inst $master $measured]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $was]
+  }
+  lassign $best inst master measured
+  if {$inst eq ""} {
+    puts [format "eco: macro leaf %s leads %.1f ps, no master of the leaf or its pads comes nearer" $leaf_name $lead]
+    continue
+  }
+  set was [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  puts [format "eco: macro leaf %s leads %.1f ps: %s %s -> %s, measured %.1f ps" \
+    $leaf_name $lead [$inst getName] $was $master $measured]
+}
 
 # Register clock against the register file
 # The reg_clk root pads were counted at the clock tree on estimated wires,
@@ -575,37 +614,87 @@ repair_timing_helper -hold
 # hidden from the resizer by the platform's DONT_USE_CELLS, but
 # insert_buffer takes a named master, one library's only (STA-0116 with
 # both corners' cells).
-set delay_cell [lindex [get_lib_cells -quiet */HB1xp67_ASAP7_75t_L] 0]
-if {$delay_cell eq ""} {
+set ::delay_cell [lindex [get_lib_cells -quiet */HB1xp67_ASAP7_75t_L] 0]
+if {$::delay_cell eq ""} {
   error "eco: no HB1xp67_ASAP7_75t_L in the loaded libraries"
 }
-set delay_count 0
-set other_ends {}
-for {set round 0} {$round < 3} {incr round} {
-  set scan_ends {}
+set ::eco_delay_count 0
+proc ::eco_scan_delays {label rounds} {
   set other_ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [$path pin]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend scan_ends $pin
-    } else {
-      lappend other_ends [get_full_name $pin]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set scan_ends {}
+    set other_ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [$path pin]
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend scan_ends $pin
+      } else {
+        lappend other_ends [get_full_name $pin]
+      }
+    }
+    if {![llength $scan_ends]} {
+      break
+    }
+    foreach pin $scan_ends {
+      insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+        -buffer_name eco_si_delay_$::eco_delay_count -net_name eco_si_delay_net_$::eco_delay_count
+      incr ::eco_delay_count
+      incr added
+    }
+    puts "eco: $label round $round, [llength $scan_ends] scan inputs under hold, a delay cell ahead of each"
+  }
+  puts "eco: $label: $added scan-input delay cells; [llength $other_ends] other hold endpoints left"
+  foreach name [lrange $other_ends 0 19] {
+    puts "eco: $label: hold left at $name"
+  }
+}
+eco_scan_delays flow 3
+
+# Crossing hold in shift
+# The flow's constraints take hold between clk and reg_clk out, since the
+# func mode has the two clocks asynchronous; the shift mode times them as one
+# synchronous pair (both rise at 0), so hold across them is checked there
+# and nowhere repaired. On route12 sign-off read -64.7 ps at SS (scan_in[13]
+# into the register bridge, reg_clk late) and -35.3 ps at FF (the bridge's
+# req_flag into the register file's synchroniser, reg_clk early), and the
+# reg_clk pads, whose delay scales 18 to 9 ps from SS to FF while the clk
+# tree's does not, cannot balance both. Here the two hold exceptions are
+# taken out with scan and test mode on, as the shift constraints hold them,
+# the crossings are repaired with the shift mode's relation (the flow's
+# 1 ns clk and 5 ns reg_clk both rise at 0, so the hold edge is the same),
+# and the exceptions are put back. Setup across the crossings stays bounded
+# by the flow's 1 ns maximum delay.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+proc ::eco_crossing_hold {label} {
+  set worst ""
+  set count 0
+  foreach from {clk reg_clk} to {reg_clk clk} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+                    -slack_max 1e6 -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        incr count
+      }
     }
   }
-  if {![llength $scan_ends]} {
-    break
+  if {$worst eq ""} {
+    error "eco: no hold path between clk and reg_clk with the shift controls on"
   }
-  foreach pin $scan_ends {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name eco_si_delay_$delay_count -net_name eco_si_delay_net_$delay_count
-    incr delay_count
-  }
-  puts "eco: round $round, [llength $scan_ends] scan inputs under hold, a delay cell ahead of each"
+  puts [format "eco: shift crossings %s: worst hold %.1f ps, %d endpoints under 0" $label $worst $count]
 }
-puts "eco: $delay_count scan-input delay cells; [llength $other_ends] other hold endpoints left"
-foreach name [lrange $other_ends 0 19] {
-  puts "eco: hold left at $name"
-}
+eco_crossing_hold before
+repair_timing_helper -hold
+eco_scan_delays shift 6
+eco_crossing_hold after
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Legalisation of new and resized cells alone
 set changed_insts {}
@@ -632,10 +721,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of the changed nets
-# A net is rerouted when its pins changed or one of its cells is new,
-# resized or moved.
-set rerouted 0
+# Wires
+# Every signal wire is destroyed and every net is routed again from its
+# global-route guides: the routed guides of unchanged nets stay, and the
+# incremental global route below gives guides to the nets that changed.
+# Keeping the unchanged nets' wires did not converge: with their guides kept
+# the router took up every net (run eco2, 1.78 million violations at 30% of
+# its first iteration), and with their guides cleared it still counted
+# 2.85 million violations at 60% of the first iteration on route12.
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -651,32 +745,33 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  incr changed_nets $changed
 }
-puts "eco: [dict size $changed_insts] cells new, resized or moved; wires of $rerouted nets destroyed"
-
-# The repaired, legalised database before detailed routing, which on
-# route10's unfinished routing took more than 16 GB in its first iteration at
-# four threads (runs/eco1.rst)
-global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-
-# The detailed router routes every net that has guides, over the wires it
-# already has: with the routed database's guides kept (run eco2) it assigned
-# tracks to about a million wires and counted 1.78 million violations at 30%
-# of its first iteration. Nets that keep their wires lose their guides, so
-# that only the nets whose wires were destroyed are routed.
-set guides_cleared 0
+set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr guides_cleared
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "eco: guides cleared on $guides_cleared nets that keep their wires"
+puts "eco: [dict size $changed_insts] cells new, resized or moved, $changed_nets nets changed; wires of all $destroyed routed nets destroyed"
+
+# Power grid
+# Built again from the floorplan's grid script once the signal wires are
+# gone, so that a change of the grid reaches the routed database without a
+# new floorplan. With the script unchanged it gives the same grid: rebuilt so
+# on route12's final database, VDD and VSS had the same shapes by layer and
+# the same IR drop (runs/eco5.rst).
+proc ::eco_regrid {} {
+  pdngen -ripup
+  source $::env(PDN_TCL)
+  pdngen
+}
+eco_regrid
+global_connect
+
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \
@@ -685,6 +780,15 @@ if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+# Antennas as the flow's routing step checks them: one repair round and a
+# second detailed route if the check finds any
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -77,7 +77,8 @@ ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco
 FINAL_RESULTS = $(FLOW_RESULTS)
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc \
-  $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk
+  $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk \
+  $(PROJECT_ROOT)/flow/pdn.tcl $(PROJECT_ROOT)/flow/pin_edges.tcl
 ECO_STAMP = cat $(ECO_INPUTS) | sha1sum | cut -c1-40
 FINAL_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc | sha1sum | cut -c1-40
 flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)

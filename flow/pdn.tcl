@@ -130,6 +130,17 @@ puts [format "pdn: %d M5 and %d M7 strap pairs in the core, %.1f um clear of %d 
 # halo is left and right only, so that the core straps come down to the
 # first rails above the band (with 0.5 um there, the lowest rail above each
 # bank had no via and was the worst point of the grid in run ir1).
+#
+# The row buffers (fakeregfile_64x64, 8.36 um wide with pins on the west
+# edge) keep only 4.86 um east of their pin strip, where straps at 2.7 um gave
+# two pairs, and on route12 lane 2's row buffer, at the die's east edge 47 um
+# from the nearest VDD bump, was the grid's worst point (VDD 2.69%, run so12).
+# Their straps stand at 0.9 um; grids differing only there, rebuilt
+# on route12's routed database and solved as sign-off's IR check solves them
+# (runs/eco5.rst), read 18.8 mV at 2.7 um, 16.6 at 1.35, 16.0 at 1.08 and
+# 15.7 mV (2.24%) at 0.9 um; M7 straps at a plain 10.8 um pitch instead (34
+# pairs for 40, none moved beside the strips) read 31.2 mV.
+set row_buffer_pitch 0.9
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -137,7 +148,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] / double($dbu)}]
   set x1 [expr {[$box xMax] / double($dbu)}]
-  set straps [::strap_positions $x0 $x1 2.7 0.6 0.12 0.312 $strips \
+  set pitch [expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $row_buffer_pitch : 2.7}]
+  set straps [::strap_positions $x0 $x1 $pitch 0.6 0.12 0.312 $strips \
     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   # -instances takes a regular expression, unanchored, and the name holds
   # escaped brackets; the tie cells beside a macro share its name as a prefix
@@ -146,7 +158,7 @@ foreach inst [$block getInsts] {
   define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
     -halo {0.5 0 0.5 0}
   foreach x $straps {
-    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
       -offset [expr {$x - $x0}] -number_of_straps 1
   }
   add_pdn_connect -grid $grid -layers {M4 M5}
