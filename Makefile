@@ -35,18 +35,22 @@ function:
 early: flow-gp
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GP_ODB) --out $(SIGNOFF_OUT)/early
 
-ci: model docs function flow-gp check-floorplan check-floorplan-negative check-straps check-straps-negative early
+# The function checks (eight threads) and synthesis to global placement
+# (seven) share nothing, so CI runs them side by side on its 15 cores, and
+# then the checks of the placed database beside the early run.
+ci: model docs
+	$(MAKE) --no-print-directory -j 2 function flow-gp
+	$(MAKE) --no-print-directory -j 5 check-floorplan check-floorplan-negative check-straps check-straps-negative early
 
 # IR-drop feed points at the bump sites, from the floorplan's grid
 power-sources: flow-floorplan
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_DB_NAME=2_floorplan.odb \
 	  openroad -exit -no_init flow/bump_sources.tcl
 
-# Whole sign-off from a clean checkout: flow to GDS, then the views and the
-# command side by side (both read the final database only), then our own
-# scripts, which read the command's extraction. The post-route ECO
-# (make flow-eco) is left out until its detailed routing converges.
-signoff: flow-final
+# Whole sign-off from a clean checkout: flow to GDS and the post-route ECO,
+# then the views and the command side by side (both read the ECO's final
+# database only), then our own scripts, which read the command's extraction.
+signoff: flow-eco
 	$(MAKE) --no-print-directory -j 2 views signoff-run
 	$(MAKE) --no-print-directory own-checks
 

@@ -67,15 +67,14 @@ flow-final: flow-route
 
 # Post-route ECO (flow/eco.tcl) on the base variant's final database, as the
 # variant eco: its 6_1_fill.odb then takes the stock final report and GDS.
-# ECO_SOURCE names another build's results folder. Its detailed routing does
-# not converge yet (runs/route12.rst), so sign-off, the views and our own
-# checks read the base variant's final database (FINAL_RESULTS).
+# ECO_SOURCE names another build's results folder. Sign-off, the views and
+# our own checks read the ECO's final database (FINAL_RESULTS).
 # Each step is redone only when the content of its inputs changed (a SHA-1
 # stamp beside the outputs), since the stock steps go by file dates.
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco
-FINAL_RESULTS = $(FLOW_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc \
   $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk \
   $(PROJECT_ROOT)/flow/pdn.tcl $(PROJECT_ROOT)/flow/pin_edges.tcl
@@ -163,7 +162,7 @@ VIEW_TIMING = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mo
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS)
 
 .PHONY: views write-views views-abstract $(addprefix views-timing-,$(VIEW_TIMING))
-views: flow-final
+views: flow-eco
 	rm -rf $(VIEWS)
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) write-views
 
