@@ -601,7 +601,12 @@ if {$reg_change != 0} {
 # extracted ones until the routed database is extracted again. The clock
 # steps above come first, so that hold is repaired against the clocks as
 # they will be built.
-repair_design_helper
+# Slew and capacitance with 20% margin: with none (run eco5) repair left
+# 175 pins over the slew limit at SS once every net was routed again, 57 of
+# them pins that the routed database had over the limit already and 118
+# that the new routing put over; with 20% the repair on route12's
+# extracted parasitics left none (a probe, runs/eco5.rst).
+repair_design -verbose -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -619,13 +624,13 @@ if {$::delay_cell eq ""} {
   error "eco: no HB1xp67_ASAP7_75t_L in the loaded libraries"
 }
 set ::eco_delay_count 0
-proc ::eco_scan_delays {label rounds} {
+proc ::eco_scan_delays {label rounds {threshold 0}} {
   set other_ends {}
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set scan_ends {}
     set other_ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 100000 -endpoint_path_count 1] {
       set pin [$path pin]
       if {[get_property $pin lib_pin_name] eq "SI"} {
         lappend scan_ends $pin
@@ -668,6 +673,17 @@ eco_scan_delays flow 3
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The ports' early delays are counted, as the shift constraints count them,
+# from the register nearest the mean arrival with the shift controls on.
+# With the flow's reference (chosen with them free) run eco5 read +11.5 ps
+# on scan_in[13] into the register bridge, where sign-off then read
+# -30.4 ps at SS (run so13): its reference register had a clk arrival
+# about 40 ps earlier.
+set shift_outside [at_mean_arrival clk]
+set shift_outside_reg [at_mean_arrival reg_clk]
+set_input_delay {*}$shift_outside -min 0 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast m_axis_tready pt_in_data[*] pt_in_valid pt_in_tag[*] scan_en test_mode scan_in[*]}]
+set_input_delay {*}$shift_outside_reg -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+puts "eco: shift port references: $shift_outside; $shift_outside_reg"
 proc ::eco_crossing_hold {label} {
   set worst ""
   set count 0
@@ -690,7 +706,7 @@ proc ::eco_crossing_hold {label} {
 }
 eco_crossing_hold before
 repair_timing_helper -hold
-eco_scan_delays shift 6
+eco_scan_delays shift 6 $::env(HOLD_SLACK_MARGIN)
 eco_crossing_hold after
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -796,4 +812,8 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # Timing on the routed result
 eco_extract 6_0_eco_after
 eco_report after $port_names
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+eco_crossing_hold routed
 puts "eco: done in [expr {[clock seconds] - $start}] s"
