@@ -196,6 +196,64 @@ if {[dict size $slew_drivers]} {
   puts [format "eco: register clock slew worst %.1f ps after the change; %d clock drivers over %.0f ps" \
     $worst_clock_slew [dict size $slew_drivers] $clock_slew_goal]
 }
+# A driver still over the goal is split: a second buffer of its master, on
+# the same input net, takes the eastern half of its sinks, and each buffer
+# stands at the median of its own half. On route12 upsizing and moving the
+# one such pad left 72.6 ps (run eco5), since its 19 registers spread over
+# about 120 um.
+proc ::eco_split_clock_driver {driver_name} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  set in_net [[$driver findITerm A] getNet]
+  set out_net [[$driver findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $driver && [$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  if {$half < 1} {
+    return 0
+  }
+  set name "${driver_name}_split"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $net
+  foreach entry [lrange $sinks $half end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst [list $driver $buffer] group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set xs {}
+    set ys {}
+    foreach entry $group {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    $inst setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+    $inst setPlacementStatus PLACED
+    dict set ::eco_moved [$inst getName] 1
+  }
+  return [llength $sinks]
+}
+if {[dict size $slew_drivers]} {
+  dict for {driver_name slew} $slew_drivers {
+    set count [eco_split_clock_driver $driver_name]
+    puts [format "eco: clock driver %s (%.1f ps) split, %d sinks shared with %s_split" \
+      $driver_name $slew $count $driver_name]
+  }
+  lassign [eco_clock_slew_drivers $all_clock_pins $clock_slew_goal] worst_clock_slew slew_drivers
+  puts [format "eco: register clock slew worst %.1f ps after the split; %d clock drivers over %.0f ps" \
+    $worst_clock_slew [dict size $slew_drivers] $clock_slew_goal]
+}
 
 # Port-register clock pads
 # The ungated leaves' pads (clock_balance.tcl) were chosen on placement
@@ -705,8 +763,21 @@ proc ::eco_crossing_hold {label} {
   puts [format "eco: shift crossings %s: worst hold %.1f ps, %d endpoints under 0" $label $worst $count]
 }
 eco_crossing_hold before
+# The crossings take 50 ps of hold margin: the routed reg_clk tree came later
+# than this view of it. Run eco5 read +11.5 ps here for scan_in[13] into the
+# register bridge and -28.5 ps with the same constraints on its routed
+# extraction (sign-off -30.4 ps at SS, run so13), the bridge's reg_clk
+# arriving about 40 ps later than here.
+# The margin is set as hold uncertainty between the two clocks only (50 ps in
+# place of 8), so that the shift paths inside one clock keep the flow's.
+set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold 50 -from [get_clocks reg_clk] -to [get_clocks clk]
+eco_crossing_hold "with 50 ps"
 repair_timing_helper -hold
-eco_scan_delays shift 6 $::env(HOLD_SLACK_MARGIN)
+eco_scan_delays shift 8
+eco_crossing_hold "with 50 ps, repaired"
+set_clock_uncertainty -hold 8 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 -from [get_clocks reg_clk] -to [get_clocks clk]
 eco_crossing_hold after
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
