@@ -50,9 +50,13 @@ power-sources: flow-floorplan
 # Whole sign-off from a clean checkout: flow to GDS and the post-route ECO,
 # then the views and the command side by side (both read the ECO's final
 # database only), then our own scripts, which read the command's extraction.
+# Our own scripts run whatever the command's verdict, and make fails if
+# either does.
 signoff: flow-eco
-	$(MAKE) --no-print-directory -j 2 views signoff-run
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 -k views signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # SIGNOFF_RECORD=1 adds --record, which writes the run's main figures to
 # runs/signoff.csv for the record check

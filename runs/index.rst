@@ -448,3 +448,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - route12.rst
+   * - eco5
+     - 48c0f43's ECO on route12's base database (every net routed again, grid rebuilt)
+     - GDS, routed with no violation after iteration 8
+     - +14.0 (ECO's extraction); -11.2 before
+     - 0
+     - +7.2 (ECO's extraction, both corners)
+     - 
+     - 50,493 after iteration 0, 0 after iteration 8 (router's count)
+     - 18,587.7 cells (sign-off's cell area)
+     - eco5.rst
+   * - so13
+     - 75692d6 (eco5's database; whole ``signoff run --record``)
+     - SIGNOFF FAIL: 24 checks pass; failed ir, slack (pending rows that no longer held, shift hold); open clocks, electrical
+     - +14.0 (sign-off, func SS)
+     - 0
+     - +7.2 (func FF); shift -30.4 (SS)
+     - 
+     - 0 (the command's routing and DRC checks)
+     - 18,587.7 cells
+     - eco5.rst
+   * - views13
+     - 75692d6's view scripts on eco5's database (``make views``)
+     - LEF, Liberty (3 modes x 3 corners), netlists, SPEF, port SDCs; LEF check passes, Liberty check fails (output hold up to +273.6 ps optimistic at SS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco5.rst

@@ -11,52 +11,55 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run route12 (the final report's routing view, scaled down): routed with no violation left, with the grid laid out from the macro pin edges](runs/routed.png)
+![routed layout, run eco5 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left](runs/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
-figure measured, the commit and the run that gave it.
+figure measured, the commit and the run that gave it. The latest database is
+run eco5: route12's routed database (a1fbc00) taken through the post-route
+ECO at 48c0f43 (`make flow-eco`), signed off as a whole in run so13 at
+75692d6 (runs/eco5.rst).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | b52e332, `signoff --only bench` | closed on RTL |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on route12's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; route12 (a1fbc00), run so12 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (30 of 30 and 19 of 20 on d5c442a; mutant 110 survives) | route12 (a1fbc00), run so12; d5c442a, `signoff --only lock,design,bench,coverage,mutants` | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | route12 (a1fbc00), run so12 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | route12 (a1fbc00), run so12 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof | route12 (a1fbc00), run so12 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | route12 (a1fbc00), run so12 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | eedb22d (RTL with the lanes' reset copies), in route12's checkout | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | passes (2 of 2 items) on route12's synthesis with the lanes' reset copies | route12 (a1fbc00), run so12 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | -11.2 ps, 25 endpoints, TNS -165 ps (lane 1's neighbor fetch); route10 -24.5 ps, route11 -19.8 ps | route12 (a1fbc00), run so12; so11 (runs/route11.rst) | open (pending): no post-route repair, since the ECO's routing does not converge |
-| hold at FF, every mode | 0 | func and mbist -0.4 ps at FF (1 scan input); shift -64.7 ps at SS (scan inputs into the register bridge, `reg_clk` late) and -35.3 ps at FF (the bridge's request flag into the register file's synchroniser, `reg_clk` early); route10: -24.7 and -284 ps | route12 (a1fbc00), run so12 | open (pending): no pad count on the `reg_clk` root balances both corners |
-| shift at 200 MHz | WNS 0 | setup met in shift at every corner; hold misses as above | route12 (a1fbc00), run so12 | open (hold) |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner (the ECO's extraction: +23.8 ps at SS, +42.3 ps at FF); route10 +74.2 ps at FF, route11 +54.9 ps | route12 (a1fbc00), run so12 | closed; the pending row is gone |
-| clock slew | 60 ps | 71.8 ps at TT on one register clock pin (u_reg_file/error_q[0]), behind an ungated leaf pad that drives 19 pins over about 120 um | route12 (a1fbc00), run so12 | open (pending) |
-| data slew | Liberty's 0.32 ns | 824 pins over at SS (worst 0.423 ns, lane 2's neighbor fetch), 25 at TT, 128 at FF | route12 (a1fbc00), run so12 | open (pending): no post-route repair |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 68.5 to 81.8 ps over the 18 macro clock pins, 7 outside the window (lane 0's row buffer 68.5 and 69.2 ps; 80.0 to 81.8 ps at five bank and row-buffer pins), sign-off's SS parasitics (`make check-macro-lead`) | route12 (a1fbc00), run so12; check of 83539fc | open (pending); negative tests fail as they must |
-| 50 ps setup margin at macros | 50 ps | 485.7 ps in, 699.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed), sign-off's SS parasitics | route12 (a1fbc00), run so12; check of 83539fc | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.19% of 131,593 cells | route12 (a1fbc00), `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 53.99% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | route12 (a1fbc00), `make check-utilization` | closed; the pending row is gone; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | route12's base database, run views12, `make check-lef-pins` | closed on route12's views |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails: output hold up to +274 ps optimistic (`m_axis_tvalid`), pass-through setup +13.8 ps and hold +35.0 ps, stream setup -10.0 ps | route12's base database, run views12, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
-| CI time | 20 minutes | 2,458 s on three cores (run ci2), global placement 1,040 s | 06ada81, `.ci/run` | open |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of route12's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | route12 (a1fbc00), `make check-scan-flush` | closed |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 75692d6, run so13 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on eco5's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; eco5, run so13 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 75692d6, run so13 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | eco5, run so13 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | eco5, run so13 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof | eco5, run so13 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | eco5, run so13 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 75692d6, in route12's checkout | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | eco5, run so13 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +14.0 ps (so12 on route12 without the ECO: -11.2 ps, 25 endpoints) | eco5, run so13 | closed on eco5 (the pending row goes) |
+| hold, func and mbist | 0 | +7.2 ps at FF (so12: -0.4 ps) | eco5, run so13 | closed on eco5 |
+| hold, shift | 0 | -30.4 ps at SS and -10.3 ps at TT, 4 endpoints, `scan_in[13]` into the register bridge's `reg_clk` flops; +4.4 ps at FF (so12: -64.7 ps SS, -35.3 ps FF) | eco5, run so13 | open: the ECO judged this path at +11.5 ps before routing; run eco6 repairs the crossings with 50 ps |
+| shift at 200 MHz, setup | WNS 0 | +512.9 ps at SS | eco5, run so13 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner (45.1 ps, the command's figure) | eco5, run so13 | closed |
+| clock slew | 60 ps | 76.0 ps at TT on `u_reg_file/error_q[0]`: the ungated leaf pad that drives 19 registers over about 120 um, upsized and moved by the ECO (so12: 71.8 ps) | eco5, run so13 | open: run eco6 splits that driver |
+| data slew | Liberty's 0.32 ns | 71 pins over at SS, 33 at TT, 110 at FF (worst 0.3495 ns at FF, lane 0's coded packer); so12: 824 at SS | eco5, run so13 | open: the ECO's repair judged changed nets on wire-load models; run eco6 repairs with 20% margin |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 62.4 to 79.4 ps over the 18 macro clock pins, 4 outside (lane 0's banks 0 and 1, 67.4 and 62.4 ps; lane 2's banks 2 and 3, 69.4 and 65.8 ps), sign-off's SS parasitics (`make check-macro-lead`); so12: 68.5 to 81.8 ps, 7 outside | eco5, run so13, 75692d6 | open (pending): the ECO sets leaves on nets whose new parts have no parasitics yet |
+| 50 ps setup margin at macros | 50 ps | 494.6 ps in, 686.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | eco5, run so13, 75692d6 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.16% of 132,073 cells | eco5, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.05% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco5, `make check-utilization` | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco5, views of run so13, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails at SS: output hold up to +273.6 ps optimistic (`m_axis_tvalid`), register port hold +145.6 ps, pass-through setup +13.5 ps and hold +35.6 ps, stream setup -9.8 ps; register port setup passes at FF only; every port timed on both sides or neither; the negative test fails as it must | eco5, views of run so13, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
+| CI time | 20 minutes | 2,458 s on three cores (run ci2); the last CI run passed in 1,736 s. From 75692d6 CI runs the function checks beside synthesis to global placement | 06ada81, `.ci/run` | open: the parallel CI is not yet timed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco5's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco5, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on route12 | 06ada81, ci2; route12 (a1fbc00), run so12 | closed |
-| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views state) | route12 (a1fbc00), run so12 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.69% (18.8 mV) at lane 2's row buffer at the die's east edge, VSS 2.01%, bump-site sources; route10 5.06% and 6.27% | route12 (a1fbc00), run so12 | open (pending): VDD over by 0.19 points |
-| routing on M2 to M7, DRC, LVS | no violation | detailed routing ends with none after iteration 8 (50,441 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; route10 left 14,967 violations and 252 shorts | route12 (a1fbc00), run so12, runs/route12.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads (42.9 on ten, 44.7 on twelve): the first iteration's peak does not follow the thread count | route12 (a1fbc00), runs/route12.rst | open |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on eco5 | 06ada81, ci2; eco5, run so13 | closed |
+| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views state) | eco5, run so13 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | eco5 (row buffers' M5 straps at 0.9 um), run so13 | closed (the pending row goes) |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 8 (50,493 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | eco5, run so13, runs/eco5.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7 GB in the ECO's session, which also holds both corners' timing | route12, eco5 | open |
 
-The last whole sign-off run is so12 on route12 (runs/route12.rst), the first
-clean build with all the work below: **SIGNOFF FAIL**, 24 checks passing
-(routing, DRC and LVS among them), failed: ir (VDD 2.69%) and clocks (one
-clock pin's slew, and the port-skew pending row, which no longer fails and
-is removed); open: slack and electrical. It read the database of
-`make flow-final` (the post-route ECO did not route), through links that
-stood for the ECO's files, which the configuration named at the time; the
-configuration names the base database from b0ec827 on. Every miss stands
-in `signoff/pending` with its figure and cause.
+The last whole sign-off run is so13 on eco5: **SIGNOFF FAIL**, 24 checks
+passing (routing, DRC and LVS among them); failed: ir and slack (partly on
+pending rows that no longer hold: setup, func and mbist hold, IR drop), with
+the shift hold miss above; open: clocks (clock slew) and electrical (data
+slew). Run eco6, the same ECO on route12's database with the slew margin, the
+split clock driver and the shift crossing margin, was routing when this
+table was written. Every miss stands in `signoff/pending` with its figure
+and cause.
 
 Since route10, at the causes that its reports showed:
 
@@ -75,19 +78,22 @@ Since route10, at the causes that its reports showed:
   front of a pin, with a denser M8/M9 mesh (run ir1: 2.14% and 2.19% on
   route10's database against 5.06% and 6.27%); route12 routes with it with
   no pin left without access.
-- A post-route ECO (`flow/eco.tcl`, `make flow-eco`) works on the routed
-  database with its own extraction, which matches sign-off's
-  slack to a tenth of a picosecond: clock drivers over the clock slew goal
-  are upsized and, if they are our pads, moved to the middle of their
-  sinks; the ungated branches' root pads come out where the port registers
-  sit late; the macro leaves and the `reg_clk` root pads are set again on
-  extracted parasitics (both had been counted on estimated wires, which
-  overstate the `clk` tree's delay); then slew, setup and hold are repaired,
-  with delay cells at any scan input that repair leaves. Its detailed
-  routing does not converge yet: with the guides of unchanged nets cleared
-  only the changed nets get tracks, but the first iteration still counts
-  millions of violations (runs eco2 to eco4 and route12), so `make signoff`
-  leaves the ECO out and nothing has had post-route repair.
+- A post-route ECO (`flow/eco.tcl`, `make flow-eco`, part of
+  `make signoff` from 75692d6) works on the routed database with its own
+  extraction, which matches sign-off's slack (eco5: +14.0 ps setup and
+  +7.2 ps hold, the same as so13): clock drivers over the clock slew goal
+  are upsized, moved to the middle of their sinks and, from 7188c30, split;
+  the ungated branches' root pads come out where the port registers sit
+  late; the macro leaves and the `reg_clk` root pads are set again on
+  extracted parasitics; slew, setup and hold are repaired, and hold across
+  `clk` and `reg_clk` with the shift controls on; the grid is built again
+  from `flow/pdn.tcl`; then every signal wire is destroyed and every net is
+  routed again from its global-route guides. Rerouting only the changed
+  nets over the kept wires had counted millions of violations (eco2 to
+  eco4, route12); routing every net again ended with none (eco5, 1 h 32 min
+  on eight threads).
+- The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
+  2.69% -> 2.24% (runs/eco5.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
   gone; the macro clock lead is read on extracted parasitics
   (`make check-macro-lead`); CI stops after global placement.
@@ -145,13 +151,23 @@ every run.
   ports stays unannotated (`make check-extracted-negative` renames the
   lanes' gated clock nets and fails). Route10's figures were not read
   again.
-- The post-route ECO (`make flow-eco`) repairs on extracted parasitics but
-  its detailed routing does not converge (2.85 million violations counted
-  at 60% of the first iteration on route12), so no routed database has had
-  post-route repair.
+- The post-route ECO judges the nets that it changes without parasitics
+  until they are routed (OpenROAD's EST-0027 with the extraction loaded),
+  so its figures for them are estimates: on eco5 the shift crossing it
+  read at +11.5 ps came out at -30.4 ps, its slew repair missed 57 pins
+  that were over the limit before, and macro leaves set on new pads came
+  out 6 to 9 ps off their prediction. Run eco6 answers the first two with
+  margins (50 ps on the crossings, 20% on slew); the leaves have no margin
+  that the 10 ps window leaves room for.
+- `make signoff` from a clean checkout has not been run since route12: the
+  database signed off is route12's (a1fbc00) taken through the ECO. The
+  grid script changed since (row buffers' straps), and the ECO builds that
+  grid again on the routed database before routing, so a clean build would
+  place and route with it from the floorplan on and need not match
+  eco5 exactly.
 - doc/integration.rst and doc/test_structure.rst still give route10's
   figures in their prose (power by mode, clock arrivals); their generated
-  tables (pin map, macro places, scan chains) are route12's.
+  tables (pin map, macro places, scan chains) are route12's, not eco5's.
 
 - The four-state run's log shows the frequency model's full-total assertion
   failing in every lane in the first six cycles of the power-up phase,
@@ -211,12 +227,14 @@ PASS from `signoff run signoff/gazelle_fpc.toml` signs the block off.
 
     make ci
 
-This runs the model's tests, the document check, `signoff run --only
-lock,design,bench,coverage,mutants` (coverage since the RTL freeze), the flow
-through global placement (`make flow-gp`, which ends with the scan chains
-stitched), the floorplan check and its negative test on that database, and
-`signoff run --early` on it. `.ci/run` installs what it needs and calls it.
-Thread counts are pinned by `NUM_CORES` (flow) and `SIGNOFF_CORES`.
+This runs the model's tests and the document check; then, side by side,
+`signoff run --only lock,design,bench,coverage,mutants` (coverage since the
+RTL freeze, eight threads) and the flow through global placement
+(`make flow-gp`, seven threads, which ends with the scan chains stitched);
+then, side by side, the floorplan and strap checks with their negative
+tests on that database and `signoff run --early` on it. `.ci/run` installs
+what it needs and calls it. Thread counts are pinned by `NUM_CORES` (flow)
+and `SIGNOFF_CORES`.
 
 Cells are not yet legal after global placement, so CI does not judge
 overlaps, sites or rows, nor the repair buffers that the later placement
@@ -244,15 +262,16 @@ is the largest part, and the mutants the next.
 Make and the loading of each step take the remaining 27 s.
 
 `make signoff` is the one command that rebuilds and signs off from a clean
-checkout: the flow to GDS (`make flow-final`), then the hand-off views
-(`make views`) and the whole sign-off run side by side, then our own
-scripts (`make own-checks`). The post-route ECO (`make flow-eco`) is not
-part of it until its detailed routing converges (runs/route12.rst). On this
-machine the flow took 3 h 15 min from an empty build folder (route12:
-synthesis 4 min, floorplan and placement 24 min, clock tree 17, global
-route 32, detailed route 1 h 49 min on eight threads, fill, final report
-and GDS 7), and the sign-off run 43 minutes (its longest check, routing, 2,563 s) at ten jobs. It runs outside
-CI; detailed routing needs about 44 GB (route12).
+checkout: the flow to GDS (`make flow-final`), the post-route ECO
+(`make flow-eco`), then the hand-off views (`make views`) and the whole
+sign-off run side by side, then our own scripts (`make own-checks`), which
+run whatever the command's verdict. On this machine the flow took 3 h 15 min
+from an empty build folder (route12: synthesis 4 min, floorplan and
+placement 24 min, clock tree 17, global route 32, detailed route 1 h 49 min
+on eight threads, fill, final report and GDS 7), the ECO 1 h 59 min (eco5:
+its detailed routing 1 h 32 min), and the sign-off run 43 minutes alone at
+ten jobs (so12; so13 took 72 minutes beside another run). It runs outside
+CI; detailed routing needs about 44 GB, the ECO's session 48 GB.
 `make signoff SIGNOFF_RECORD=1` (or `make signoff-record` for the sign-off
 run alone) adds `--record`, which writes the run's main figures to
 runs/signoff.csv for the record check.
