@@ -12,23 +12,27 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest build is run route10: routed, with
-14,967 routing violations left around the three row buffers when detailed
-routing stopped, and a whole sign-off run that failed. Every figure below is from run route10 unless it names
-another run. Its die is 368.28 x 184.14 um. The floorplan after it
-(``flow/floorplan.tcl``) takes the die to the 372.06 x 186.03 um outline fixed
-at RTL freeze and moves each lane's row buffer from the middle of the lane to
-its east end, over the lane's last bank, on the first row above the macro
-band, so pin positions, macro places and every timing figure here will change
-with it.
+The block is not signed off. The latest database is run eco5, which is
+route12's routed database taken through the post-route ECO and routed again in
+full. Its whole sign-off run, so13, ends in SIGNOFF FAIL with 24 checks
+passing, routing, DRC and LVS among them (section Open items). The views are
+those of run views13, written from eco5. Every figure below is from eco5, so13
+or views13 unless it names another run.
+
+The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
+368.82 x 182.52 um is filled to 54.05% by 132,073 placed cells
+(18,587.7 um2) and 17,556 um2 of macros. Each lane's row buffer sits at the
+lane's east end, over the lane's last bank, on the first row above the macro
+band.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the final database into the flow build's
-views folder (``VIEWS`` in ``flow/flow.mk``), and ``make signoff`` runs it
-after ``flow-final``. The timing views take one OpenROAD session for each mode
+``make views`` builds the views from the post-route ECO's final database into
+the flow build's views folder (``VIEWS`` in ``flow/flow.mk``), and
+``make signoff`` runs it beside the sign-off run once ``flow-eco`` has
+finished. The timing views take one OpenROAD session for each mode
 and corner, about two minutes and 2.5 GB each, two at a time.
 
 .. list-table::
@@ -66,7 +70,7 @@ and corner, about two minutes and 2.5 GB each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run route10's views and
+written from, which sign-off does not do. Both ran on run views13 and eco5's
 database:
 
 .. list-table::
@@ -75,22 +79,21 @@ database:
 
    * - Check
      - What it compares
-     - Result on run route10
+     - Result on run views13
    * - ``make check-lef-pins``
      - Every signal pin's name, direction, edge, layer and shape against the
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - passes on the new LEF. Fails on the views that run route10 wrote
-       before this change (no M8 supply pin, M8 and M9 obstructed), and on a
-       copy with two input stream pins swapped (``-negative``)
+     - passes on 926 signal pins and 205 supply pin shapes. Fails on a copy
+       with two input stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` model in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - register port setup passes at every corner, the rest fails (section
-       Liberty model check). Its negative
+     - register port setup passes at FF, the rest fails (section Liberty
+       model check). Its negative
        target, a copy of the SS model without the ``s_axis_tdata`` arcs,
        fails on the ports timed on one side only
 
@@ -106,11 +109,11 @@ hold. The tolerance is 5 ps, because a model error of that size stays inside
 the 8 ps hold uncertainty that the top applies, and flat timing of a block
 inside a top has been seen to lose 4 to 6 ps of hold against the block alone.
 
-On run route10 every port is timed on both sides or on neither, and the
-register port's setup lies within the tolerance at every corner. The other
+On run views13 every port is timed on both sides or on neither, and the
+register port's setup lies within the tolerance at FF only. The other
 comparisons miss it. The worst differences, model slack less flat slack:
 
-.. list-table:: ``func`` model against flat timing, run route10 (ps)
+.. list-table:: ``func`` model against flat timing, run views13 (ps)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -120,49 +123,50 @@ comparisons miss it. The worst differences, model slack less flat slack:
      - FF
      - Worst port at SS
    * - streams, setup
-     - -9.2
-     - -7.3
-     - -5.9
-     - ``m_axis_tdata[124]``
+     - -9.8
+     - -8.7
+     - -7.4
+     - ``m_axis_tdata[6]``
    * - streams, hold
-     - +334.3
-     - +286.4
-     - +264.4
+     - +273.6
+     - +238.9
+     - +221.5
      - ``m_axis_tvalid``
    * - pass-through, setup
-     - +15.6
-     - +8.5
-     - -6.2
-     - ``pt_in_data[135]``
+     - +13.5
+     - +8.8
+     - -7.7
+     - ``pt_in_data[140]``
    * - pass-through, hold
-     - +41.1
-     - +35.0
-     - +31.3
-     - ``pt_out_data[38]``
+     - +35.6
+     - +30.9
+     - +26.6
+     - ``pt_out_data[0]``
    * - register port, setup
+     - -8.6
+     - -5.7
      - -4.4
-     - -4.4
-     - -3.9
-     - ``reg_rdata[1]``
+     - ``reg_rdata[4]``
    * - register port, hold
-     - +139.2
-     - +99.5
-     - +77.0
-     - ``reg_rdata[9]``
+     - +145.6
+     - +102.4
+     - +77.5
+     - ``reg_rdata[19]``
 
-The inputs of both streams lie within 5 ps. The hold misses at the outputs
-come from the model writer, which keeps one clock-to-output arc per output,
-from the late arrivals, and uses it for hold too. By our reading, even an output straight
-from a flop then reads its hold 26 ps or more too late at SS, because the
-late clock arrival at its flop lies that far behind the early one
-(``pt_out_data[38]``, +41.1 ps). An output with paths of different lengths
-reads much later: ``m_axis_tvalid`` comes from the merge's valid flop at
-529 ps and, through the output gating, from the main reset synchronizer at
-901 ps, so the model gives its hold more than 300 ps of slack that the block
-does not have. The pass-through inputs' setup offset (+15.6 ps at SS) comes
+The hold misses at the outputs come from the model writer, which keeps one
+clock-to-output arc per output, from the late arrivals, and uses it for hold
+too. By our reading, even an output straight from a flop then reads its hold
+too late at SS by about the gap between the late and early clock arrival at
+its flop, which is 27.1 ps at the reference register (``pt_out_data[0]``,
++35.6 ps). An output with paths of different lengths reads much later.
+``m_axis_tvalid`` comes from the merge's valid flop and, through the output
+gating, from the main reset synchronizer, whose path is the worst output setup
+at SS in so13, so the model gives its hold 273.6 ps of slack that the block
+does not have. The pass-through inputs' setup offset (+13.5 ps at SS) comes
 from the model's margins, written with ideal edges at the pins, where flat
 timing sees the driver's slew at the first cell of the data and clock paths
-(13.6 ps at ``pt_in_data[135]``, read from the two sessions' paths).
+(13.6 ps at ``pt_in_data[135]`` on run route10, read from the two sessions'
+paths).
 
 The top must therefore not judge hold at the block's outputs on these models.
 It should time the block's outputs on the netlist with its SPEF, or take the
@@ -242,7 +246,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register (ps)
+.. list-table:: Clock arrival at the reference register, run views13 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -253,22 +257,24 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 412.6, 439.1
-     - 321.6, 341.6
-     - 271.0, 286.9
+     - 395.7, 422.8
+     - 306.4, 326.2
+     - 257.5, 272.7
    * - ``clk``
      - ``shift``
-     - 407.0, 430.0
-     - 327.9, 345.8
-     - 283.5, 300.4
+     - 403.2, 418.9
+     - 320.3, 333.6
+     - 273.7, 289.6
    * - ``reg_clk``
      - all
-     - 74.4, 79.7
-     - 56.6, 60.3
-     - 46.4, 49.2
+     - 397.1, 413.9
+     - 292.4, 303.8
+     - 230.1, 237.9
 
-The ``reg_clk`` figures will rise to about the ``clk`` figures once the pad
-chain at the ``reg_clk`` root is built (section Clocks).
+The ``reg_clk`` arrivals follow the ``clk`` ones because of the pad chain at
+the ``reg_clk`` root (section Clocks). They match at SS and come earlier at TT
+and FF, because the pads gain more speed at the fast corner than the ``clk``
+tree's wires do.
 
 
 Clocks
@@ -280,18 +286,28 @@ stage or a word that a handshake holds stable, so each is bounded by
 ``set_max_delay -ignore_clock_latency`` of 1.0 ns with no hold check, and the
 top needs no relation between the two clocks. In ``shift`` both run at
 200 MHz in phase and the paths between them are timed as synchronous, so the
-top must deliver the two clocks with matched arrival at the pins. Inside, the
-``reg_clk`` tree's insertion delay is balanced to the ``clk`` tree's in shift
-by a chain of clock pad buffers at the ``reg_clk`` root, added after the tree.
-The block's constraints define no generated clock, so a clock that the chip
-divides for the block must arrive at the pin as the divided clock itself.
+top must deliver the two clocks with matched arrival at the pins. The block's
+constraints define no generated clock, so a clock that the chip divides for
+the block must arrive at the pin as the divided clock itself.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+
+Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
+after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
+register file's ``clk`` registers. On eco5 the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so13 reads a mean register arrival at SS of
+407.8 ps on ``reg_clk`` and 409.9 ps on ``clk``. No pad count balances every
+corner, so the post-route ECO also repairs hold on the paths between the two
+clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
+shift, and scan inputs that still miss take delay cells. Shift hold still
+misses at SS and TT on eco5 (section Open items).
 
 Each lane has one clock gate. Each lane's five macros hang on leaf buffers
 driven from the lane's gated clock, tuned to lead the mean register arrival
-by 70 to 80 ps at SS (74.2 to 79.1 ps on run cts13). The port registers must
-land within 50 ps of the mean register arrival. Sign-off reads +56.7 ps at SS
-and +74.2 ps at FF on run route10, which is open.
+by 70 to 80 ps at SS. On so13's SS parasitics they lead by 62.4 to 79.4 ps,
+and 4 of the 18 macro clock pins lie below the window
+(``make check-macro-lead``), which is open. The port registers must land
+within 50 ps of the mean register arrival. Sign-off reads +26.6 ps at SS and
++45.1 ps at FF on so13, which passes.
 
 
 Resets
@@ -339,9 +355,9 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-route10:
+so13:
 
-.. list-table:: ``func``, TT, run route10 (mW)
+.. list-table:: ``func``, TT, run so13 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -349,13 +365,13 @@ route10:
      - Power
      - Note
    * - clock network
-     - 23.5
+     - 23.3
      -
    * - registers
      - 21.7
      -
    * - combinational logic
-     - 15.3
+     - 15.0
      -
    * - macros
      - 69.6
@@ -363,8 +379,8 @@ route10:
        for each ``fakeram_256x128`` and 0.6 mW for each
        ``fakeregfile_64x64``
    * - total
-     - 130.1
-     - of which leakage 2.3. Activity from a run without cell delays, so
+     - 129.5
+     - of which leakage 2.4. Activity from a run without cell delays, so
        glitch power is left out
 
 ``mbist`` and ``shift`` have not been measured. In ``mbist`` every macro of a
@@ -377,35 +393,35 @@ Supply grid and blockages
 =========================
 
 M8 and M9 carry only power, as a mesh of 1.6 um straps, ``VDD`` and ``VSS`` in
-pairs (M9 vertical, M8 horizontal), every 21.6 um in run route10 and every
-5.4 um in the grid that ``flow/pdn.tcl`` now builds. Every M8 and M9 strap is a
+pairs (M9 vertical, M8 horizontal), every 5.4 um. Every M8 and M9 strap is a
 pin of the LEF, so the chip's mesh may land on either layer wherever it
 overlaps a strap of its own net. The chip must not route signals over the
 block on M8 or M9, and M1 to M7 are obstructed over the whole outline.
 
 Static IR drop is judged with current sources at bump sites on the block's M9
 straps, on a 50 um grid for each rail (``make power-sources`` writes them to
-``signoff/power_sources.toml``, 21 sites for each rail on run route10's die
-and 28 on the 372.06 x 186.03 um outline). The limit is 2.5% per
-rail, and the block takes the whole of it because it is judged from the bumps
-themselves, with no chip grid level between a bump and the block. The chip
-must therefore land its bumps on the block's M9 straps at a 50 um pitch per
-rail or finer. If the chip feeds the block through straps of its own instead,
-their drop adds to the block's, and the 2.5% must be split between the two
-levels and the block judged again against its share. Run route10 drops 5.06%
-on ``VDD`` and 6.27% on ``VSS`` at lane 0's row buffer. The present grid,
-rebuilt on route10's database (run ir1), drops 2.14% and 2.19%, within the
-limit. Both figures rest on the macro power estimate.
+``signoff/power_sources.toml``, 28 sites for each rail on the
+372.06 x 186.03 um die). The limit is 2.5% per rail, and the block takes the
+whole of it because it is judged from the bumps themselves, with no chip grid
+level between a bump and the block. The chip must therefore land its bumps on
+the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
+the block through straps of its own instead, their drop adds to the block's,
+and the 2.5% must be split between the two levels and the block judged again
+against its share. Run so13 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
+(11.6 mV) on ``VSS``, within the limit. Both are worst at lane 2's row
+buffer, at the die's east edge, 48 um from the nearest VDD bump site. The
+row buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over
+the banks, to lower that point (run eco5). The figures rest on the macro power
+estimate.
 
 
 Macro places
 ============
 
-The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
-route10's database. The floorplan after it moves each row buffer to the east
-end of its lane, over the lane's last bank, and widens the die, so these
-places hold for run route10 only. ``make doc-tables`` writes the table again
-from the next final database.
+Each row buffer sits at the east end of its lane, over the lane's last bank,
+on the first row above the macro band. The table is generated by
+``doc/tables.tcl`` (``make doc-tables``) from run route12's database. The
+post-route ECO moves no macro, so these are also the places of eco5.
 
 .. include:: macro_places.inc
 
@@ -419,9 +435,10 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 393.1 ps
-into the macros and 581.9 ps out of them on run route10, with no pin under
-50 ps (192 macro input pins are not timed in ``func``). The 50 ps are room for
+``make check-macro-margin`` reads the margin on sign-off's extraction: 494.6 ps
+into the macros and 686.8 ps out of them on eco5 (so13's SS parasitics), with
+none of the 3,618 timed pins under 50 ps (192 macro input pins are not timed
+in ``func``). The 50 ps are room for
 a compiled macro's setup time on the paths in and its clock-to-output on the
 paths out to exceed the abstract views' figures.
 
@@ -479,12 +496,41 @@ read over the register port.
 Open items
 ==========
 
-Run route10's misses stand in ``signoff/pending`` with their figures: routing
-(14,960 violations), DRC and LVS at the same places, setup of -24.5 ps at SS,
-hold of -24.7 ps at FF in ``func`` and ``mbist`` and of -284 ps in ``shift``
-at the register bridge's crossing, port-register skew, slew, IR drop and the
-cell count. The views of run route10 are built from that unfinished database,
-so they serve to set up the chip's scripts, not to sign the chip off.
-On route10's extracted parasitics the macro clock pins lead the mean
-register arrival by only 8.7 to 39.0 ps at SS, against the plan's 70 to
-80 ps (``make check-macro-lead``).
+Run so13 misses these on eco5, and each stands in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Item
+     - Limit
+     - Run so13
+   * - hold in ``shift``
+     - 0
+     - -30.4 ps at SS and -10.3 ps at TT on four endpoints (``scan_in[13]``
+       into ``u_reg_bridge/rdata_q[*]``, ``reg_clk`` late). FF passes with
+       +4.4 ps
+   * - clock slew
+     - 60 ps
+     - 76.0 ps at TT on ``u_reg_file/error_q[0]``, behind the leaf pad that
+       the ECO upsized and moved
+   * - data slew
+     - 0.32 ns (Liberty)
+     - 71 pins over at SS, 33 at TT and 110 at FF, worst 0.3495 ns at FF in
+       lane 0's coded packer
+   * - macro clock lead
+     - 70 to 80 ps
+     - 62.4 to 79.4 ps, 4 of 18 pins below the window
+   * - Liberty model against flat timing
+     - 5 ps
+     - misses (section Liberty model check)
+
+The ir and slack checks failed as well, because the pending rows for setup,
+``func`` and ``mbist`` hold and IR drop no longer had a miss under them. On
+so13 setup is met with +14.0 ps at SS, ``func`` and ``mbist`` hold with
++7.2 ps at FF, and port-register skew with 45.1 ps. The ECO now also takes a
+20% slew margin, splits a clock driver that stays over the clock slew goal
+after upsizing, and repairs the shift crossings with 50 ps of hold margin, but
+no signed-off database has these yet. The views of run views13 are built from
+eco5, which is not signed off, so they serve to set up the chip's scripts, not
+to sign the chip off.

@@ -6,7 +6,9 @@ Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
 Scan shifts at 200 MHz on both clocks. The figures and places below come from
-run route10, the latest routed database, unless a section names another run.
+run eco5, the latest routed database (route12's routed database taken through
+the post-route ECO), and from its sign-off run so13, unless a section names
+another run.
 
 
 Test ports
@@ -102,10 +104,9 @@ so BIST reads the macro through the same capture register as the function.
      - 64 x 64
      - 6
 
-The places of all 15 macros in run route10 are in the Gazelle-FPC integration
-notes, section Macro places. The floorplan after run route10 moves each lane's
-row buffer from the middle of the lane to its east end, over the lane's last
-bank, still on the first row above the macro band.
+The places of all 15 macros are in the Gazelle-FPC integration notes, section
+Macro places. Each lane's row buffer sits at the lane's east end, over the
+lane's last bank, on the first row above the macro band.
 
 Registers
 ---------
@@ -239,8 +240,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of run route10 in sign-off's
-netlist simulation.
+and the same run passes on the routed netlist of eco5 in sign-off's netlist
+simulation (so13).
 
 What a fail reports
 -------------------
@@ -285,8 +286,9 @@ Scan
 Sixteen chains cover every flop, the pass-through stage and the
 synchronizers included. Every flop is ``SDFHx1_ASAP7_75t_L``, swapped in after
 the floorplan, and the chains are stitched by location after global
-placement. Run route10 has 16,975 scan flops on 16 chains of 1,060 to 1,061
-flops (0.09% spread), 11 synchronizer pairs and three lockup latches.
+placement. Run eco5 keeps route12's stitching: 16,978 scan flops on 16 chains
+of 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and four lockup
+latches.
 
 ``SDFHx1`` has only a QN output, and each flop's QN drives the next flop's
 scan input, so a chain inverts at every flop. A bit shifted in at
@@ -299,9 +301,9 @@ flop's position, from which its polarity follows.
 Chains
 ------
 
-The table is generated from run route10's database and stitching report. The
-scan ports are on the west edge, so the first and last flops of a chain lie
-wherever stitching by location began and ended it.
+The table is generated from run route12's database and stitching report,
+whose chains eco5 keeps. The scan ports are on the west edge, so the first and
+last flops of a chain lie wherever stitching by location began and ended it.
 
 .. include:: scan_chains.inc
 
@@ -313,7 +315,7 @@ Where a chain passes from ``reg_clk`` flops to ``clk`` flops, the
 clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
-margin. It takes no shift position. Run route10 has three:
+margin. It takes no shift position. Run eco5 has four:
 
 .. list-table::
    :header-rows: 1
@@ -322,15 +324,18 @@ margin. It takes no shift position. Run route10 has three:
    * - Latch
      - Chain
      - Place (um)
+   * - ``scan_lockup_11``
+     - 11
+     - 7.13, 153.36
    * - ``scan_lockup_12``
      - 12
-     - 1.89, 154.44
+     - 3.62, 155.52
    * - ``scan_lockup_13``
      - 13
-     - 5.29, 160.11
+     - 13.88, 164.16
    * - ``scan_lockup_14``
      - 14
-     - 33.05, 166.86
+     - 16.47, 170.37
 
 A synchronizer's first stage is stitched directly ahead of its second stage
 and never at a chain end, so the first stage still drives only its second
@@ -342,14 +347,24 @@ Shift clocking
 In shift both clocks run at 200 MHz in phase, and the paths from ``reg_clk``
 flops to ``clk`` flops, through the lockup latches and through the register
 bridge's crossings, are timed as synchronous paths in the shift mode's
-constraints. For that, the ``reg_clk`` tree's insertion delay is balanced to
-the ``clk`` tree's by a chain of clock pad buffers at the ``reg_clk`` root,
-added after clock tree synthesis, so that both trees reach their registers at
-about the same time and the lockup latches and crossing paths are timed as
-built. Run route10 was built before the pad chain. Its mean register arrival
-behind the pins at SS is 401 ps on ``clk`` and 58 ps on ``reg_clk``, and
-sign-off reads shift hold of -284 ps at SS and -225 ps at FF on the register
-bridge's crossing, which the pad chain is there to remove.
+constraints. For that, a chain of clock pad buffers at the ``reg_clk`` root,
+added after clock tree synthesis, brings the ``reg_clk`` registers to the mean
+arrival of the register file's ``clk`` registers, so that both trees reach
+their registers at about the same time and the lockup latches and crossing
+paths are timed as built. The pads gain more speed at the fast corner than the
+``clk`` tree's wires do, so no pad count balances every corner. The post-route
+ECO therefore repairs hold on the crossings with ``scan_en`` and ``test_mode``
+at 1 and the two clocks related as in shift, and scan inputs that still miss
+take delay cells.
+
+On eco5 the chain has 20 pads, and so13 reads a mean register arrival at SS of
+409.9 ps on ``clk`` and 407.8 ps on ``reg_clk``. Shift hold misses by 30.4 ps
+at SS and 10.3 ps at TT on four endpoints, ``scan_in[13]`` into
+``u_reg_bridge/rdata_q[*]`` with the bridge's ``reg_clk`` late, and passes
+with +4.4 ps at FF. The ECO had judged that path at +11.5 ps before routing,
+on ``reg_clk`` nets that had no parasitics yet, and the routed ``reg_clk``
+tree came later. The miss is open (Gazelle-FPC integration notes, section
+Open items).
 
 Clock gates in test
 -------------------
@@ -369,13 +384,13 @@ flops on the free clock, which are on the chains, so a pattern controls it.
      - Place (um)
    * - ``g_lane[0].u_lane/u_clock_gate/u_icg``
      - 0
-     - 67.23, 104.22
+     - 69.34, 104.76
    * - ``g_lane[1].u_lane/u_clock_gate/u_icg``
      - 1
-     - 190.19, 104.22
+     - 188.03, 104.76
    * - ``g_lane[2].u_lane/u_clock_gate/u_icg``
      - 2
-     - 297.43, 100.44
+     - 301.91, 104.49
 
 Macros in test
 --------------
@@ -391,7 +406,7 @@ Shift and capture
 
 A pattern runs as follows, with ``test_mode`` at 1 throughout:
 
-1. Set ``scan_en`` to 1 and run both clocks at 200 MHz in phase for 1,061
+1. Set ``scan_en`` to 1 and run both clocks at 200 MHz in phase for 1,062
    cycles (the longest chain), with chain ``i``'s bits at ``scan_in[i]``. The
    previous pattern's response leaves at ``scan_out`` meanwhile.
 2. Set ``scan_en`` to 0 and give one capture edge on both clocks, in phase,
@@ -404,7 +419,7 @@ synchronizer, an ordinary chain flop, so in a capture a lane's reset is the
 bit shifted into that register.
 
 Only shift is a signed-off mode. Capture uses the functional paths, which are
-timed at 1.0 GHz in function (run route10 misses that by 24.5 ps at SS), so a
+timed at 1.0 GHz in function (so13 meets that with +14.0 ps at SS), so a
 200 MHz capture has ample setup margin.
 Capture hold between ``clk`` and ``reg_clk`` is timed in no mode, because the
 functional modes treat the two clocks as asynchronous and the shift mode holds
@@ -417,11 +432,12 @@ Scan flush
 ----------
 
 ``make check-scan-flush`` writes a netlist from the database, shifts a
-different 16-bit LFSR sequence into each chain for ``2 * 1,061 + 64`` cycles in
+different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
 a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of run route10 all 16 chains pass, with 1,126 bits compared in each.
+netlist of run eco5 all 16 chains pass, with 1,127 or 1,128 bits compared in
+each.
 Its negative target swaps two flops between chains 2 and 9 and fails exactly
 those two chains. The flush shows that every chain is connected, has the
 length and polarity of the stitching report, and shifts through its lockup
