@@ -165,9 +165,10 @@ every run.
   grid again on the routed database before routing, so a clean build would
   place and route with it from the floorplan on and need not match
   eco5 exactly.
-- doc/integration.rst and doc/test_structure.rst still give route10's
-  figures in their prose (power by mode, clock arrivals); their generated
-  tables (pin map, macro places, scan chains) are route12's, not eco5's.
+- doc/integration.rst and doc/test_structure.rst give eco5's figures
+  (runs so13 and views13); their generated tables (pin map, macro places,
+  scan chains) are route12's, whose macros and chains eco5 keeps. Power is
+  measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
   failing in every lane in the first six cycles of the power-up phase,
