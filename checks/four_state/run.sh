@@ -71,7 +71,7 @@ broken_copy() {
 }
 
 if [ -z "$mode" ]; then
-  verdict=$(simulate rtl "${rtl_files[@]}" | tee /dev/stderr | tail -1)
+  verdict=$(simulate rtl "${rtl_files[@]}" | tee -a /dev/stderr | tail -1)
   [ "$verdict" = "FOUR-STATE PASS" ] && exit 0
   exit 1
 fi
@@ -85,7 +85,7 @@ while IFS='|' read -r name file expression; do
     status=1
     continue
   fi
-  verdict=$(simulate "$name" "${files[@]}" | tee /dev/stderr | tail -1)
+  verdict=$(simulate "$name" "${files[@]}" | tee -a /dev/stderr | tail -1)
   if [ "$verdict" = "FOUR-STATE FAIL" ]; then
     echo "$name: failed as expected"
   else
