@@ -70,3 +70,78 @@ and sized with the changed nets on wire-load models, and the timing repair
 after them saw the same estimates, so the routed database is slower than the
 repair's view. The remaining 33 slew pins are the part of the same error
 that 20% did not cover.
+
+Sign-off of eco6: run so14
+--------------------------
+
+At 7ac6478 in eco6's checkout, ``make -j 2 -k views signoff-run
+SIGNOFF_RECORD=1 SIGNOFF_CORES=10`` (the parts of ``make signoff`` after
+the ECO, whose stamps kept eco6's database), with our own scripts started
+beside it once sign-off's extraction was written (``make -k`` of the check
+targets, with ``SCAN_REPORT`` and ``SCAN_ORDER`` pointed at route12's base
+results, which this build folder does not hold)::
+
+    SIGNOFF FAIL gazelle_fpc (not signed off): 23 passed; failed: gatesim, size, equiv; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+size, equiv and one gatesim item stopped with "files.synth: there is no
+file build/flow/results/asap7/gazelle_fpc/base/1_2_yosys.v": this build
+folder holds only the ECO variant. With route12's synthesis netlist (the
+input of both ECO runs) linked there, ``signoff run --only
+size,equiv,gatesim`` ran again with its own ``--out`` (below). Every other
+check ran in the whole run: 23 passed, slack and electrical open on their
+pending rows, clocks passed (clock slew 48.1 ps, port skew 45.0 ps). The
+run took 67 minutes beside our own scripts. The rerun, so14s, passed size
+(2 of 2), equiv (6 of 6) and gatesim (24 of 24, the MBIST run on the routed
+netlist included) in 6 minutes.
+
+.. list-table:: so13 (eco5) against so14 (eco6)
+   :header-rows: 1
+
+   * - figure
+     - so13
+     - so14
+   * - setup, func SS
+     - +14.0 ps
+     - -6.3 ps, 37 endpoints, TNS -149 ps (``u_demux/spare_valid_q`` to
+       the spare register's data)
+   * - hold, func and mbist
+     - +7.2 ps (FF)
+     - +6.1 ps (FF)
+   * - hold, shift
+     - -30.4 ps SS, -10.3 ps TT, +4.4 ps FF
+     - +10.8 ps SS, +7.9 ps TT, +6.1 ps FF
+   * - data slew over 0.32 ns
+     - 71 SS, 33 TT, 110 FF
+     - 0 SS, 0 TT, 33 FF (worst 0.3347 ns, lane 0's bank 3 collar)
+   * - clocks check (clock slew, port skew)
+     - 21 of 24, clock slew 76.0 ps at TT
+     - 24 of 24
+   * - IR drop, VDD / VSS
+     - 2.24% / 1.66%
+     - 2.24% / 1.66%
+   * - routing, DRC, LVS
+     - pass
+     - routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+   * - macro clock lead (own check)
+     - 62.4 to 79.4 ps, 4 outside
+     - 61.7 to 78.7 ps, 3 outside (lane 0's banks 0 and 1 at 66.6 and
+       61.7 ps, lane 2's bank 3 at 66.4 ps)
+   * - macro margin (own check)
+     - 494.6 / 686.8 ps
+     - 494.8 / 681.7 ps
+   * - Liberty model, worst output hold at SS (own check)
+     - +273.6 ps
+     - +271.8 ps
+
+Our own scripts on eco6: scan flush through all 16 chains passes (fails on
+chains 2 and 9 with two flops swapped), four-state run passes (its negative
+fails), SLVT 23.22% of 132,694 cells and utilisation 54.14% pass, LEF pins
+pass, macro margin passes, macro lead and the Liberty model fail as above;
+every negative test failed as it must.
+
+What is left: setup (-6.3 ps) and slew at FF (33 pins) come from the same
+cause, the ECO's repair of nets that it sees only on wire-load models, and
+the macro lead from its leaf settings on nets without parasitics. A second
+ECO round on eco6's routed extraction, or repair with global-route
+parasitics for the nets it changes, is the next step; each full reroute
+takes about two hours here.

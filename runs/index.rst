@@ -478,3 +478,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco5.rst
+   * - eco6
+     - 7188c30's ECO on route12's base database (slew margin 20%, split clock driver, 50 ps on the shift crossings)
+     - GDS, routed with no violation after iteration 9
+     - -6.3 (ECO's extraction)
+     - -149.1
+     - +6.1 (ECO's extraction, both corners); shift crossings +60.8
+     - 
+     - 49,497 after iteration 0, 0 after iteration 9 (router's count)
+     - 
+     - eco6.rst
+   * - so14
+     - 7ac6478 (eco6's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts split beside it)
+     - SIGNOFF FAIL: 23 checks pass; open slack (setup), electrical (slew at FF); size, equiv and gatesim stopped on a missing synthesis netlist in the build folder (run again alone, eco6.rst)
+     - -6.3 (sign-off, func SS)
+     - -149
+     - +6.1 (func FF); shift +6.1 (FF)
+     - 
+     - 0 (the command's DRC check)
+     - 18,650.0 cells
+     - eco6.rst
+   * - so14s
+     - 7ac6478 (eco6; ``signoff run --only size,equiv,gatesim`` with route12's synthesis netlist linked into the build folder)
+     - size 2 of 2, equiv 6 of 6, gatesim 24 of 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco6.rst

@@ -11,55 +11,56 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run eco5 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left](runs/routed.png)
+![routed layout, run eco6 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left](runs/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it. The latest database is
-run eco5: route12's routed database (a1fbc00) taken through the post-route
-ECO at 48c0f43 (`make flow-eco`), signed off as a whole in run so13 at
-75692d6 (runs/eco5.rst).
+run eco6: route12's routed database (a1fbc00) taken through the post-route
+ECO at 7188c30 (`make flow-eco`), signed off as a whole in run so14 at
+7ac6478 (runs/eco6.rst). Run eco5 (the ECO at 48c0f43, sign-off run so13,
+runs/eco5.rst) is the one before it.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 75692d6, run so13 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on eco5's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; eco5, run so13 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 75692d6, run so13 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | eco5, run so13 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | eco5, run so13 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof | eco5, run so13 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | eco5, run so13 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 75692d6, in route12's checkout | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | eco5, run so13 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +14.0 ps (so12 on route12 without the ECO: -11.2 ps, 25 endpoints) | eco5, run so13 | closed on eco5 (the pending row goes) |
-| hold, func and mbist | 0 | +7.2 ps at FF (so12: -0.4 ps) | eco5, run so13 | closed on eco5 |
-| hold, shift | 0 | -30.4 ps at SS and -10.3 ps at TT, 4 endpoints, `scan_in[13]` into the register bridge's `reg_clk` flops; +4.4 ps at FF (so12: -64.7 ps SS, -35.3 ps FF) | eco5, run so13 | open: the ECO judged this path at +11.5 ps before routing; run eco6 repairs the crossings with 50 ps |
-| shift at 200 MHz, setup | WNS 0 | +512.9 ps at SS | eco5, run so13 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner (45.1 ps, the command's figure) | eco5, run so13 | closed |
-| clock slew | 60 ps | 76.0 ps at TT on `u_reg_file/error_q[0]`: the ungated leaf pad that drives 19 registers over about 120 um, upsized and moved by the ECO (so12: 71.8 ps) | eco5, run so13 | open: run eco6 splits that driver |
-| data slew | Liberty's 0.32 ns | 71 pins over at SS, 33 at TT, 110 at FF (worst 0.3495 ns at FF, lane 0's coded packer); so12: 824 at SS | eco5, run so13 | open: the ECO's repair judged changed nets on wire-load models; run eco6 repairs with 20% margin |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 62.4 to 79.4 ps over the 18 macro clock pins, 4 outside (lane 0's banks 0 and 1, 67.4 and 62.4 ps; lane 2's banks 2 and 3, 69.4 and 65.8 ps), sign-off's SS parasitics (`make check-macro-lead`); so12: 68.5 to 81.8 ps, 7 outside | eco5, run so13, 75692d6 | open (pending): the ECO sets leaves on nets whose new parts have no parasitics yet |
-| 50 ps setup margin at macros | 50 ps | 494.6 ps in, 686.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | eco5, run so13, 75692d6 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.16% of 132,073 cells | eco5, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.05% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco5, `make check-utilization` | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco5, views of run so13, `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails at SS: output hold up to +273.6 ps optimistic (`m_axis_tvalid`), register port hold +145.6 ps, pass-through setup +13.5 ps and hold +35.6 ps, stream setup -9.8 ps; register port setup passes at FF only; every port timed on both sides or neither; the negative test fails as it must | eco5, views of run so13, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 7ac6478, run so14 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on eco6's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; eco6, run so14s (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 7ac6478, run so14 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | eco6, run so14s (`--only size,equiv,gatesim`) | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | eco6, run so14s | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | eco6, run so14 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | eco6, run so14 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 7ac6478, in eco6's checkout (and 75692d6) | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | eco6, run so14s | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | -6.3 ps, 37 endpoints, TNS -149 ps (`u_demux/spare_valid_q` to the spare register's data); eco5 +14.0 ps (so13), route12 -11.2 ps (so12) | eco6, run so14 | open (pending): eco6's 20% slew repair, judged on wire-load models for the nets it changed, cost eco5's 14 ps |
+| hold, func and mbist | 0 | +6.1 ps at FF (eco5 +7.2 ps, route12 -0.4 ps) | eco6, run so14 | closed |
+| hold, shift | 0 | +6.1 ps at FF, +7.9 ps at TT, +10.8 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | eco6, run so14 | closed (the pending row went before so14) |
+| shift at 200 MHz, setup | WNS 0 | +513.0 ps at SS | eco6, run so14 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner (the ECO's extraction: +26.6 ps at SS, +45.0 ps at FF) | eco6, run so14 | closed |
+| clock slew | 60 ps | passes in every mode and corner: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps at TT on `u_reg_file/error_q[0]`, route12 71.8 ps) | eco6, run so14 | closed (the pending row went before so14) |
+| data slew | Liberty's 0.32 ns | none at SS and TT; 33 pins over at FF (worst 0.3347 ns, lane 0's bank 3 collar); eco5 71 at SS, 33 at TT, 110 at FF; route12 824 at SS | eco6, run so14 | open (pending) at FF: the ECO's repair judges the nets it changes on wire-load models, with 20% margin |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 61.7 to 78.7 ps over the 18 macro clock pins, 3 outside (lane 0's banks 0 and 1, 66.6 and 61.7 ps; lane 2's bank 3, 66.4 ps), sign-off's SS parasitics (`make check-macro-lead`); eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | eco6, run so14, 7ac6478 | open (pending): the ECO sets leaves on nets whose new parts have no parasitics yet |
+| 50 ps setup margin at macros | 50 ps | 494.8 ps in, 681.7 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | eco6, run so14, 7ac6478 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.22% of 132,694 cells | eco6, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco6, `make check-utilization` | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco6, views of run so14, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails at SS: output hold up to +271.8 ps optimistic (`m_axis_tvalid`), register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps (eco5: +273.6, +145.6, +13.5, +35.6, -9.8 ps); every port timed on both sides or neither; the negative test fails as it must | eco6, views of run so14, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
 | CI time | 20 minutes | 2,458 s on three cores (run ci2); the last CI run passed in 1,736 s. From 75692d6 CI runs the function checks beside synthesis to global placement | 06ada81, `.ci/run` | open: the parallel CI is not yet timed |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco5's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco5, `make check-scan-flush` | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco6's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco6, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on eco5 | 06ada81, ci2; eco5, run so13 | closed |
-| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views state) | eco5, run so13 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | eco5 (row buffers' M5 straps at 0.9 um), run so13 | closed (the pending row goes) |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 8 (50,493 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | eco5, run so13, runs/eco5.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7 GB in the ECO's session, which also holds both corners' timing | route12, eco5 | open |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on eco6 | 06ada81, ci2; eco6, run so14 | closed |
+| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | eco6, run so14 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | eco6 (row buffers' M5 straps at 0.9 um), run so14; the same on eco5 (so13) | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | eco6, run so14, runs/eco6.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7 and 45.6 GB in the ECO's session, which also holds both corners' timing | route12, eco5, eco6 | open |
 
-The last whole sign-off run is so13 on eco5: **SIGNOFF FAIL**, 24 checks
-passing (routing, DRC and LVS among them); failed: ir and slack (partly on
-pending rows that no longer hold: setup, func and mbist hold, IR drop), with
-the shift hold miss above; open: clocks (clock slew) and electrical (data
-slew). Run eco6, the same ECO on route12's database with the slew margin, the
-split clock driver and the shift crossing margin, was routing when this
-table was written. Every miss stands in `signoff/pending` with its figure
-and cause.
+The last whole sign-off run is so14 on eco6: **SIGNOFF FAIL**, 23 checks
+passing (routing, DRC, LVS, clocks, IR and shift hold among them); open:
+slack and electrical; size, equiv and gatesim stopped on a synthesis netlist
+missing from that build folder and were run again alone (run so14s: size 2 of 2, equiv 6 of 6, gatesim 24 of 24). Setup
+(-6.3 ps) and data slew at FF (33 pins) stand open in `signoff/pending`, with
+the macro clock lead and the Liberty model among our own checks. Run eco5
+(so13) met setup with +14.0 ps but missed shift hold, clock slew and more
+slew; eco6's margins closed those and cost setup (runs/eco6.rst).
 
 Since route10, at the causes that its reports showed:
 
@@ -166,7 +167,8 @@ every run.
   place and route with it from the floorplan on and need not match
   eco5 exactly.
 - doc/integration.rst and doc/test_structure.rst give eco5's figures
-  (runs so13 and views13); their generated tables (pin map, macro places,
+  (runs so13 and views13), not eco6's (so14), whose setup, slew, shift
+  hold, clock slew and macro lead differ (table above); their generated tables (pin map, macro places,
   scan chains) are route12's, whose macros and chains eco5 keeps. Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
