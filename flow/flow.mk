@@ -20,7 +20,11 @@ PYTHON_EXE ?= python3
 # DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stock Makefile is serial only: 2_1_floorplan.sdc, for one, is made by
+# the floorplan step's rule without being its target, so under -j (make ci
+# runs the flow beside the function checks) the copy that needs it found no
+# rule. Each stock make is therefore given -j 1.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) \
