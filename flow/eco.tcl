@@ -22,9 +22,20 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 
 # ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+# The placement estimate comes first so that the resizer estimates the nets
+# that it changes from then on from their Steiner trees; the SPEF then
+# replaces the estimate of every net that it holds. With the SPEF alone the
+# resizer had no estimate and fell back on wire-load models (OpenROAD
+# EST-0027), which the kit's libraries do not define, so a changed net
+# counted no wire at all: run eco6's setup repair ended at +25.2 ps in its
+# own view, and its routed result read -6.3 ps and 33 slew pins over. Read
+# again on eco6's routed database, the timing after the SPEF matched the SPEF
+# alone to the picosecond, and the slew repair that followed printed no
+# EST-0027 (runs/eco7.rst).
 proc ::eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
@@ -655,8 +666,11 @@ if {$reg_change != 0} {
 }
 
 # Repair
-# Changed nets take global-route parasitics; every other net keeps its
-# extracted ones until the routed database is extracted again. The clock
+# Changed nets take placement estimates (eco_extract); every other net keeps
+# its extracted ones until the routed database is extracted again. Global-
+# route estimates were probed too: on eco6's routed database the incremental
+# global route could not build trees for nets whose loaded guides miss a pin
+# (RSZ-0074), so they are not used. The clock
 # steps above come first, so that hold is repaired against the clocks as
 # they will be built.
 # Slew and capacitance with 20% margin: with none (run eco5) repair left
