@@ -22,20 +22,9 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 
 # ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
-# The placement estimate comes first so that the resizer estimates the nets
-# that it changes from then on from their Steiner trees; the SPEF then
-# replaces the estimate of every net that it holds. With the SPEF alone the
-# resizer had no estimate and fell back on wire-load models (OpenROAD
-# EST-0027), which the kit's libraries do not define, so a changed net
-# counted no wire at all: run eco6's setup repair ended at +25.2 ps in its
-# own view, and its routed result read -6.3 ps and 33 slew pins over. Read
-# again on eco6's routed database, the timing after the SPEF matched the SPEF
-# alone to the picosecond, and the slew repair that followed printed no
-# EST-0027 (runs/eco7.rst).
 proc ::eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
@@ -124,6 +113,38 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set nets_before [$net getName] [eco_net_pins $net]
   }
+}
+
+# Parasitics of the nets that the ECO changed
+# With the extraction alone, a net that the ECO makes or reconnects has no
+# parasitics, or keeps those of its old pins, and the resizer falls back on
+# wire-load models (OpenROAD EST-0027), which the kit's libraries do not
+# define, so such a net counts no wire: run eco6's setup repair ended at
+# +25.2 ps in its own view and its routed result read -6.3 ps, with 33 slew
+# pins over. Here every net is estimated from placement, the extraction is
+# read again over it, and each net whose pins differ from the routed
+# database's takes its placement estimate (Steiner tree, the platform's wire
+# RC) again. The full estimate also leaves the resizer estimating, from
+# placement, every net that it changes afterwards. (Estimating ahead of the
+# first extraction instead left the database edits of the clock steps
+# pending, and repair_design stopped on EST-0104, run eco7's first start.)
+proc ::eco_estimate_changed {label} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+  }
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [eco_net_pins $net]} {
+      est::estimate_parasitic_net [sta::db_net_to_sta $net]
+      incr count
+    }
+  }
+  puts "eco: $label: $count changed nets estimated from placement, the others from the extraction"
 }
 
 # Incremental global routing follows every change from here on.
@@ -538,6 +559,7 @@ dict for {leaf_name lead} $leaf_leads {
     $leaf_name $lead $master_was $pads_was $master $pads $predicted]
 }
 if {$leads_moved} {
+  eco_estimate_changed "macro leaves"
   lassign [eco_leaf_leads] register_mean leaf_leads
   dict for {leaf_name lead} $leaf_leads {
     puts [format "eco: macro leaf %s leads %.1f ps after the change" $leaf_name $lead]
@@ -660,17 +682,18 @@ for {set step 0} {$step < $reg_change} {incr step} {
   incr reg_pads
 }
 if {$reg_change != 0} {
+  eco_estimate_changed "reg_clk pads"
   lassign [eco_reg_clk_means] reg_late file_late reg_early file_early
   puts [format "eco: reg_clk registers after the register file's by %+.1f ps (SS) and %+.1f ps (FF) with %d pads" \
     [expr {$reg_late - $file_late}] [expr {$reg_early - $file_early}] $reg_pads]
 }
 
 # Repair
-# Changed nets take placement estimates (eco_extract); every other net keeps
-# its extracted ones until the routed database is extracted again. Global-
-# route estimates were probed too: on eco6's routed database the incremental
-# global route could not build trees for nets whose loaded guides miss a pin
-# (RSZ-0074), so they are not used. The clock
+# Changed nets take placement estimates (eco_estimate_changed); every other
+# net keeps its extracted ones until the routed database is extracted again.
+# Global-route estimates were probed too: on eco6's routed database the
+# incremental global route could not build trees for nets whose loaded
+# guides miss a pin (RSZ-0074), so they are not used. The clock
 # steps above come first, so that hold is repaired against the clocks as
 # they will be built.
 # Slew and capacitance with 20% margin: with none (run eco5) repair left
@@ -678,6 +701,7 @@ if {$reg_change != 0} {
 # them pins that the routed database had over the limit already and 118
 # that the new routing put over; with 20% the repair on route12's
 # extracted parasitics left none (a probe, runs/eco5.rst).
+eco_estimate_changed repair
 repair_design -verbose -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
