@@ -134,17 +134,23 @@ proc ::eco_estimate_changed {label} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
   }
   set count 0
+  set unknown 0
   foreach net [$::block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
     if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [eco_net_pins $net]} {
-      est::estimate_parasitic_net [sta::db_net_to_sta $net]
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "" || $sta_net eq "NULL"} {
+        incr unknown
+        continue
+      }
+      est::estimate_parasitic_net $sta_net
       incr count
     }
   }
-  puts "eco: $label: $count changed nets estimated from placement, the others from the extraction"
+  puts "eco: $label: $count changed nets estimated from placement, the others from the extraction; $unknown not found by name"
 }
 
 # Incremental global routing follows every change from here on.
