@@ -115,44 +115,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Parasitics of the nets that the ECO changed
-# With the extraction alone, a net that the ECO makes or reconnects has no
-# parasitics, or keeps those of its old pins, and the resizer falls back on
-# wire-load models (OpenROAD EST-0027), which the kit's libraries do not
-# define, so such a net counts no wire: run eco6's setup repair ended at
-# +25.2 ps in its own view and its routed result read -6.3 ps, with 33 slew
-# pins over. Here every net is estimated from placement, the extraction is
-# read again over it, and each net whose pins differ from the routed
-# database's takes its placement estimate (Steiner tree, the platform's wire
-# RC) again. The full estimate also leaves the resizer estimating, from
-# placement, every net that it changes afterwards. (Estimating ahead of the
-# first extraction instead left the database edits of the clock steps
-# pending, and repair_design stopped on EST-0104, run eco7's first start.)
-proc ::eco_estimate_changed {label} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
-  }
-  set count 0
-  set unknown 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne [eco_net_pins $net]} {
-      set sta_net [sta::find_net $name]
-      if {$sta_net eq "" || $sta_net eq "NULL"} {
-        incr unknown
-        continue
-      }
-      est::estimate_parasitic_net $sta_net
-      incr count
-    }
-  }
-  puts "eco: $label: $count changed nets estimated from placement, the others from the extraction; $unknown not found by name"
-}
-
 # Incremental global routing follows every change from here on.
 remove_fillers
 global_route -start_incremental
@@ -565,7 +527,6 @@ dict for {leaf_name lead} $leaf_leads {
     $leaf_name $lead $master_was $pads_was $master $pads $predicted]
 }
 if {$leads_moved} {
-  eco_estimate_changed "macro leaves"
   lassign [eco_leaf_leads] register_mean leaf_leads
   dict for {leaf_name lead} $leaf_leads {
     puts [format "eco: macro leaf %s leads %.1f ps after the change" $leaf_name $lead]
@@ -688,18 +649,14 @@ for {set step 0} {$step < $reg_change} {incr step} {
   incr reg_pads
 }
 if {$reg_change != 0} {
-  eco_estimate_changed "reg_clk pads"
   lassign [eco_reg_clk_means] reg_late file_late reg_early file_early
   puts [format "eco: reg_clk registers after the register file's by %+.1f ps (SS) and %+.1f ps (FF) with %d pads" \
     [expr {$reg_late - $file_late}] [expr {$reg_early - $file_early}] $reg_pads]
 }
 
 # Repair
-# Changed nets take placement estimates (eco_estimate_changed); every other
-# net keeps its extracted ones until the routed database is extracted again.
-# Global-route estimates were probed too: on eco6's routed database the
-# incremental global route could not build trees for nets whose loaded
-# guides miss a pin (RSZ-0074), so they are not used. The clock
+# Changed nets take global-route parasitics; every other net keeps its
+# extracted ones until the routed database is extracted again. The clock
 # steps above come first, so that hold is repaired against the clocks as
 # they will be built.
 # Slew and capacitance with 20% margin: with none (run eco5) repair left
@@ -707,7 +664,6 @@ if {$reg_change != 0} {
 # them pins that the routed database had over the limit already and 118
 # that the new routing put over; with 20% the repair on route12's
 # extracted parasitics left none (a probe, runs/eco5.rst).
-eco_estimate_changed repair
 repair_design -verbose -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper -setup
