@@ -30,7 +30,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco flow-placed-timing flow-image
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco-vt flow-eco flow-placed-timing flow-image
 FLOW_MODES = func mbist shift
 .PHONY: check-floorplan check-floorplan-negative check-straps check-straps-negative
 
@@ -70,20 +70,22 @@ flow-final: flow-route
 	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # Post-route ECO (flow/eco.tcl) on the base variant's final database, as the
-# variant eco: its 6_1_fill.odb then takes the stock final report and GDS.
+# variant eco, then threshold-voltage swaps on its routed result.
 # ECO_SOURCE names another build's results folder. Sign-off, the views and
-# our own checks read the ECO's final database (FINAL_RESULTS).
+# our own checks read the final database of the swaps (FINAL_RESULTS).
 # Each step is redone only when the content of its inputs changed (a SHA-1
 # stamp beside the outputs), since the stock steps go by file dates.
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+VT_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco_vt
+FINAL_RESULTS = $(VT_RESULTS)
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc \
   $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk \
   $(PROJECT_ROOT)/flow/pdn.tcl $(PROJECT_ROOT)/flow/pin_edges.tcl
 ECO_STAMP = cat $(ECO_INPUTS) | sha1sum | cut -c1-40
-FINAL_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc | sha1sum | cut -c1-40
+VT_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(PROJECT_ROOT)/flow/eco_vt.tcl | sha1sum | cut -c1-40
+FINAL_STAMP = cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc | sha1sum | cut -c1-40
 flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)
 	test -f $(JEMALLOC) || { echo "flow-eco-db: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }
 	stamp=$$($(ECO_STAMP)) || exit 1; \
@@ -97,14 +99,28 @@ flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)
 	cp $(ECO_RESULTS)/6_0_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	echo $$stamp > $(ECO_RESULTS)/eco_inputs.sha1
 
-flow-eco: flow-eco-db
+# Threshold-voltage swaps on the ECO's routed database (flow/eco_vt.tcl), as
+# the variant eco_vt; its 6_1_fill.odb takes the stock final report and GDS.
+flow-eco-vt: flow-eco-db
+	stamp=$$($(VT_STAMP)) || exit 1; \
+	if [ -f $(VT_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(VT_RESULTS)/vt_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "flow-eco-vt: inputs unchanged, $(VT_RESULTS)/6_1_fill.odb kept"; exit 0; fi; \
+	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS) && \
+	cp $(ECO_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_0_vt_in.odb && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_0_vt_in.sdc && \
+	$(ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(ROUTE_CORES) \
+	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt && \
+	cp $(VT_RESULTS)/6_0_vt_in.sdc $(VT_RESULTS)/6_1_fill.sdc && \
+	echo $$stamp > $(VT_RESULTS)/vt_inputs.sha1
+
+flow-eco: flow-eco-vt
 	stamp=$$($(FINAL_STAMP)) || exit 1; \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/final_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "flow-eco: inputs unchanged, $(ECO_RESULTS)/6_final.* kept"; exit 0; fi; \
-	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/final_inputs.sha1 && \
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds && \
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	echo $$stamp > $(ECO_RESULTS)/final_inputs.sha1
+	if [ -f $(VT_RESULTS)/6_final.gds ] && [ "$$(cat $(VT_RESULTS)/final_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "flow-eco: inputs unchanged, $(VT_RESULTS)/6_final.* kept"; exit 0; fi; \
+	rm -f $(VT_RESULTS)/6_final.* $(VT_RESULTS)/final_inputs.sha1 && \
+	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(ROUTE_CORES) do-6_report do-gds && \
+	cp $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.sdc && \
+	echo $$stamp > $(VT_RESULTS)/final_inputs.sha1
 
 flow-placed-timing: $(addprefix flow-placed-timing-,$(FLOW_MODES))
 

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/flow/results/asap7/gazelle_fpc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gazelle_fpc/eco/6_final.odb"
-gds = "build/flow/results/asap7/gazelle_fpc/eco/6_final.gds"
+odb = "build/flow/results/asap7/gazelle_fpc/eco_vt/6_final.odb"
+gds = "build/flow/results/asap7/gazelle_fpc/eco_vt/6_final.gds"
 
 # Modes, as the specification's mode table
 [[mode]]

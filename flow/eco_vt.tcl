@@ -1,0 +1,166 @@
+# Threshold-voltage swaps on the routed database, run as the flow variant eco_vt
+# The post-route ECO routes every net again, so what it leaves can only be
+# fixed without another routing pass: a cell and its SLVT twin differ only in
+# their implant layers (the kit's LEF), so a swap keeps every wire and pin
+# shape as routed and the extraction stays exact.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_vt_in.odb 6_0_vt_in.sdc
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Extraction, as the ECO and sign-off set it
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_vt_in.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_vt_in.spef
+}
+
+# Setup with the scan controls at 0 as in func and mbist, hold and slew as the flow checks them
+proc ::vt_report {label} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set setup_ends [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set slew_limit [sta::max_slew_check_limit]
+  set slew [expr {$slew_limit - [sta::max_slew_check_slack]}]
+  puts [format "eco_vt %s: setup %.1f ps (TNS %.1f ps, %d endpoints), hold %.1f ps (%d endpoints)" \
+    $label $setup $tns $setup_ends $hold $hold_ends]
+  puts [format "eco_vt %s: %d pins over the slew limit, worst %.1f ps against %.1f ps" \
+    $label [sta::max_slew_violation_count] $slew $slew_limit]
+}
+vt_report before
+
+# SLVT twin of a standard cell, or nothing
+proc ::vt_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $twin]
+  if {$found eq "NULL" || [$found getWidth] != [$master getWidth] || [$found getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $found
+}
+
+set ::vt_swapped {}
+proc ::vt_swap {inst reason} {
+  set twin [vt_twin $inst]
+  if {$twin eq ""} {
+    return 0
+  }
+  dict set ::vt_swapped [$inst getName] [list [[$inst getMaster] getName] [$twin getName] $reason]
+  $inst swapMaster $twin
+  return 1
+}
+
+# Setup
+# Every cell of a failing data path, from the launching register's output to
+# the endpoint, takes its SLVT twin; the clock tree and the registers keep
+# theirs, so that skew, the macro lead and hold stay as routed. The slack is
+# read again after each round.
+set target 2.0
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$target * 1e-12}] -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  set count 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {$port eq "CLK"} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      if {[string match {*DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr count [vt_swap $inst setup]
+    }
+  }
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "eco_vt: setup round %d, %d endpoints under %.1f ps, %d cells swapped, worst now %.1f ps" \
+    $round [llength $ends] $target $count $worst]
+  if {$count == 0} {
+    break
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Slew
+# The driver of every pin over the limit takes its SLVT twin, which drives
+# the same wire with a sharper edge.
+set slew_count 0
+set violators {}
+set report $::env(RESULTS_DIR)/6_0_vt_slew.txt
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set file [open $report]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+    lappend violators $name
+  }
+}
+close $file
+if {![llength $violators] && [sta::max_slew_violation_count]} {
+  error "eco_vt: no slew pin read from $report, [sta::max_slew_violation_count] counted"
+}
+foreach name [lsort -unique $violators] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_vt: slew pin $name not found"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    incr slew_count [vt_swap [sta::sta_to_db_inst [$driver instance]] slew]
+  }
+}
+puts "eco_vt: [llength [lsort -unique $violators]] pins over the slew limit, $slew_count drivers swapped"
+
+# Hold
+# A swapped cell on a path that now misses hold at either corner gets its
+# old master back.
+set restored 0
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq "" || ![dict exists $::vt_swapped [$inst getName]]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $::vt_swapped [$inst getName]] 0]]
+    dict unset ::vt_swapped [$inst getName]
+    incr restored
+  }
+}
+puts "eco_vt: $restored swapped cells on paths under 0 ps hold restored"
+
+vt_report after
+puts "eco_vt: [dict size $::vt_swapped] cells swapped to SLVT"
+set file [open $::env(REPORTS_DIR)/6_0_vt_swaps.txt w]
+dict for {name swap} $::vt_swapped {
+  puts $file "$name [join $swap { }]"
+}
+close $file
+
+# Swapped cells keep their place; fill and routing stay as they are.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco_vt: done in [expr {[clock seconds] - $start}] s"
