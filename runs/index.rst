@@ -508,3 +508,23 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco6.rst
+   * - ci3
+     - 0846d7b (``make ci`` from an empty build, fifteen cores shared with an ECO run)
+     - global placement, scan chains stitched; every CI part passes in 1,321 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci3.rst
+   * - eco7 (first and second starts)
+     - 2402ecd, then 8351822 (route12's base database)
+     - stopped before routing: EST-0104 at the repair, then an unknown command at the first re-estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco7.rst

@@ -44,7 +44,7 @@ runs/eco5.rst) is the one before it.
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco6, `make check-utilization` | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco6, views of run so14, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails at SS: output hold up to +271.8 ps optimistic (`m_axis_tvalid`), register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps (eco5: +273.6, +145.6, +13.5, +35.6, -9.8 ps); every port timed on both sides or neither; the negative test fails as it must | eco6, views of run so14, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
-| CI time | 20 minutes | 2,458 s on three cores (run ci2); the last CI run passed in 1,736 s. From 75692d6 CI runs the function checks beside synthesis to global placement | 06ada81, `.ci/run` | open: the parallel CI is not yet timed |
+| CI time | 20 minutes | 1,321 s from an empty build with the function checks beside synthesis to global placement, on a machine shared with an ECO run (run ci3); synthesis, global placement and the scan stitching alone take about 20 minutes (ci2: 2,458 s on three cores, one step after another) | 0846d7b, ci3, `make ci` | open: about two minutes over |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco6's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco6, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on eco6 | 06ada81, ci2; eco6, run so14 | closed |
