@@ -38,7 +38,7 @@ endef
 .PHONY: checks checks-negative check-cell-models
 .PHONY: check-scan-flush check-scan-flush-negative check-macro-margin check-macro-margin-negative
 .PHONY: check-vt-share check-vt-share-negative check-utilization check-utilization-negative
-.PHONY: check-lef-pins check-lef-pins-negative check-liberty-model check-liberty-model-negative
+.PHONY: check-lef-pins check-lef-pins-negative check-liberty-model check-liberty-model-negative check-liberty-model-early-negative
 .PHONY: check-macro-lead check-macro-lead-negative check-extracted-negative
 
 checks: check-scan-flush check-macro-margin check-macro-lead check-vt-share check-utilization
@@ -47,7 +47,7 @@ checks-negative: check-scan-flush-negative check-macro-margin-negative check-mac
 
 # Hand-off views against the database they were written from
 VIEW_CHECKS = check-lef-pins check-liberty-model
-VIEW_CHECKS_NEGATIVE = check-lef-pins-negative check-liberty-model-negative
+VIEW_CHECKS_NEGATIVE = check-lef-pins-negative check-liberty-model-negative check-liberty-model-early-negative
 
 # Cell models for netlist simulation, from the kit's Liberty
 check-cell-models: $(CELL_MODELS)
@@ -146,10 +146,11 @@ check-lef-pins-negative:
 # Liberty model against the flat timing, port by port, func at each corner
 # The flat side takes about four minutes and 2.5 GB a corner.
 MODEL_CORNERS ?= SS TT FF
+MODEL_THREADS ?= 2
 MODEL_WORK = $(CHECKS_BUILD)/liberty_model
 MODEL_ENV = MODEL_MODE=func MODEL_WORK=$(MODEL_WORK) MODEL_DB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME)
 model_flat = cd $(PROJECT_ROOT) && MODEL_SIDE=flat MODEL_CORNER=$(1) MODEL_VIEWS=$(VIEWS) $(MODEL_ENV) \
-  openroad -exit -no_init -threads 2 checks/liberty_model.tcl > $(CHECKS_BUILD)/liberty_model_flat_$(1).log 2>&1 \
+  openroad -exit -no_init -threads $(MODEL_THREADS) checks/liberty_model.tcl > $(CHECKS_BUILD)/liberty_model_flat_$(1).log 2>&1 \
   || { tail -5 $(CHECKS_BUILD)/liberty_model_flat_$(1).log; echo "FAIL inputs: flat timing at $(1)"; exit 1; }
 
 check-liberty-model:
@@ -160,12 +161,24 @@ check-liberty-model:
 	    openroad -exit -no_init checks/liberty_model.tcl || status=1; \
 	done; exit $$status
 
-# A copy of the SS model whose s_axis_tdata bits have lost their setup and hold arcs
+# Copies of the SS models whose s_axis_tdata bits have lost their setup and hold arcs
 check-liberty-model-negative:
 	mkdir -p $(CHECKS_BUILD)/negative/views $(MODEL_WORK)
-	tclsh $(PROJECT_ROOT)/checks/make_bad_model.tcl $(VIEWS)/gazelle_fpc_func_SS.lib \
-	  $(CHECKS_BUILD)/negative/views/gazelle_fpc_func_SS.lib
+	for model in gazelle_fpc_func_SS gazelle_fpc_func_SS_early; do \
+	  tclsh $(PROJECT_ROOT)/checks/make_bad_model.tcl $(VIEWS)/$$model.lib $(CHECKS_BUILD)/negative/views/$$model.lib || exit 1; \
+	done
 	cp $(VIEWS)/gazelle_fpc_func.sdc $(VIEWS)/gazelle_fpc.lef $(CHECKS_BUILD)/negative/views/
 	test -f $(MODEL_WORK)/flat_func_SS.txt || { $(call model_flat,SS); }
 	$(call expect_failure,check-liberty-model,cd $(PROJECT_ROOT) && MODEL_SIDE=model MODEL_CORNER=SS \
 	  MODEL_VIEWS=$(CHECKS_BUILD)/negative/views $(MODEL_ENV) openroad -exit -no_init checks/liberty_model.tcl,timed_ports)
+
+# The late SS model read as the early one too, as write_timing_model alone
+# gives it, which must miss the output hold
+check-liberty-model-early-negative:
+	mkdir -p $(CHECKS_BUILD)/negative/late_only $(MODEL_WORK)
+	cp $(VIEWS)/gazelle_fpc_func_SS.lib $(VIEWS)/gazelle_fpc_func.sdc $(VIEWS)/gazelle_fpc.lef $(CHECKS_BUILD)/negative/late_only/
+	sed 's/^library (gazelle_fpc_func_SS)/library (gazelle_fpc_func_SS_early)/' $(VIEWS)/gazelle_fpc_func_SS.lib \
+	  > $(CHECKS_BUILD)/negative/late_only/gazelle_fpc_func_SS_early.lib
+	test -f $(MODEL_WORK)/flat_func_SS.txt || { $(call model_flat,SS); }
+	$(call expect_failure,check-liberty-model-early,cd $(PROJECT_ROOT) && MODEL_SIDE=model MODEL_CORNER=SS \
+	  MODEL_VIEWS=$(CHECKS_BUILD)/negative/late_only $(MODEL_ENV) openroad -exit -no_init checks/liberty_model.tcl,stream_hold)

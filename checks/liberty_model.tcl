@@ -136,9 +136,12 @@ if {$side eq "flat"} {
 }
 
 # Model side
+# The late model times max paths and the early one min paths, as a top
+# reads the pair.
 set model $views/gazelle_fpc_${mode}_$corner.lib
+set early $views/gazelle_fpc_${mode}_${corner}_early.lib
 set tech_lef [file dirname $lib_dir]/../lef/asap7_tech_1x_201209.lef
-foreach path [list $model $flat_file $wrapper $views/gazelle_fpc_$mode.sdc $views/gazelle_fpc.lef $tech_lef] {
+foreach path [list $model $early $flat_file $wrapper $views/gazelle_fpc_$mode.sdc $views/gazelle_fpc.lef $tech_lef] {
   if {![file exists $path]} {
     give_up "'$path' not found"
   }
@@ -147,7 +150,8 @@ foreach path [list $model $flat_file $wrapper $views/gazelle_fpc_$mode.sdc $view
 # The wrapper links through the views' own abstract
 read_lef $tech_lef
 read_lef $views/gazelle_fpc.lef
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early
 read_verilog $wrapper
 link_design gazelle_fpc_wrapper
 set gazelle_fpc_corner $corner
@@ -159,11 +163,12 @@ foreach line [split [read -nonewline $file] \n] {
   dict set flat [lindex $line 0] [lrange $line 1 2]
 }
 close $file
-puts "liberty_model: $model in a wrapper against the flat slacks of $flat_file, tolerance $tolerance ps"
+puts "liberty_model: $model and $early in a wrapper against the flat slacks of $flat_file, tolerance $tolerance ps"
 
 # Port by port, setup (max) and hold (min)
 set failures 0
 set one_sided {}
+set listing [dict create]
 foreach group {stream passthrough register} {
   foreach check {setup hold} index {0 1} side {max min} {
     set worst 0.0
@@ -181,6 +186,7 @@ foreach group {stream passthrough register} {
       }
       set flat_slack [lindex [dict get $flat $name] $index]
       set model_slack [slack_of $port $side]
+      dict set listing $name $check "$flat_slack $model_slack"
       if {$flat_slack eq "untimed" || $model_slack eq "untimed"} {
         if {$flat_slack ne $model_slack} {
           lappend one_sided "$name $check (flat $flat_slack, model $model_slack)"
@@ -210,6 +216,14 @@ foreach group {stream passthrough register} {
     }
   }
 }
+
+# Both sides' slacks, port by port
+set file [open $work/compare_${mode}_$corner.txt w]
+puts $file "# port, setup flat and model, hold flat and model (ps)"
+dict for {name checks} $listing {
+  puts $file [join [list $name {*}[lmap check {setup hold} {expr {[dict exists $checks $check] ? [dict get $checks $check] : "- -"}}]]]
+}
+close $file
 
 # A port that only one side times
 if {[llength $one_sided]} {

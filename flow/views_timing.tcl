@@ -1,4 +1,4 @@
-# Liberty model of gazelle_fpc for one mode at one corner
+# Late and early Liberty models of gazelle_fpc for one mode at one corner
 # Usage: VIEW_MODE=func|mbist|shift VIEW_CORNER=SS|TT|FF FLOW_RESULTS=... VIEWS=... openroad -exit -no_init flow/views_timing.tcl
 # With several corners loaded in one session the fast model took the slow
 # clock-to-output, so every corner gets a session of its own.
@@ -50,10 +50,13 @@ close $file
 set ::clock_tree_built 1
 read_sdc $undriven
 
-# Timing model
-# The library is named by mode and corner; its cell is gazelle_fpc.
-write_timing_model -library_name gazelle_fpc_${mode}_$corner -cell_name gazelle_fpc \
-  $views/gazelle_fpc_${mode}_$corner.lib
+# Timing model as OpenSTA writes it
+# write_timing_model gives the ports, their capacitances and the arcs, but it
+# keeps one clock-to-output arc an output, from the late arrivals, for hold
+# too, and times every arc from ideal edges at the pins. Its model goes to the
+# work folder, and the tables are filled again below from flat timing.
+set written $work/${mode}_${corner}_written.lib
+write_timing_model -library_name gazelle_fpc_${mode}_$corner -cell_name gazelle_fpc $written
 
 # Port constraints as read, drivers included
 foreach line $drivers {
@@ -67,8 +70,7 @@ write_sdc -no_timestamp $work/${mode}_$corner.sdc
 # its early one, so both are kept, drivers
 # included, for the port constraints. The models carry no derates, so
 # neither do these arrivals.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
+unset_timing_derate
 sta::worst_slack_cmd max
 set file [open $work/arrival_${mode}_$corner.txt w]
 foreach clock {clk reg_clk} {
@@ -88,3 +90,232 @@ foreach clock {clk reg_clk} {
   puts $file "$clock {$times}"
 }
 close $file
+
+# Ports, capacitances and arcs of the written model
+set file [open $written]
+set lines [split [read -nonewline $file] \n]
+close $file
+set pin ""
+set capacitance [dict create]
+set arcs {}
+set loads {}
+foreach line $lines {
+  if {[regexp {^\s*(bus|cell) ?\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {$pin ne "" && [regexp {^\s*capacitance : (\S+);} $line -> value]} {
+    dict set capacitance $pin $value
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    if {$type in {rising_edge setup_rising hold_rising}} {
+      lappend arcs [list $pin $related $type]
+    } elseif {$type ni {min_clock_tree_path max_clock_tree_path}} {
+      error "views: the written model has a $type arc at $pin, which this script does not fill"
+    }
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    lappend loads {*}[split [string map {" " ""} $index] ,]
+  }
+}
+set loads [lsort -real -unique $loads]
+
+# Driver delay at a pin as a top times it
+# A top puts the mode SDC's driving cell on the model pin's capacitance as a
+# lumped load, and OpenSTA counts the cell's delay at that load less its delay
+# at none. Flat timing puts the same cell on the pin's routed net and adds the
+# wire to the first cells, which is the block's own delay, so every arc below
+# counts from the lumped figure.
+if {[llength $drivers] != 1 || ![regexp {^set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]$} \
+    [string trim [lindex $drivers 0]] -> driver_cell driver_pin]} {
+  error "views: constraints/$mode.sdc drives its inputs in a way that this script does not read: $drivers"
+}
+set driver_tables {}
+foreach path [glob $lib_dir/asap7sc7p5t_*_${corner}_nldm_*.lib*] {
+  set file [open $path rb]
+  set text [read $file]
+  close $file
+  if {[string match *.gz $path]} {
+    set text [zlib gunzip $text]
+  }
+  set start [string first "cell ($driver_cell)" $text]
+  if {$start < 0} {
+    continue
+  }
+  set start [string first "pin ($driver_pin)" $text $start]
+  foreach table {cell_rise cell_fall} rf {rise fall} {
+    set at [string first "$table (" $text $start]
+    set body [string range $text $at [string first "\}" $text $at]]
+    if {![regexp {index_1 \("([^"]+)"\).*index_2 \("([^"]+)"\).*values \((.*)} $body -> slews caps rows]} {
+      error "views: no $table table of $driver_cell in $path"
+    }
+    set rows [lmap row [regexp -all -inline {"[^"]+"} $rows] {split [string trim $row {"}] ,}]
+    dict set driver_tables $rf [list [split $slews ,] [split $caps ,] $rows]
+  }
+  break
+}
+if {![dict size $driver_tables]} {
+  error "views: $driver_cell not found in the $corner Liberty"
+}
+
+# Linear in each index, and beyond the ends, as OpenSTA reads a table
+proc segment {axis value} {
+  set last [expr {[llength $axis] - 2}]
+  for {set index 0} {$index < $last && $value > [lindex $axis $index+1]} {incr index} {}
+  set low [lindex $axis $index]
+  return [list $index [expr {($value - $low) / ([lindex $axis $index+1] - $low)}]]
+}
+
+proc driver_delay {rf cap} {
+  lassign [dict get $::driver_tables $rf] slews caps rows
+  lassign [segment $slews 0.0] row slew_fraction
+  set delays {}
+  foreach load [list $cap 0.0] {
+    lassign [segment $caps $load] column cap_fraction
+    set pair {}
+    foreach values [lrange $rows $row $row+1] {
+      set low [lindex $values $column]
+      lappend pair [expr {$low + $cap_fraction * ([lindex $values $column+1] - $low)}]
+    }
+    lappend delays [expr {[lindex $pair 0] + $slew_fraction * ([lindex $pair 1] - [lindex $pair 0])}]
+  }
+  return [expr {[lindex $delays 0] - [lindex $delays 1]}]
+}
+
+# Setup and hold at each input from flat paths
+# As in write_timing_model, a constraint is the data delay from the pin less
+# the clock delay from the clock pin, plus the register's own margin, at the
+# worst endpoint of the clock. Both delays now start from the pins as a top
+# times them, with the driver's slew.
+set values [dict create]
+set kept {}
+foreach arc $arcs {
+  lassign $arc pin related type
+  if {$type eq "rising_edge"} {
+    continue
+  }
+  set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+  foreach rf {rise fall} {
+    set found {}
+    foreach end [find_timing_paths -${rf}_from [get_ports $pin] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      if {![$end is_check] || [sta::get_name [$end target_clk]] ne $related} {
+        continue
+      }
+      set start [get_property [lindex [get_property $end points] 0] arrival]
+      set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start - [driver_delay $rf [dict get $capacitance $pin]]}]
+      set clock [expr {[sta::time_sta_ui [$end target_clk_delay]] - [driver_delay rise [dict get $capacitance $related]]}]
+      set margin [sta::time_sta_ui [$end margin]]
+      lappend found [expr {$side eq "max" ? $data - $clock + $margin : $clock - $data + $margin}]
+    }
+    if {[llength $found]} {
+      dict set values [list $pin $related $type ${rf}_constraint] [list [tcl::mathfunc::max {*}$found]]
+    } else {
+      lappend kept "$pin $type $rf"
+    }
+  }
+}
+
+# Clock-to-output arcs from flat arrivals at every load of the tables
+# A table's index is the whole load on the model pin, the pin's own
+# capacitance included, so flat timing takes the index less that capacitance
+# at the port. Indices below the pin's capacitance are never read by a top,
+# and they continue the line from the port without load to the next index.
+set outputs [lmap arc $arcs {expr {[lindex $arc 2] eq "rising_edge" ? [lrange $arc 0 1] : [continue]}}]
+set measured [dict create]
+foreach load $loads {
+  foreach output $outputs {
+    lassign $output pin related
+    set_load [expr {max(0.0, $load - [dict get $capacitance $pin])}] [get_ports $pin]
+  }
+  sta::worst_slack_cmd max
+  foreach output $outputs {
+    lassign $output pin related
+    set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
+    set edge [[sta::find_clock $related] time rise]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set arrivals {}
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> clock] && $clock eq $related} {
+            lappend arrivals [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui $edge]}]
+          }
+        }
+        $paths finish
+        if {![llength $arrivals]} {
+          error "views: no $side $rf arrival of $related at $pin in flat timing"
+        }
+        set delay [expr {[tcl::mathfunc::$side {*}$arrivals] - [driver_delay rise [dict get $capacitance $related]]}]
+        dict lappend measured [list $pin $related $side cell_$rf] $delay
+        dict lappend measured [list $pin $related $side ${rf}_transition] [sta::time_sta_ui [$vertex slew $rf $side]]
+      }
+    }
+  }
+}
+dict for {key series} $measured {
+  lassign $key pin related side table
+  set own [dict get $capacitance $pin]
+  set first [lsearch -exact [lmap load $loads {expr {$load > $own}}] 1]
+  if {$first < 0} {
+    error "views: $pin loads more than the largest table index"
+  }
+  set unloaded [lindex $series 0]
+  set slope [expr {([lindex $series $first] - $unloaded) / ([lindex $loads $first] - $own)}]
+  set filled {}
+  foreach load $loads value $series {
+    if {$load < $own} {
+      set value [expr {$unloaded + $slope * ($load - $own)}]
+      if {[string match *transition $table]} {
+        set value [expr {max(1.0, $value)}]
+      }
+    }
+    lappend filled $value
+  }
+  foreach model {late early} model_side {max min} {
+    if {$side eq $model_side} {
+      dict set values $model [list $pin $related rising_edge $table] $filled
+    }
+  }
+}
+# Late and early models
+# Both carry the same setup and hold constraints; the late one has the late
+# clock-to-output arcs and slews, the early one the early ones.
+proc write_model {lines library values loads path} {
+  set file [open $path w]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^\s*(bus|cell) ?\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
+      set index $loads
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
+      set index [split [string map {" " ""} $text] ,]
+    } elseif {[regexp {^(\s*)values\(} $line -> indent] && [dict exists $values [list $pin $related $type $table]]} {
+      set series [dict get $values [list $pin $related $type $table]]
+      set picked [lmap load $index {lindex $series [lsearch -real $loads $load]}]
+      if {[llength $series] == 1} {
+        set picked $series
+      }
+      set line "${indent}values(\"[join [lmap value $picked {format %.5f $value}] ,]\");"
+    }
+    puts $file $line
+  }
+  close $file
+}
+
+set constraints [dict filter $values key {* * *_rising *}]
+write_model $lines gazelle_fpc_${mode}_$corner [dict merge $constraints [dict get $values late]] $loads \
+  $views/gazelle_fpc_${mode}_$corner.lib
+write_model $lines gazelle_fpc_${mode}_${corner}_early [dict merge $constraints [dict get $values early]] $loads \
+  $views/gazelle_fpc_${mode}_${corner}_early.lib
+puts "views: gazelle_fpc_${mode}_$corner, late and early, [dict size $constraints] constraints and\
+  [llength $outputs] outputs from flat timing, [llength $kept] constraints as written (no flat path)[expr {[llength $kept] ? ": [lrange $kept 0 4]" : ""}]"
