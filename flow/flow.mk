@@ -158,7 +158,8 @@ $(addprefix flow-placed-timing-,$(FLOW_MODES)): flow-placed-timing-%:
 
 # Hand-off views: GDS, LEF abstract, Liberty by mode and corner, netlists,
 # SPEF by corner and port constraints by mode. The timing views take about
-# two minutes and 2.5 GB each, one mode and corner a session.
+# nine minutes and 2.5 GB each, one mode and corner a session, most of it in
+# the flat paths from every input.
 VIEWS ?= $(FLOW_BUILD)/views
 VIEW_JOBS ?= 2
 VIEW_CORNERS = SS TT FF

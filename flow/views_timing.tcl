@@ -72,6 +72,14 @@ write_sdc -no_timestamp $work/${mode}_$corner.sdc
 # neither do these arrivals.
 unset_timing_derate
 sta::worst_slack_cmd max
+
+# This session read the mode SDC without its drivers, and the register it
+# picked then lay 0.9 ps off the one that flat timing with the drivers picks
+# (run views14), so the register is picked again.
+array unset ::clock_arrival::chosen
+foreach clock {clk reg_clk} {
+  at_mean_arrival $clock
+}
 set file [open $work/arrival_${mode}_$corner.txt w]
 foreach clock {clk reg_clk} {
   set chosen [array names ::clock_arrival::chosen $clock,*]
@@ -91,14 +99,15 @@ foreach clock {clk reg_clk} {
 }
 close $file
 
-# Ports, capacitances and arcs of the written model
+# Ports, capacitances, arcs and tables of the written model
 set file [open $written]
 set lines [split [read -nonewline $file] \n]
 close $file
 set pin ""
+set type ""
 set capacitance [dict create]
 set arcs {}
-set loads {}
+set tables [dict create]
 foreach line $lines {
   if {[regexp {^\s*(bus|cell) ?\(} $line]} {
     set pin ""
@@ -114,11 +123,13 @@ foreach line $lines {
     } elseif {$type ni {min_clock_tree_path max_clock_tree_path}} {
       error "views: the written model has a $type arc at $pin, which this script does not fill"
     }
+  } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
   } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-    lappend loads {*}[split [string map {" " ""} $index] ,]
+    set index [split [string map {" " ""} $index] ,]
+  } elseif {$pin ne "" && $type eq "rising_edge" && [regexp {^\s*values\("([^"]+)"\)} $line -> series]} {
+    dict set tables [list $pin $related $type $table] [list $index [split $series ,]]
   }
 }
-set loads [lsort -real -unique $loads]
 
 # Driver delay at a pin as a top times it
 # A top puts the mode SDC's driving cell on the model pin's capacitance as a
@@ -188,7 +199,7 @@ proc driver_delay {rf cap} {
 # worst endpoint of the clock. Both delays now start from the pins as a top
 # times them, with the driver's slew.
 set values [dict create]
-set kept {}
+set unfilled {}
 foreach arc $arcs {
   lassign $arc pin related type
   if {$type eq "rising_edge"} {
@@ -210,78 +221,66 @@ foreach arc $arcs {
     if {[llength $found]} {
       dict set values [list $pin $related $type ${rf}_constraint] [list [tcl::mathfunc::max {*}$found]]
     } else {
-      lappend kept "$pin $type $rf"
+      lappend unfilled "$pin $type $rf"
     }
   }
 }
 
-# Clock-to-output arcs from flat arrivals at every load of the tables
-# A table's index is the whole load on the model pin, the pin's own
-# capacitance included, so flat timing takes the index less that capacitance
-# at the port. Indices below the pin's capacitance are never read by a top,
-# and they continue the line from the port without load to the next index.
-set outputs [lmap arc $arcs {expr {[lindex $arc 2] eq "rising_edge" ? [lrange $arc 0 1] : [continue]}}]
-set measured [dict create]
-foreach load $loads {
-  foreach output $outputs {
-    lassign $output pin related
-    set_load [expr {max(0.0, $load - [dict get $capacitance $pin])}] [get_ports $pin]
-  }
-  sta::worst_slack_cmd max
-  foreach output $outputs {
-    lassign $output pin related
-    set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
-    set edge [[sta::find_clock $related] time rise]
-    foreach side {max min} {
-      foreach rf {rise fall} {
-        set arrivals {}
-        set paths [$vertex path_iterator $rf $side]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> clock] && $clock eq $related} {
-            lappend arrivals [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui $edge]}]
-          }
-        }
-        $paths finish
-        if {![llength $arrivals]} {
-          error "views: no $side $rf arrival of $related at $pin in flat timing"
-        }
-        set delay [expr {[tcl::mathfunc::$side {*}$arrivals] - [driver_delay rise [dict get $capacitance $related]]}]
-        dict lappend measured [list $pin $related $side cell_$rf] $delay
-        dict lappend measured [list $pin $related $side ${rf}_transition] [sta::time_sta_ui [$vertex slew $rf $side]]
-      }
-    }
-  }
+# Clock-to-output arcs from the flat arrivals at the mode's output load
+# Each written table is moved, as a whole, to the late or the early arrival
+# and slew that flat timing gives at the port with the mode SDC's load. The
+# top reads a table at that load plus the pin's own capacitance, so the model
+# holds exactly there, and other loads follow the driver cell's table as
+# write_timing_model drew it. Flat timing with other loads on the ports could
+# not fill the tables: after set_load on an output with extracted
+# parasitics, OpenSTA kept the old arrival for smaller loads and dropped the
+# port net's wire for larger ones.
+set output_load ""
+foreach line $kept {
+  regexp {^set_load (\S+) \[all_outputs\]$} [string trim $line] -> output_load
 }
-dict for {key series} $measured {
-  lassign $key pin related side table
-  set own [dict get $capacitance $pin]
-  set first [lsearch -exact [lmap load $loads {expr {$load > $own}}] 1]
-  if {$first < 0} {
-    error "views: $pin loads more than the largest table index"
-  }
-  set unloaded [lindex $series 0]
-  set slope [expr {([lindex $series $first] - $unloaded) / ([lindex $loads $first] - $own)}]
-  set filled {}
-  foreach load $loads value $series {
-    if {$load < $own} {
-      set value [expr {$unloaded + $slope * ($load - $own)}]
-      if {[string match *transition $table]} {
-        set value [expr {max(1.0, $value)}]
-      }
-    }
-    lappend filled $value
-  }
-  foreach model {late early} model_side {max min} {
-    if {$side eq $model_side} {
-      dict set values $model [list $pin $related rising_edge $table] $filled
-    }
-  }
+if {![string is double -strict $output_load]} {
+  error "views: constraints/$mode.sdc gives no single set_load on all outputs"
 }
+sta::worst_slack_cmd max
+set outputs 0
+dict for {key written_table} $tables {
+  lassign $key pin related type table
+  lassign $written_table index series
+  set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
+  set edge [sta::time_sta_ui [[sta::find_clock $related] time rise]]
+  lassign [segment $index [expr {[dict get $capacitance $pin] + $output_load}]] column fraction
+  set low [lindex $series $column]
+  set written_value [expr {$low + $fraction * ([lindex $series $column+1] - $low)}]
+  foreach model {late early} side {max min} {
+    if {[string match *transition $table]} {
+      set flat_value [sta::time_sta_ui [$vertex slew $rf $side]]
+    } else {
+      set arrivals {}
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> clock] && $clock eq $related} {
+          lappend arrivals [expr {[sta::time_sta_ui [$path arrival]] - $edge}]
+        }
+      }
+      $paths finish
+      if {![llength $arrivals]} {
+        error "views: no $side $rf arrival of $related at $pin in flat timing"
+      }
+      set flat_value [expr {[tcl::mathfunc::$side {*}$arrivals] - [driver_delay rise [dict get $capacitance $related]]}]
+    }
+    set shift [expr {$flat_value - $written_value}]
+    dict set values $model $key [lmap value $series {expr {max(1.0, $value + $shift)}}]
+  }
+  incr outputs
+}
+
 # Late and early models
 # Both carry the same setup and hold constraints; the late one has the late
 # clock-to-output arcs and slews, the early one the early ones.
-proc write_model {lines library values loads path} {
+proc write_model {lines library values path} {
   set file [open $path w]
   set pin ""
   foreach line $lines {
@@ -296,16 +295,9 @@ proc write_model {lines library values loads path} {
     } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
     } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
-      set index $loads
-    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
-      set index [split [string map {" " ""} $text] ,]
     } elseif {[regexp {^(\s*)values\(} $line -> indent] && [dict exists $values [list $pin $related $type $table]]} {
       set series [dict get $values [list $pin $related $type $table]]
-      set picked [lmap load $index {lindex $series [lsearch -real $loads $load]}]
-      if {[llength $series] == 1} {
-        set picked $series
-      }
-      set line "${indent}values(\"[join [lmap value $picked {format %.5f $value}] ,]\");"
+      set line "${indent}values(\"[join [lmap value $series {format %.5f $value}] ,]\");"
     }
     puts $file $line
   }
@@ -313,9 +305,9 @@ proc write_model {lines library values loads path} {
 }
 
 set constraints [dict filter $values key {* * *_rising *}]
-write_model $lines gazelle_fpc_${mode}_$corner [dict merge $constraints [dict get $values late]] $loads \
+write_model $lines gazelle_fpc_${mode}_$corner [dict merge $constraints [dict get $values late]] \
   $views/gazelle_fpc_${mode}_$corner.lib
-write_model $lines gazelle_fpc_${mode}_${corner}_early [dict merge $constraints [dict get $values early]] $loads \
+write_model $lines gazelle_fpc_${mode}_${corner}_early [dict merge $constraints [dict get $values early]] \
   $views/gazelle_fpc_${mode}_${corner}_early.lib
 puts "views: gazelle_fpc_${mode}_$corner, late and early, [dict size $constraints] constraints and\
-  [llength $outputs] outputs from flat timing, [llength $kept] constraints as written (no flat path)[expr {[llength $kept] ? ": [lrange $kept 0 4]" : ""}]"
+  [expr {$outputs / 4}] outputs from flat timing, [llength $unfilled] constraints as written (no flat path)[expr {[llength $unfilled] ? ": [lrange $unfilled 0 4]" : ""}]"
