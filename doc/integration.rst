@@ -33,7 +33,7 @@ Hand-off views
 the flow build's views folder (``VIEWS`` in ``flow/flow.mk``), and
 ``make signoff`` runs it beside the sign-off run once ``flow-eco`` has
 finished. The timing views take one OpenROAD session for each mode
-and corner, about two minutes and 2.5 GB each, two at a time.
+and corner, about nine minutes and 2.5 GB each, two at a time.
 
 .. list-table::
    :header-rows: 1
@@ -50,15 +50,14 @@ and corner, about two minutes and 2.5 GB each, two at a time.
      - Outline, signal pins in the pin map's order, ``VDD`` and ``VSS`` pins
        on every M8 and M9 strap, and obstructions over the whole outline on
        M1 to M7 (and the implant layers). M8 and M9 carry no obstruction
-   * - ``gazelle_fpc_MODE_CORNER.lib``
-     - Liberty timing model for ``func``, ``mbist`` and ``shift`` at SS, TT
-       and FF, written by ``write_timing_model`` from the routed design and its
-       extraction. Each is written in a session with one corner loaded,
-       because with several loaded the fast model took the slow
-       clock-to-output. The mode SDC is read without ``set_driving_cell``,
-       because ``write_timing_model`` would count the clock port's driver
-       into every arc. The models carry no on-chip variation, since the tool
-       sets the derates aside while it writes the arcs
+   * - ``gazelle_fpc_MODE_CORNER.lib``, ``gazelle_fpc_MODE_CORNER_early.lib``
+     - Late and early Liberty timing models for ``func``, ``mbist`` and
+       ``shift`` at SS, TT and FF, which a top reads as a pair (section
+       Liberty model check). ``write_timing_model`` writes the ports and arcs
+       from the routed design and its extraction, and the tables are filled
+       from flat timing of the same design. Each pair is written in a session
+       with one corner loaded, because with several loaded the fast model
+       took the slow clock-to-output. The models carry no on-chip variation
    * - ``gazelle_fpc_MODE.sdc``
      - The block's port constraints for each mode (section Port budgets).
        Set ``gazelle_fpc_corner`` to ``SS``, ``TT`` or ``FF`` before reading
@@ -70,8 +69,8 @@ and corner, about two minutes and 2.5 GB each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views13 and eco5's
-database:
+written from, which sign-off does not do. The LEF check ran on run views13
+and eco5's database, the Liberty check on run views14e and eco6's:
 
 .. list-table::
    :header-rows: 1
@@ -79,101 +78,182 @@ database:
 
    * - Check
      - What it compares
-     - Result on run views13
+     - Result
    * - ``make check-lef-pins``
      - Every signal pin's name, direction, edge, layer and shape against the
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - passes on 926 signal pins and 205 supply pin shapes. Fails on a copy
-       with two input stream pins swapped (``-negative``)
+     - views13: passes on 926 signal pins and 205 supply pin shapes. Fails
+       on a copy with two input stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
-       from the ``func`` model in a wrapper with the port SDC, against flat
+       from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - register port setup passes at FF, the rest fails (section Liberty
-       model check). Its negative
-       target, a copy of the SS model without the ``s_axis_tdata`` arcs,
-       fails on the ports timed on one side only
+     - views14e: passes at SS, TT and FF, every port within 0.05 ps
+       (section Liberty model check). Both negative targets fail as they
+       must
 
 Liberty model check
 -------------------
 
-The check puts the ``func`` model in a wrapper with the block's own ports,
-linked through the views' LEF, reads the views' port SDC for the same corner,
-and compares the slack at each port with the slack that flat timing of the
-routed netlist gives with the block's own mode SDC. Both sides keep the input
-drivers and output loads and drop the 5% derates, which the model cannot
+Each mode and corner has a pair of models. The late model
+(``gazelle_fpc_MODE_CORNER.lib``) holds the late clock-to-output arcs and the
+early model (``gazelle_fpc_MODE_CORNER_early.lib``) the early ones, and both
+hold the same setup and hold constraints. A top reads the late model for max
+paths and the early model for min paths, in OpenSTA for example::
+
+    read_liberty -max gazelle_fpc_func_SS.lib
+    read_liberty -min gazelle_fpc_func_SS_early.lib
+
+or through ``define_scene -liberty_max`` and ``-liberty_min``. OpenSTA does
+not read Liberty's ``min_delay_flag``, so one library with both kinds of arc
+would not serve. A top that reads the late model alone times hold at the
+outputs on the late arcs: at SS that gives ``m_axis_tvalid`` 271.8 ps of hold
+slack that the block does not have.
+
+``write_timing_model`` writes the ports, their capacitances and the arcs, and
+``flow/views_timing.tcl`` then fills every table from flat timing of the
+routed design with the mode SDC, its input drivers and output loads, and no
+derates:
+
+* Each setup and hold constraint comes from the worst flat path from the
+  input to the registers of each clock. It is the data delay from the pin
+  less the clock delay from the clock pin, plus the register's setup or hold
+  time.
+* Each clock-to-output table, delay and slew, is moved as a whole so that it
+  gives the late (late model) or early (early model) arrival that flat
+  timing gives at the port with the 5 fF load. A top reads the table at that
+  load plus the pin's own capacitance, so the model is exact there. Other
+  loads follow the slope that ``write_timing_model`` took from the driving
+  cell's table.
+
+Every delay counts from a pin's arrival as a top times it: the
+``BUFx2_ASAP7_75t_L`` driver of the mode SDC on the pin's capacitance as a
+lumped load, which OpenSTA takes as the cell's delay at that load less its
+delay at none. Flat timing puts the same driver on the pin's routed net, and
+the wire from the pin to the first cells belongs to the block, so it stays in
+the arcs. On ``clk`` at SS the flat driver and wire take 36.5 ps (late) and
+34.9 ps (early), against 29.9 ps lumped.
+
+The check puts the pair in a wrapper with the block's own ports, linked
+through the views' LEF, reads the views' port SDC for the same corner, and
+compares the slack at each port with the slack that flat timing of the routed
+netlist gives with the block's own mode SDC. Both sides keep the input
+drivers and output loads and drop the 5% derates, which the models cannot
 hold. The tolerance is 5 ps, because a model error of that size stays inside
 the 8 ps hold uncertainty that the top applies, and flat timing of a block
 inside a top has been seen to lose 4 to 6 ps of hold against the block alone.
+Each port's slacks go to ``compare_func_CORNER.txt`` in the check's work
+folder.
 
-On run views13 every port is timed on both sides or on neither, and the
-register port's setup lies within the tolerance at FF only. The other
-comparisons miss it. The worst differences, model slack less flat slack:
+Both runs below read eco6's database. Run views14 is the views of sign-off
+run so14, with the models as ``write_timing_model`` wrote them, and run
+views14e is the pair written as above. The worst differences, model slack
+less flat slack:
 
-.. list-table:: ``func`` model against flat timing, run views13 (ps)
+.. list-table:: ``func`` models against flat timing on eco6's database (ps)
    :header-rows: 1
-   :widths: 28 14 14 14 30
+   :widths: 22 13 13 13 13 13 13
 
    * - Ports, check
-     - SS
-     - TT
-     - FF
-     - Worst port at SS
+     - views14 SS
+     - views14 TT
+     - views14 FF
+     - views14e SS
+     - views14e TT
+     - views14e FF
    * - streams, setup
-     - -9.8
-     - -8.7
+     - -11.0
+     - -9.4
      - -7.4
-     - ``m_axis_tdata[6]``
+     - +0.04
+     - -0.03
+     - -0.04
    * - streams, hold
-     - +273.6
-     - +238.9
-     - +221.5
-     - ``m_axis_tvalid``
+     - +271.8
+     - +237.9
+     - +221.6
+     - +0.01
+     - -0.03
+     - +0.02
    * - pass-through, setup
-     - +13.5
-     - +8.8
+     - +16.3
+     - +9.6
      - -7.7
-     - ``pt_in_data[140]``
+     - -0.04
+     - -0.03
+     - +0.04
    * - pass-through, hold
-     - +35.6
-     - +30.9
+     - +34.3
+     - +30.0
      - +26.6
-     - ``pt_out_data[0]``
+     - +0.01
+     - +0.03
+     - +0.02
    * - register port, setup
-     - -8.6
+     - -8.3
      - -5.7
-     - -4.4
-     - ``reg_rdata[4]``
+     - -4.3
+     - -0.05
+     - +0.03
+     - -0.01
    * - register port, hold
-     - +145.6
-     - +102.4
-     - +77.5
-     - ``reg_rdata[19]``
+     - +145.2
+     - +102.1
+     - +77.2
+     - -0.05
+     - -0.03
+     - -0.04
 
-The hold misses at the outputs come from the model writer, which keeps one
-clock-to-output arc per output, from the late arrivals, and uses it for hold
-too. By our reading, even an output straight from a flop then reads its hold
-too late at SS by about the gap between the late and early clock arrival at
-its flop, which is 27.1 ps at the reference register (``pt_out_data[0]``,
-+35.6 ps). An output with paths of different lengths reads much later.
-``m_axis_tvalid`` comes from the merge's valid flop and, through the output
-gating, from the main reset synchronizer, whose path is the worst output setup
-at SS in so13, so the model gives its hold 273.6 ps of slack that the block
-does not have. The pass-through inputs' setup offset (+13.5 ps at SS) comes
-from the model's margins, written with ideal edges at the pins, where flat
-timing sees the driver's slew at the first cell of the data and clock paths
-(13.6 ps at ``pt_in_data[135]`` on run route10, read from the two sessions'
-paths).
+Run views14 missed the tolerance in every row but the register port's setup
+at FF, for three reasons that the flat paths show:
 
-The top must therefore not judge hold at the block's outputs on these models.
-It should time the block's outputs on the netlist with its SPEF, or take the
-flat slacks from the block's own sign-off, until the models are written with
-separate early arcs. The first runs of the check, with port SDCs that added
-the mean arrival without the clock driver, read offsets of 47 to 54 ps on
-``clk`` and 26 ps on ``reg_clk`` at every port (run views10).
+* ``write_timing_model`` keeps one clock-to-output arc an output, from the
+  late arrivals, and uses it for hold too. ``m_axis_tvalid`` comes from the
+  merge's valid flop (early arrival 498.9 ps at SS) and, through the output
+  gating, from the main reset synchroniser (late arrival 791.0 ps), so its
+  hold read 271.8 ps too optimistic. ``reg_rdata`` has the same split between
+  the read data register and ``ack_q``.
+* It times every arc from ideal edges at the pins. Behind ``pt_in_data[140]``
+  sit four hold buffers that flat timing drives with the driver's 78 ps slew,
+  so the model's setup read 16.3 ps too optimistic at SS, the clock pin's
+  ideal edge included.
+* It draws each output table from the arrival at the port without load and
+  the driving cell's table on a lumped load. At 5 fF that put
+  ``m_axis_tdata[6]`` 10.1 ps later than flat timing. We did not separate
+  how much of this is the lumped load and how much the ideal clock edge.
+
+In run views14 the port SDC's clock arrivals were also 0.9 ps off those of
+flat timing (``clk`` at SS 396.3 and 422.7 ps against 395.4 and 423.6 ps),
+because the timing session picked the reference register without the input
+drivers. The session now picks it again after the drivers are set.
+
+Two negative targets must fail. ``check-liberty-model-negative`` takes the
+``s_axis_tdata`` arcs out of both SS models and fails on the ports timed on
+one side only. ``check-liberty-model-early-negative`` reads the late SS model
+as the early one too, as ``write_timing_model`` alone gives it, and fails the
+streams' hold (``m_axis_tvalid`` +268.9 ps at SS).
+
+The check compares the models with the same flat timing that filled them, so
+its near-zero differences show that the tables, the pair, the port SDC and
+the wrapper's reading of them agree with flat timing. A lost arc, a wrong
+clock or a wrong arrival in the port SDC would show, but the check is not a
+second opinion on the flat timing, which sign-off covers. These limits remain:
+
+* The tables are exact at the 5 fF load. Other loads follow the driving
+  cell's table, which at 5 fF was 10 ps off for the streams, so a top that
+  loads an output much more heavily should time that port on the netlist.
+* The arcs are measured with ``BUFx2_ASAP7_75t_L`` at the pins. A top with
+  another driver or a clock tree of its own at ``clk`` sees the block's first
+  cells with another slew.
+* Only ``func`` is compared. The ``mbist`` and ``shift`` models are written
+  the same way.
+* Flat timing at other loads could not fill the tables: after ``set_load``
+  on an output with extracted parasitics, OpenSTA kept the old arrival for
+  smaller loads and timed the port net without its wire for larger ones.
+
 
 Pin map
 =======
@@ -246,7 +326,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views13 (ps)
+.. list-table:: Clock arrival at the reference register, run views14e on eco6's database (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -257,19 +337,19 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 395.7, 422.8
-     - 306.4, 326.2
-     - 257.5, 272.7
+     - 395.4, 423.6
+     - 307.0, 326.2
+     - 257.8, 272.9
    * - ``clk``
      - ``shift``
-     - 403.2, 418.9
-     - 320.3, 333.6
-     - 273.7, 289.6
+     - 397.3, 421.1
+     - 315.9, 334.7
+     - 272.1, 288.3
    * - ``reg_clk``
      - all
-     - 397.1, 413.9
-     - 292.4, 303.8
-     - 230.1, 237.9
+     - 397.2, 414.0
+     - 292.4, 303.7
+     - 230.1, 238.0
 
 The ``reg_clk`` arrivals follow the ``clk`` ones because of the pad chain at
 the ``reg_clk`` root (section Clocks). They match at SS and come earlier at TT
@@ -523,7 +603,8 @@ Run so13 misses these on eco5, and each stands in ``signoff/pending``:
      - 62.4 to 79.4 ps, 4 of 18 pins below the window
    * - Liberty model against flat timing
      - 5 ps
-     - misses (section Liberty model check)
+     - misses on views13. The pair of run views14e, on eco6's database,
+       passes (section Liberty model check)
 
 The ir and slack checks failed as well, because the pending rows for setup,
 ``func`` and ``mbist`` hold and IR drop no longer had a miss under them. On

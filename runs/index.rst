@@ -508,3 +508,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco6.rst
+   * - views14e
+     - cd79987's view scripts on eco6's database (``make views-timing-*``, ``flow/views_sdc.tcl``)
+     - late and early Liberty (3 modes x 3 corners) and port SDCs; Liberty check passes at SS, TT and FF (worst 0.05 ps; views14 +271.8 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views14e.rst

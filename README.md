@@ -43,7 +43,7 @@ runs/eco5.rst) is the one before it.
 | SLVT share | at most 35% of cells | 23.22% of 132,694 cells | eco6, `make check-vt-share` | closed; negative test fails as it must |
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco6, `make check-utilization` | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco6, views of run so14, `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | fails at SS: output hold up to +271.8 ps optimistic (`m_axis_tvalid`), register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps (eco5: +273.6, +145.6, +13.5, +35.6, -9.8 ps); every port timed on both sides or neither; the negative test fails as it must | eco6, views of run so14, `make check-liberty-model` | open (pending): the model writer keeps one clock-to-output arc an output |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | eco6, run views14e, `make check-liberty-model` | closed on `func`; the tables are exact at the 5 fF load only (integration notes, section Liberty model check) |
 | CI time | 20 minutes | 2,458 s on three cores (run ci2); the last CI run passed in 1,736 s. From 75692d6 CI runs the function checks beside synthesis to global placement | 06ada81, `.ci/run` | open: the parallel CI is not yet timed |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco6's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco6, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
@@ -58,7 +58,8 @@ passing (routing, DRC, LVS, clocks, IR and shift hold among them); open:
 slack and electrical; size, equiv and gatesim stopped on a synthesis netlist
 missing from that build folder and were run again alone (run so14s: size 2 of 2, equiv 6 of 6, gatesim 24 of 24). Setup
 (-6.3 ps) and data slew at FF (33 pins) stand open in `signoff/pending`, with
-the macro clock lead and the Liberty model among our own checks. Run eco5
+the macro clock lead among our own checks; the Liberty model passes from run
+views14e on. Run eco5
 (so13) met setup with +14.0 ps but missed shift hold, clock slew and more
 slew; eco6's margins closed those and cost setup (runs/eco6.rst).
 
@@ -167,7 +168,8 @@ every run.
   place and route with it from the floorplan on and need not match
   eco5 exactly.
 - doc/integration.rst and doc/test_structure.rst give eco5's figures
-  (runs so13 and views13), not eco6's (so14), whose setup, slew, shift
+  (runs so13 and views13), apart from the Liberty model check and the
+  reference clock arrivals (run views14e on eco6), not eco6's (so14), whose setup, slew, shift
   hold, clock slew and macro lead differ (table above); their generated tables (pin map, macro places,
   scan chains) are route12's, whose macros and chains eco5 keeps. Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
