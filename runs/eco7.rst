@@ -79,3 +79,105 @@ the database (94 loads moved to its output) showed the method: 2 nets
 re-estimated, the new net at 37.5 fF of wire, and ``repair_design`` then ran
 without EST-0104. The extraction reports a warning (STA-1651) for each pin
 that is no longer on its net; those nets are the ones estimated again.
+
+Run eco7 (b71727f)
+------------------
+
+The third start ran through. ``make flow-eco`` took 1 h 43 min on eight
+threads with nothing else heavy on the machine, detailed routing 1 h 14 min,
+peak resident 45.1 GB (the router's own peak line: 44.0 GB). The clock
+steps now measured the nets they had changed with placement estimates,
+which moved two macro leaves that eco6 had judged on bare pins::
+
+    eco: macro leaves: 7 changed nets estimated from placement, the others from the extraction; 0 not found by name
+    eco: macro leaf macro_clock_buffer_2_1 leads 58.2 ps after the change
+    eco: macro leaf macro_clock_buffer_0_0 leads 63.8 ps after the change
+    eco: macro leaf macro_clock_buffer_2_1 leads 58.2 ps: macro_clock_buffer_2_1 BUFx5_ASAP7_75t_L -> BUFx4_ASAP7_75t_L, measured 72.2 ps
+    eco: macro leaf macro_clock_buffer_0_0 leads 63.8 ps: macro_clock_buffer_0_0 BUFx10_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, measured 77.7 ps
+
+(eco6 read the same two leaves at 77.9 and 85.8 ps after the same change.)
+The repairs printed no EST-0027 and did much what eco6's did (641 slew
+violations, 767 buffers in place of 757; setup repair from -11.2 to +25.2 ps
+in its view; 128 and 133 hold buffers in place of 198 and 147). Routed, with
+no violation after the router's last iteration::
+
+    eco after: setup -26.4 ps (TNS -990.7 ps, 69 endpoints), hold 6.5 ps (0 endpoints)
+    eco after: 57 pins over the slew limit, worst 347.7 ps against 320.0 ps
+    eco: shift crossings routed: worst hold 53.8 ps, 0 endpoints under 0
+
+.. list-table:: The ECO on route12's database, its own extraction after routing
+   :header-rows: 1
+
+   * - run
+     - repair's last setup (ps)
+     - routed setup (ps)
+     - routed TNS (ps)
+     - slew pins over
+     - routed hold (ps)
+   * - eco5 (no slew margin)
+     - not recorded
+     - +14.0
+     - 0
+     - 175
+     - +7.2
+   * - eco6 (20% slew margin)
+     - +25.2
+     - -6.3
+     - -149.1
+     - 33
+     - +6.1
+   * - eco7 (eco6 with estimates)
+     - +25.2
+     - -26.4
+     - -990.7
+     - 57
+     - +6.5
+
+Both eco6 and eco7 left their repair at +25.2 ps, and routed 20 and 51 ps
+below it. The nets that the ECO changed are a few thousand of 133,000, but
+it routes every net again from the guides, so the wiring of every path moves,
+and by these three runs by about 20 ps either way. Better estimates of the
+changed nets do not help against that, and eco7 came out worse than eco6.
+The estimates therefore stay out (the ECO script is back to 7188c30's,
+commit b7e07f9 onwards), and what a routed database still misses goes to a
+stage that does not route at all.
+
+Threshold-voltage swaps on eco6: run vt1
+----------------------------------------
+
+A cell and its SLVT twin differ in the kit's LEF only in the implant layers
+(``RVTN``/``RVTP`` against ``SLVTN``/``SLVTP``, read for every cell of the
+library), so swapping the master keeps every pin shape and wire as routed
+and the extraction stays exact. ``flow/eco_vt.tcl`` (``make flow-eco-vt``,
+the variant ``eco_vt``) takes the ECO's routed database, extracts it as the
+ECO and sign-off do, and gives the SLVT twin to every cell of each data path
+under +2 ps setup (from the launching register's output to the endpoint,
+registers and clock tree left alone) and to the driver of every pin over the
+slew limit. A swapped cell on a path that then misses hold gets its master
+back. The stock final report and GDS then run on its result, which sign-off,
+the views and our own checks read.
+
+Run vt1 is the stage at e827066 on eco6's database. Eco6's results were
+taken into this build folder without running the ECO again: the ECO's
+inputs (route12's database, the ECO script back at 7188c30's content, the
+clock, grid and pin scripts and the configuration) give the same stamp,
+fb33e789, that eco6 recorded, and the flow repeats exactly at the same
+thread count. The stage took 283 s::
+
+    eco_vt before: setup -6.3 ps (TNS -149.1 ps, 37 endpoints), hold 6.1 ps (0 endpoints)
+    eco_vt before: 33 pins over the slew limit, worst 334.7 ps against 320.0 ps
+    eco_vt: setup round 1, 37 endpoints under 2.0 ps, 36 cells swapped, worst now 17.9 ps
+    eco_vt: 33 pins over the slew limit, 2 drivers swapped
+    eco_vt: 0 swapped cells on paths under 0 ps hold restored
+    eco_vt after: setup 17.9 ps (TNS 0.0 ps, 0 endpoints), hold 6.1 ps (0 endpoints)
+    eco_vt after: 23 pins over the slew limit, worst 331.1 ps against 320.0 ps
+    eco_vt: 38 cells swapped to SLVT
+
+Of the 36 cells on the setup paths, 13 are the repair's buffers of the
+spare register's fan-out in ``u_demux`` and its drivers, and 23 are
+``BUFx2`` hold buffers from eco6's hold repair on the same paths; with them
+faster, hold still reads +6.1 ps at both corners. The slew pins sit on two nets, lane 0's
+``u_freq`` fan-out behind ``wire37961`` (a ``BUFx16f``, 94 loads) and lane
+2's fetch behind ``load_slew26301`` (a ``BUFx24``); both drivers are now
+SLVT, and the 23 pins left (worst 331.1 ps at FF against 320 ps) need a
+stronger or split driver, which means routing again.

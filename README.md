@@ -155,12 +155,15 @@ every run.
   again.
 - The post-route ECO judges the nets that it changes without parasitics
   until they are routed (OpenROAD's EST-0027 with the extraction loaded),
-  so its figures for them are estimates: on eco5 the shift crossing it
-  read at +11.5 ps came out at -30.4 ps, its slew repair missed 57 pins
-  that were over the limit before, and macro leaves set on new pads came
-  out 6 to 9 ps off their prediction. Run eco6 answers the first two with
-  margins (50 ps on the crossings, 20% on slew); the leaves have no margin
-  that the 10 ps window leaves room for.
+  and then routes every net again, so its own figures are a forecast: eco5,
+  eco6 and eco7 each ended their repair with setup met and came out 20 to
+  50 ps lower once routed. Run eco7 gave the changed nets placement
+  estimates and came out worse than eco6 (-26.4 against -6.3 ps), so the
+  estimates were taken out again (runs/eco7.rst). The threshold-voltage
+  swap stage after it changes no wire, so its view is the routed one, but it
+  can only speed cells up: the slew left at FF needs stronger drivers, and
+  the macro clock lead is not touched. Its swaps of hold buffers on setup
+  paths leave hold at the figure shown, with less margin on those paths.
 - `make signoff` from a clean checkout has not been run since route12: the
   database signed off is route12's (a1fbc00) taken through the ECO. The
   grid script changed since (row buffers' straps), and the ECO builds that
