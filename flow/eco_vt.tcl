@@ -161,6 +161,16 @@ dict for {name swap} $::vt_swapped {
 }
 close $file
 
-# Swapped cells keep their place; fill and routing stay as they are.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Swaps onto the database as read
+# Written after the extraction, the database came out with its routed wires
+# rewritten (a DEF of a quarter of the lines), and its GDS lacked ten M2
+# segments (sign-off's LVS on run vt1). So the swaps are made again on a
+# fresh copy of the input, and that is written.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/6_0_vt_in.odb
+set fresh_block [[$fresh getChip] getBlock]
+dict for {name swap} $::vt_swapped {
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster [lindex $swap 1]]
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco_vt: done in [expr {[clock seconds] - $start}] s"
