@@ -181,3 +181,27 @@ faster, hold still reads +6.1 ps at both corners. The slew pins sit on two nets,
 2's fetch behind ``load_slew26301`` (a ``BUFx24``); both drivers are now
 SLVT, and the 23 pins left (worst 331.1 ps at FF against 320 ps) need a
 stronger or split driver, which means routing again.
+
+Sign-off run so15 on vt1 (stopped) and run vt2
+----------------------------------------------
+
+Sign-off of vt1 (run so15, c8cebe0 in vt1's checkout, with the views beside
+it) failed LVS on the GDS, ahead of its timing checks::
+
+    FAIL  lvs          6 of 7 items passed, 934 s
+        fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 97.857 um, on M2 at 94.614 101.601 um, ...
+
+None of the ten places is near a swapped cell (all 38 lie west of
+x = 10 um). The stage had written its database after its own extraction,
+and that database's DEF had 705,104 lines of routed nets against eco6's
+2,953,648 (230,293 ``RECT`` and ``VIRTUAL`` entries against 931), with the
+same cells, fill, routed nets and supply shapes; the GDS merge then warned
+twelve times ``Joining path (or parts of it) because of short-edged begin or
+end segments`` on M2, and the GDS was 18.6 MB smaller. So15 was stopped.
+
+From a4df826 the stage makes its swaps again on a fresh copy of its input
+database and writes that. Run vt2 is that stage on eco6's database in a new
+build folder: the same lines as vt1 (``setup 17.9 ps``, ``23 pins over``,
+``38 cells swapped``, 299 s), a DEF of 186,204,447 bytes against eco6's
+186,204,409, a GDS of 221,319,232 bytes against eco6's 221,319,208 and no
+joining warning in the merge.

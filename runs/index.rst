@@ -538,3 +538,43 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - views14e.rst
+   * - eco7
+     - b71727f's ECO on route12's base database (eco6's with placement estimates for the nets it changes)
+     - GDS, routed with no violation
+     - -26.4 (ECO's extraction)
+     - -990.7
+     - +6.5 (ECO's extraction, both corners); shift crossings +53.8
+     - 
+     - 0 (router's count)
+     - 
+     - eco7.rst
+   * - vt1
+     - e827066's threshold-voltage swaps on eco6's database
+     - GDS; 38 cells swapped to SLVT
+     - +17.9 (stage's extraction)
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - eco7.rst
+   * - so15
+     - c8cebe0 (vt1's database; ``make views signoff-run SIGNOFF_RECORD=1``)
+     - stopped after LVS failed on ten M2 wires missing from vt1's GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco7.rst
+   * - vt2
+     - a4df826's threshold-voltage swaps on eco6's database (swaps written onto a fresh copy of the input)
+     - GDS; 38 cells swapped to SLVT
+     - +17.9 (stage's extraction)
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - eco7.rst
