@@ -205,3 +205,56 @@ build folder: the same lines as vt1 (``setup 17.9 ps``, ``23 pins over``,
 ``38 cells swapped``, 299 s), a DEF of 186,204,447 bytes against eco6's
 186,204,409, a GDS of 221,319,232 bytes against eco6's 221,319,208 and no
 joining warning in the merge.
+
+Sign-off of vt2: run so16
+-------------------------
+
+At a4df826 in vt2's checkout, ``make -j 2 -k views signoff-run
+SIGNOFF_RECORD=1 SIGNOFF_CORES=12`` (the content stamps kept the ECO's,
+the stage's and the final report's results), 65 minutes, with our own
+scripts (``make -k own-checks``) started once the extraction and the views
+were written::
+
+    SIGNOFF FAIL gazelle_fpc (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail pending/setup/*: nothing fails under the pending row gazelle_fpc:slack:setup/*: remove the row
+    fail slew/func/FF: 23 pins over; worst g_lane[0].u_lane/u_bank3/_1292_/C 0.3311 ns (at most 0.32), g_lane[0].u_lane/u_rowbuf/_680_/B 0.3291 ns (at most 0.32)
+
+.. list-table:: Sign-off before and after the swap stage (eco6's routing)
+   :header-rows: 1
+
+   * - figure
+     - so14 (eco6)
+     - so16 (vt2)
+   * - setup, func and mbist at SS (ps)
+     - -6.3 (37 endpoints)
+     - +17.9
+   * - hold at FF, every mode (ps)
+     - +6.1
+     - +6.1
+   * - data slew pins over at FF
+     - 33 (worst 334.7 ps)
+     - 23 (worst 331.1 ps)
+   * - clock slew at TT (ps), port skew at FF (ps)
+     - 48.1, 45.0
+     - 48.1, 45.0
+   * - IR drop, VDD and VSS
+     - 2.24%, 1.66%
+     - 2.24%, 1.66%
+   * - routing, DRC, LVS
+     - pass
+     - pass
+   * - macro clock lead (ps, ``make check-macro-lead``)
+     - 61.7 to 78.7, 3 outside
+     - 61.7 to 78.7, 3 outside
+   * - SLVT share
+     - 23.22%
+     - 23.25%
+
+The only slack item that failed is the pending row for setup, which so16's
+checkout still carried; it is removed after the run. The slew left lies on
+two long nets whose drivers are already SLVT, and the three macro clock
+pins outside the window are the leaves that the ECO set; neither can be
+closed without routing again. Our own scripts on vt2: scan flush through all
+16 chains, macro margin (494.8 ps in, 681.7 ps out), SLVT share,
+utilisation (54.14%), four-state and the LEF check pass; the macro clock
+lead fails as above; each negative test fails as it must.

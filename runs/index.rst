@@ -578,3 +578,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco7.rst
+   * - so16
+     - a4df826 (vt2's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts beside it)
+     - SIGNOFF FAIL: 26 checks pass; slack fails only on the stale pending row for setup; electrical open (23 slew pins at FF)
+     - +17.9 (sign-off, func SS)
+     - 0
+     - +6.1 (FF, every mode)
+     - 
+     - 0 (the command's DRC check)
+     - 18,650 cells
+     - eco7.rst

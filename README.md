@@ -11,57 +11,61 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run eco6 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left](runs/routed.png)
+![routed layout, run eco6 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left; run vt2 keeps this routing](runs/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it. The latest database is
-run eco6: route12's routed database (a1fbc00) taken through the post-route
-ECO at 7188c30 (`make flow-eco`), signed off as a whole in run so14 at
-7ac6478 (runs/eco6.rst). Run eco5 (the ECO at 48c0f43, sign-off run so13,
-runs/eco5.rst) is the one before it.
+run vt2: route12's routed database (a1fbc00) taken through the post-route
+ECO (run eco6, the ECO script of 7188c30, which b7e07f9 restores) and then
+through the threshold-voltage swap stage at a4df826 (`make flow-eco-vt`),
+which gives 38 cells their SLVT twins and changes no wire. It was signed off
+as a whole in run so16 at a4df826 (runs/eco7.rst). Runs eco6 (sign-off run
+so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 7ac6478, run so14 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on eco6's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; eco6, run so14s (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 7ac6478, run so14 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | eco6, run so14s (`--only size,equiv,gatesim`) | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | eco6, run so14s | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | eco6, run so14 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | eco6, run so14 | closed |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | a4df826, run so16 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt2's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt2, run so16 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | a4df826, run so16 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt2, run so16 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt2, run so16 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt2, run so16 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt2, run so16 | closed |
 | four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 7ac6478, in eco6's checkout (and 75692d6) | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | eco6, run so14s | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | -6.3 ps, 37 endpoints, TNS -149 ps (`u_demux/spare_valid_q` to the spare register's data); eco5 +14.0 ps (so13), route12 -11.2 ps (so12) | eco6, run so14 | open (pending): eco6's 20% slew repair, judged on wire-load models for the nets it changed, cost eco5's 14 ps |
-| hold, func and mbist | 0 | +6.1 ps at FF (eco5 +7.2 ps, route12 -0.4 ps) | eco6, run so14 | closed |
-| hold, shift | 0 | +6.1 ps at FF, +7.9 ps at TT, +10.8 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | eco6, run so14 | closed (the pending row went before so14) |
-| shift at 200 MHz, setup | WNS 0 | +513.0 ps at SS | eco6, run so14 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner (the ECO's extraction: +26.6 ps at SS, +45.0 ps at FF) | eco6, run so14 | closed |
-| clock slew | 60 ps | passes in every mode and corner: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps at TT on `u_reg_file/error_q[0]`, route12 71.8 ps) | eco6, run so14 | closed (the pending row went before so14) |
-| data slew | Liberty's 0.32 ns | none at SS and TT; 33 pins over at FF (worst 0.3347 ns, lane 0's bank 3 collar); eco5 71 at SS, 33 at TT, 110 at FF; route12 824 at SS | eco6, run so14 | open (pending) at FF: the ECO's repair judges the nets it changes on wire-load models, with 20% margin |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 61.7 to 78.7 ps over the 18 macro clock pins, 3 outside (lane 0's banks 0 and 1, 66.6 and 61.7 ps; lane 2's bank 3, 66.4 ps), sign-off's SS parasitics (`make check-macro-lead`); eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | eco6, run so14, 7ac6478 | open (pending): the ECO sets leaves on nets whose new parts have no parasitics yet |
-| 50 ps setup margin at macros | 50 ps | 494.8 ps in, 681.7 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | eco6, run so14, 7ac6478 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.22% of 132,694 cells | eco6, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | eco6, `make check-utilization` | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | eco6, views of run so14, `make check-lef-pins` | closed |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt2, run so16 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +17.9 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`); eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt2, run so16 | met; the check fails only on the pending row that so16 still carried, which is now removed |
+| hold, func and mbist | 0 | +6.1 ps at FF (`u_demux/spare_data_q[57]` to `lane_data[57]`), +7.9 ps at TT, +10.8 ps at SS (eco5 +7.2 ps, route12 -0.4 ps) | vt2, run so16 | closed |
+| hold, shift | 0 | +6.1 ps at FF, +7.9 ps at TT, +10.8 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt2, run so16 | closed |
+| shift at 200 MHz, setup | WNS 0 | +513.0 ps at SS | vt2, run so16 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: +26.6 ps at SS, +37.2 ps at TT, +45.0 ps at FF (`u_demux/spare_data_q[100]`) | vt2, run so16 | closed |
+| clock slew | 60 ps | 48.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps, route12 71.8 ps) | vt2, run so16 | closed |
+| data slew | Liberty's 0.32 ns | none at SS and TT; 23 pins over at FF on two long nets (worst 0.3311 ns, lane 0's bank 3 collar), whose drivers are already SLVT; eco6 33 at FF, eco5 71 at SS, 33 at TT, 110 at FF; route12 824 at SS | vt2, run so16 | open (pending) at FF: needs stronger or split drivers and routing again |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 61.7 to 78.7 ps over the 18 macro clock pins, 3 outside (lane 0's banks 0 and 1, 66.6 and 61.7 ps; lane 2's bank 3, 66.4 ps), sign-off's SS parasitics (`make check-macro-lead`); eco6 the same; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt2, run so16, a4df826 | open (pending): leaves set by the ECO, whose routed result moved them 6 to 9 ps; the swap stage leaves the clock tree alone |
+| 50 ps setup margin at macros | 50 ps | 494.8 ps in, 681.7 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt2, run so16, a4df826 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.25% of 132,694 cells | vt2, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt2, `make check-utilization` | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt2, views of run so16, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | eco6, run views14e, `make check-liberty-model` | closed on `func`; the tables are exact at the 5 fF load only (integration notes, section Liberty model check) |
 | CI time | 20 minutes | 1,321 s from an empty build with the function checks beside synthesis to global placement, on a machine shared with an ECO run (run ci3); synthesis, global placement and the scan stitching alone take about 20 minutes (ci2: 2,458 s on three cores, one step after another) | 0846d7b, ci3, `make ci` | open: about two minutes over |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of eco6's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | eco6, `make check-scan-flush` | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt2's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt2, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci2); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on eco6 | 06ada81, ci2; eco6, run so14 | closed |
-| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | eco6, run so14 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | eco6 (row buffers' M5 straps at 0.9 um), run so14; the same on eco5 (so13) | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | eco6, run so14, runs/eco6.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7 and 45.6 GB in the ECO's session, which also holds both corners' timing | route12, eco5, eco6 | open |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt2 | 0846d7b, ci3; vt2, run so16 | closed |
+| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt2, run so16 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt2, run so16 | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt2 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt2, run so16, runs/eco6.rst, runs/eco7.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7, 45.6 and 45.1 GB in the ECO's session, which also holds both corners' timing | route12, eco5, eco6, eco7 | open |
 
-The last whole sign-off run is so14 on eco6: **SIGNOFF FAIL**, 23 checks
-passing (routing, DRC, LVS, clocks, IR and shift hold among them); open:
-slack and electrical; size, equiv and gatesim stopped on a synthesis netlist
-missing from that build folder and were run again alone (run so14s: size 2 of 2, equiv 6 of 6, gatesim 24 of 24). Setup
-(-6.3 ps) and data slew at FF (33 pins) stand open in `signoff/pending`, with
-the macro clock lead among our own checks; the Liberty model passes from run
-views14e on. Run eco5
-(so13) met setup with +14.0 ps but missed shift hold, clock slew and more
-slew; eco6's margins closed those and cost setup (runs/eco6.rst).
+The last whole sign-off run is so16 on vt2 at a4df826: **SIGNOFF FAIL**, 26
+checks passing (slack's timing items, routing, DRC, LVS, clocks, IR and
+gatesim among them). Slack fails on one item only: so16 still carried the
+pending row for setup, which nothing failed under, and the row is gone since.
+Electrical stays open on the data slew at FF (23 pins), which stands in
+`signoff/pending` with the macro clock lead among our own checks. The run
+before it, so15 on vt1, was stopped after LVS found ten M2 wires missing
+from a GDS that the swap stage had written after its extraction
+(runs/eco7.rst). Run so14 on eco6 read setup -6.3 ps and 33 slew pins at FF,
+and eco7, the ECO with placement estimates for the nets it changes, routed
+at -26.4 ps.
 
 Since route10, at the causes that its reports showed:
 
@@ -80,7 +84,7 @@ Since route10, at the causes that its reports showed:
   front of a pin, with a denser M8/M9 mesh (run ir1: 2.14% and 2.19% on
   route10's database against 5.06% and 6.27%); route12 routes with it with
   no pin left without access.
-- A post-route ECO (`flow/eco.tcl`, `make flow-eco`, part of
+- A post-route ECO (`flow/eco.tcl`, `make flow-eco-db`, part of
   `make signoff` from 75692d6) works on the routed database with its own
   extraction, which matches sign-off's slack (eco5: +14.0 ps setup and
   +7.2 ps hold, the same as so13): clock drivers over the clock slew goal
@@ -94,6 +98,12 @@ Since route10, at the causes that its reports showed:
   nets over the kept wires had counted millions of violations (eco2 to
   eco4, route12); routing every net again ended with none (eco5, 1 h 32 min
   on eight threads).
+- A threshold-voltage swap stage (`flow/eco_vt.tcl`, `make flow-eco-vt`)
+  follows the ECO: the cells of data paths under +2 ps setup and the
+  drivers of pins over the slew limit take their SLVT twins, which differ
+  only in the implant layers, so no wire moves and the stage's extraction is
+  sign-off's. On eco6 it swapped 38 cells and took setup from -6.3 to
+  +17.9 ps (runs/eco7.rst).
 - The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
   2.69% -> 2.24% (runs/eco5.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
@@ -165,11 +175,19 @@ every run.
   the macro clock lead is not touched. Its swaps of hold buffers on setup
   paths leave hold at the figure shown, with less margin on those paths.
 - `make signoff` from a clean checkout has not been run since route12: the
-  database signed off is route12's (a1fbc00) taken through the ECO. The
-  grid script changed since (row buffers' straps), and the ECO builds that
-  grid again on the routed database before routing, so a clean build would
-  place and route with it from the floorplan on and need not match
-  eco5 exactly.
+  database signed off is route12's (a1fbc00) taken through the ECO and the
+  swap stage, and eco6's database was taken into vt2's build folder by the
+  content stamp of the ECO's inputs rather than routed again. The grid
+  script changed since route12 (row buffers' straps), and the ECO builds
+  that grid again on the routed database before routing, so a clean build
+  would place and route with it from the floorplan on and need not match
+  vt2 exactly.
+- The Liberty models are filled from the same flat timing that their check
+  compares them with, so the check proves the writing and reading of the
+  pair and the port constraints, not the flat timing itself. It compares
+  `func` only, the tables are exact at the 5 fF load only, and the arcs
+  assume the `BUFx2` drivers at the pins (integration notes, section
+  Liberty model check).
 - doc/integration.rst and doc/test_structure.rst give eco5's figures
   (runs so13 and views13), apart from the Liberty model check and the
   reference clock arrivals (run views14e on eco6), not eco6's (so14), whose setup, slew, shift
