@@ -256,5 +256,7 @@ two long nets whose drivers are already SLVT, and the three macro clock
 pins outside the window are the leaves that the ECO set; neither can be
 closed without routing again. Our own scripts on vt2: scan flush through all
 16 chains, macro margin (494.8 ps in, 681.7 ps out), SLVT share,
-utilisation (54.14%), four-state and the LEF check pass; the macro clock
-lead fails as above; each negative test fails as it must.
+utilisation (54.14%), four-state, the LEF check and the Liberty check of
+views16 (every ``func`` port within 0.05 ps at SS, TT and FF, late and early
+models read as a pair) pass; the macro clock lead fails as above; each
+negative test fails as it must.
