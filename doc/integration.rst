@@ -12,28 +12,34 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest database is run eco5, which is
-route12's routed database taken through the post-route ECO and routed again in
-full. Its whole sign-off run, so13, ends in SIGNOFF FAIL with 24 checks
-passing, routing, DRC and LVS among them (section Open items). The views are
-those of run views13, written from eco5. Every figure below is from eco5, so13
-or views13 unless it names another run.
+The block is not signed off. The latest database is run vt2. It is route12's
+routed database taken through the post-route ECO, which routes every net again
+(run eco6), and then through the threshold-voltage swap stage, which gives 38
+cells the SLVT twins of their masters and changes no wire. Its whole sign-off
+run is so16, and the views are those of run views16, written from vt2. Runs
+eco6 and vt2 share their routing, clock tree, scan chains, macros and grid, so
+where so16 gives no figure of its own we give eco6's from its sign-off run
+so14. Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.05% by 132,073 placed cells
-(18,587.7 um2) and 17,556 um2 of macros. Each lane's row buffer sits at the
-lane's east end, over the lane's last bank, on the first row above the macro
-band.
+368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells
+(18,650.0 um2) and 17,556 um2 of macros (so14 on eco6). An SLVT twin has the
+size of its master, so the swaps keep these figures. Each lane's row buffer
+sits at the lane's east end, over the lane's last bank, on the first row above
+the macro band.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the post-route ECO's final database into
-the flow build's views folder (``VIEWS`` in ``flow/flow.mk``), and
-``make signoff`` runs it beside the sign-off run once ``flow-eco`` has
-finished. The timing views take one OpenROAD session for each mode
-and corner, about nine minutes and 2.5 GB each, two at a time.
+``make views`` builds the views into the flow build's views folder (``VIEWS``
+in ``flow/flow.mk``) from the final database of the threshold-voltage swap
+stage (``flow/eco_vt.tcl``, the flow variant ``eco_vt``), which runs after the
+post-route ECO. Sign-off and our own checks read the same database.
+``make signoff`` runs the views beside the sign-off run once ``flow-eco``,
+which takes in the ECO and the swap stage, has finished. The timing views take
+one OpenROAD session for each mode and corner, about nine minutes and 2.5 GB
+each, two at a time.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +75,9 @@ and corner, about nine minutes and 2.5 GB each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. The LEF check ran on run views13
-and eco5's database, the Liberty check on run views14e and eco6's:
+written from, which sign-off does not do. Both ran on eco6's database, the
+LEF check on the views of run so14 (views14) and the Liberty check on run
+views14e:
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +91,7 @@ and eco5's database, the Liberty check on run views14e and eco6's:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views13: passes on 926 signal pins and 205 supply pin shapes. Fails
+     - views14: passes on 926 signal pins and 205 supply pin shapes. Fails
        on a copy with two input stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
@@ -110,8 +117,8 @@ paths and the early model for min paths, in OpenSTA for example::
 or through ``define_scene -liberty_max`` and ``-liberty_min``. OpenSTA does
 not read Liberty's ``min_delay_flag``, so one library with both kinds of arc
 would not serve. A top that reads the late model alone times hold at the
-outputs on the late arcs: at SS that gives ``m_axis_tvalid`` 271.8 ps of hold
-slack that the block does not have.
+outputs on the late arcs. At SS on eco6 (run views14) that gave
+``m_axis_tvalid`` 271.8 ps of hold slack that the block does not have.
 
 ``write_timing_model`` writes the ports, their capacitances and the arcs, and
 ``flow/views_timing.tcl`` then fills every table from flat timing of the
@@ -373,21 +380,25 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On eco5 the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so13 reads a mean register arrival at SS of
-407.8 ps on ``reg_clk`` and 409.9 ps on ``clk``. No pad count balances every
+register file's ``clk`` registers. On eco6 the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so14 reads a mean register arrival at SS of
+408.0 ps on ``reg_clk`` and 410.1 ps on ``clk``. No pad count balances every
 corner, so the post-route ECO also repairs hold on the paths between the two
 clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
-shift, and scan inputs that still miss take delay cells. Shift hold still
-misses at SS and TT on eco5 (section Open items).
+shift. It counts 50 ps of hold uncertainty between the two clocks there, and
+scan inputs that still miss take delay cells. Shift hold passes on so14 with +10.8 ps at
+SS, +7.9 ps at TT and +6.1 ps at FF. The threshold-voltage swap stage leaves
+the clock trees and every register as routed, so the arrivals and the clock
+figures of this section hold for vt2.
 
 Each lane has one clock gate. Each lane's five macros hang on leaf buffers
 driven from the lane's gated clock, tuned to lead the mean register arrival
-by 70 to 80 ps at SS. On so13's SS parasitics they lead by 62.4 to 79.4 ps,
-and 4 of the 18 macro clock pins lie below the window
+by 70 to 80 ps at SS. On so14's SS parasitics of eco6 they lead by 61.7 to
+78.7 ps, and 3 of the 18 macro clock pins lie below the window
 (``make check-macro-lead``), which is open. The port registers must land
 within 50 ps of the mean register arrival. Sign-off reads +26.6 ps at SS and
-+45.1 ps at FF on so13, which passes.
++45.0 ps at FF on so14, which passes, and the clock slew is 48.1 ps at TT
+against the 60 ps goal.
 
 
 Resets
@@ -435,9 +446,9 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so13:
+so14 (eco6):
 
-.. list-table:: ``func``, TT, run so13 (mW)
+.. list-table:: ``func``, TT, run so14 on eco6 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -459,7 +470,7 @@ so13:
        for each ``fakeram_256x128`` and 0.6 mW for each
        ``fakeregfile_64x64``
    * - total
-     - 129.5
+     - 129.6
      - of which leakage 2.4. Activity from a run without cell delays, so
        glitch power is left out
 
@@ -487,8 +498,8 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so13 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
-(11.6 mV) on ``VSS``, within the limit. Both are worst at lane 2's row
+against its share. Run so14 on eco6 drops 2.24% (15.7 mV) on ``VDD`` and
+1.66% (11.6 mV) on ``VSS``, within the limit. Both are worst at lane 2's row
 buffer, at the die's east edge, 48 um from the nearest VDD bump site. The
 row buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over
 the banks, to lower that point (run eco5). The figures rest on the macro power
@@ -501,7 +512,9 @@ Macro places
 Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
 ``doc/tables.tcl`` (``make doc-tables``) from run route12's database. The
-post-route ECO moves no macro, so these are also the places of eco5.
+post-route ECO and the swap stage move no macro, so these are also the places
+of eco6 and vt2, and they agree with sign-off's placement survey of eco6
+(run so14).
 
 .. include:: macro_places.inc
 
@@ -515,8 +528,8 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 494.6 ps
-into the macros and 686.8 ps out of them on eco5 (so13's SS parasitics), with
+``make check-macro-margin`` reads the margin on sign-off's extraction: 494.8 ps
+into the macros and 681.7 ps out of them on eco6 (so14's SS parasitics), with
 none of the 3,618 timed pins under 50 ps (192 macro input pins are not timed
 in ``func``). The 50 ps are room for
 a compiled macro's setup time on the paths in and its clock-to-output on the
@@ -576,42 +589,46 @@ read over the register port.
 Open items
 ==========
 
-Run so13 misses these on eco5, and each stands in ``signoff/pending``:
+The block is not signed off. These items are open on vt2, and each stands in
+``signoff/pending`` or among our own checks:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 58
+   :widths: 22 16 62
 
    * - Item
      - Limit
-     - Run so13
-   * - hold in ``shift``
+     - Figure and run
+   * - setup, ``func`` and ``mbist`` at SS
      - 0
-     - -30.4 ps at SS and -10.3 ps at TT on four endpoints (``scan_in[13]``
-       into ``u_reg_bridge/rdata_q[*]``, ``reg_clk`` late). FF passes with
-       +4.4 ps
-   * - clock slew
-     - 60 ps
-     - 76.0 ps at TT on ``u_reg_file/error_q[0]``, behind the leaf pad that
-       the ECO upsized and moved
-   * - data slew
+     - Met in the swap stage's own view of vt2 with +17.9 ps and no endpoint
+       under 0, on an extraction made as sign-off's is. Sign-off's own
+       figure on vt2 comes from so16. On eco6, so14 missed by 6.3 ps on 37
+       endpoints (``u_demux/spare_valid_q`` to the spare register's data)
+   * - data slew at FF
      - 0.32 ns (Liberty)
-     - 71 pins over at SS, 33 at TT and 110 at FF, worst 0.3495 ns at FF in
-       lane 0's coded packer
+     - 23 pins over, worst 331.1 ps, in the swap stage's view of vt2, all on
+       two nets that their wires limit: lane 0's ``u_freq`` fan-out behind
+       ``wire37961`` and lane 2's fetch behind ``load_slew26301``. On eco6,
+       so14 found none at SS and TT and 33 pins at FF
    * - macro clock lead
      - 70 to 80 ps
-     - 62.4 to 79.4 ps, 4 of 18 pins below the window
-   * - Liberty model against flat timing
-     - 5 ps
-     - misses on views13. The pair of run views14e, on eco6's database,
-       passes (section Liberty model check)
+     - 61.7 to 78.7 ps on eco6 (so14's SS parasitics), 3 of 18 pins below
+       the window (lane 0's banks 0 and 1, lane 2's bank 3). The swap stage
+       does not touch the clock
+   * - detailed routing memory
+     - about 40 GB
+     - 43.9 GB in route12's detailed routing on eight threads and 45.6 GB in
+       eco6's ECO session, which also holds both corners' timing. That is
+       above what a 48 GB machine without swap leaves
 
-The ir and slack checks failed as well, because the pending rows for setup,
-``func`` and ``mbist`` hold and IR drop no longer had a miss under them. On
-so13 setup is met with +14.0 ps at SS, ``func`` and ``mbist`` hold with
-+7.2 ps at FF, and port-register skew with 45.1 ps. The ECO now also takes a
-20% slew margin, splits a clock driver that stays over the clock slew goal
-after upsizing, and repairs the shift crossings with 50 ps of hold margin, but
-no signed-off database has these yet. The views of run views13 are built from
-eco5, which is not signed off, so they serve to set up the chip's scripts, not
-to sign the chip off.
+The swap stage can only make cells faster. Both drivers of the slew nets are
+already SLVT, so the 23 pins left need a stronger or split driver, which means
+routing again. Of the 38 cells that the stage swapped, 23 are hold buffers
+from eco6's hold repair on the setup paths, and hold in its view stays at
++6.1 ps, with less margin on those paths.
+
+Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
+and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
+so14. The views of run views16 are built from vt2, which is not signed off, so
+they serve to set up the chip's scripts, not to sign the chip off.

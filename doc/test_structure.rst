@@ -5,10 +5,14 @@ Gazelle-FPC test structure
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. The figures and places below come from
-run eco5, the latest routed database (route12's routed database taken through
-the post-route ECO), and from its sign-off run so13, unless a section names
-another run.
+Scan shifts at 200 MHz on both clocks. The latest database is run vt2,
+route12's routed database taken through the post-route ECO (run eco6) and
+then through the threshold-voltage swap stage, which gives 38 cells on data
+paths their SLVT twins and leaves every register, clock tree buffer and wire
+as it was. The scan chains, lockup latches, clock gates and macros of vt2 are
+therefore those of eco6. Each figure below names the run that made it, and
+where vt2's sign-off run so16 gives none, the figure is eco6's from its
+sign-off run so14.
 
 
 Test ports
@@ -240,8 +244,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of eco5 in sign-off's netlist
-simulation (so13).
+and the same run passes on the routed netlist of eco6 in sign-off's netlist
+simulation (run so14s).
 
 What a fail reports
 -------------------
@@ -286,9 +290,9 @@ Scan
 Sixteen chains cover every flop, the pass-through stage and the
 synchronizers included. Every flop is ``SDFHx1_ASAP7_75t_L``, swapped in after
 the floorplan, and the chains are stitched by location after global
-placement. Run eco5 keeps route12's stitching: 16,978 scan flops on 16 chains
-of 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and four lockup
-latches.
+placement. Runs eco6 and vt2 keep route12's stitching: 16,978 scan flops on
+16 chains of 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and
+four lockup latches.
 
 ``SDFHx1`` has only a QN output, and each flop's QN drives the next flop's
 scan input, so a chain inverts at every flop. A bit shifted in at
@@ -302,8 +306,10 @@ Chains
 ------
 
 The table is generated from run route12's database and stitching report,
-whose chains eco5 keeps. The scan ports are on the west edge, so the first and
-last flops of a chain lie wherever stitching by location began and ended it.
+whose chains eco6 and vt2 keep. Every first and last flop stands at the place
+that sign-off's placement survey of eco6 gives (run so14). The scan ports are
+on the west edge, so the first and last flops of a chain lie wherever
+stitching by location began and ended it.
 
 .. include:: scan_chains.inc
 
@@ -315,7 +321,8 @@ Where a chain passes from ``reg_clk`` flops to ``clk`` flops, the
 clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
-margin. It takes no shift position. Run eco5 has four:
+margin. It takes no shift position. There are four, at the places of
+sign-off's placement survey of eco6 (run so14):
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +364,15 @@ ECO therefore repairs hold on the crossings with ``scan_en`` and ``test_mode``
 at 1 and the two clocks related as in shift, and scan inputs that still miss
 take delay cells.
 
-On eco5 the chain has 20 pads, and so13 reads a mean register arrival at SS of
-409.9 ps on ``clk`` and 407.8 ps on ``reg_clk``. Shift hold misses by 30.4 ps
-at SS and 10.3 ps at TT on four endpoints, ``scan_in[13]`` into
-``u_reg_bridge/rdata_q[*]`` with the bridge's ``reg_clk`` late, and passes
-with +4.4 ps at FF. The ECO had judged that path at +11.5 ps before routing,
-on ``reg_clk`` nets that had no parasitics yet, and the routed ``reg_clk``
-tree came later. The miss is open (Gazelle-FPC integration notes, section
-Open items).
+On eco6 the chain has 20 pads, and so14 reads a mean register arrival at SS of
+410.1 ps on ``clk`` and 408.0 ps on ``reg_clk``. The ECO repairs the crossings
+with 50 ps of hold uncertainty between the two clocks, against 8 ps elsewhere,
+because on eco5 the routed ``reg_clk`` pin at the register bridge came about
+40 ps later than the ECO had seen it before routing. On eco6 the crossings'
+worst hold is +60.8 ps on the ECO's own extraction after routing, and
+sign-off's shift hold passes with +10.8 ps at SS, +7.9 ps at TT and +6.1 ps
+at FF (so14). The swap stage leaves both clock trees and every register as
+they were.
 
 Clock gates in test
 -------------------
@@ -374,6 +382,7 @@ most of a lane's flops are behind it. Its test enable is ``scan_en``, so in
 shift every gate passes every edge. In capture (``scan_en`` at 0) a gate
 passes the edge only if its functional enable is high. That enable is made by
 flops on the free clock, which are on the chains, so a pattern controls it.
+The places are those of sign-off's placement survey of eco6 (run so14).
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +428,9 @@ synchronizer, an ordinary chain flop, so in a capture a lane's reset is the
 bit shifted into that register.
 
 Only shift is a signed-off mode. Capture uses the functional paths, which are
-timed at 1.0 GHz in function (so13 meets that with +14.0 ps at SS), so a
-200 MHz capture has ample setup margin.
+timed at 1.0 GHz in function, so a 200 MHz capture has about 4 ns more setup
+margin than function. At 1.0 GHz the swap stage's own view of vt2 meets setup
+with +17.9 ps at SS, and so14 missed it by 6.3 ps on eco6.
 Capture hold between ``clk`` and ``reg_clk`` is timed in no mode, because the
 functional modes treat the two clocks as asynchronous and the shift mode holds
 ``scan_en`` at 1. Patterns should therefore treat as unknown after capture:
@@ -436,8 +446,8 @@ different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
 a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of run eco5 all 16 chains pass, with 1,127 or 1,128 bits compared in
-each.
+netlist of run eco6 all 16 chains pass, with 1,127 or 1,128 bits compared in
+each (our own scripts beside run so14).
 Its negative target swaps two flops between chains 2 and 9 and fails exactly
 those two chains. The flush shows that every chain is connected, has the
 length and polarity of the stitching report, and shifts through its lockup
