@@ -307,7 +307,7 @@ Chains
 
 The table is generated from run route12's database and stitching report,
 whose chains eco6 and vt2 keep. Every first and last flop stands at the place
-that sign-off's placement survey of eco6 gives (run so14). The scan ports are
+that sign-off's placement survey of vt2 gives (run so16). The scan ports are
 on the west edge, so the first and last flops of a chain lie wherever
 stitching by location began and ended it.
 
@@ -322,7 +322,7 @@ clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
 margin. It takes no shift position. There are four, at the places of
-sign-off's placement survey of eco6 (run so14):
+sign-off's placement survey of vt2 (run so16):
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ most of a lane's flops are behind it. Its test enable is ``scan_en``, so in
 shift every gate passes every edge. In capture (``scan_en`` at 0) a gate
 passes the edge only if its functional enable is high. That enable is made by
 flops on the free clock, which are on the chains, so a pattern controls it.
-The places are those of sign-off's placement survey of eco6 (run so14).
+The places are those of sign-off's placement survey of vt2 (run so16).
 
 .. list-table::
    :header-rows: 1
