@@ -244,8 +244,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of eco6 in sign-off's netlist
-simulation (run so14s).
+and the same run passes on the routed netlist of vt2 in sign-off's netlist
+simulation (run so16), where every lane reads ``1418_0003``.
 
 What a fail reports
 -------------------
