@@ -338,7 +338,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views14e on eco6's database (ps)
+.. list-table:: Clock arrival at the reference register, run views16 on vt2 (ps), the same as views14e on eco6
    :header-rows: 1
    :widths: 22 18 20 20 20
 
