@@ -534,7 +534,7 @@ differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
 ``make check-macro-margin`` reads the margin on sign-off's extraction: 494.8 ps
-into the macros and 681.7 ps out of them on eco6 (so14's SS parasitics), with
+into the macros and 681.7 ps out of them on vt2 (so16's SS parasitics), with
 none of the 3,618 timed pins under 50 ps (192 macro input pins are not timed
 in ``func``). The 50 ps are room for
 a compiled macro's setup time on the paths in and its clock-to-output on the

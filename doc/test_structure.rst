@@ -446,8 +446,8 @@ different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
 a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of run eco6 all 16 chains pass, with 1,127 or 1,128 bits compared in
-each (our own scripts beside run so14).
+netlist of vt2 all 16 chains pass, with 1,127 or 1,128 bits compared in each
+(our own scripts beside run so16).
 Its negative target swaps two flops between chains 2 and 9 and fails exactly
 those two chains. The flush shows that every chain is connected, has the
 length and polarity of the stitching report, and shifts through its lockup
