@@ -398,9 +398,9 @@ figures of this section hold for vt2.
 
 Each lane has one clock gate. Each lane's five macros hang on leaf buffers
 driven from the lane's gated clock, tuned to lead the mean register arrival
-by 70 to 80 ps at SS. On so14's SS parasitics of eco6 they lead by 61.7 to
-78.7 ps, and 3 of the 18 macro clock pins lie below the window
-(``make check-macro-lead``), which is open. The port registers must land
+by 70 to 80 ps at SS. On so16's SS parasitics of vt2 they lead by 61.7 to
+78.7 ps, as on eco6 (so14), and 3 of the 18 macro clock pins lie below the
+window (``make check-macro-lead``), which is open. The port registers must land
 within 50 ps of the mean register arrival. Sign-off reads +26.6 ps at SS and
 +45.0 ps at FF on so14, which passes, and the clock slew is 48.1 ps at TT
 against the 60 ps goal.
@@ -618,9 +618,10 @@ The block is not signed off. These items are open on vt2, and each stands in
        so14 found none at SS and TT and 33 pins at FF
    * - macro clock lead
      - 70 to 80 ps
-     - 61.7 to 78.7 ps on eco6 (so14's SS parasitics), 3 of 18 pins below
-       the window (lane 0's banks 0 and 1, lane 2's bank 3). The swap stage
-       does not touch the clock
+     - 61.7 to 78.7 ps on vt2 (so16's SS parasitics), 3 of 18 pins below
+       the window (lane 0's banks 0 and 1 at 66.6 and 61.7 ps, lane 2's
+       bank 3 at 66.4 ps). The swap stage does not touch the clock, and eco6
+       read the same (so14)
    * - detailed routing memory
      - about 40 GB
      - 43.9 GB in route12's detailed routing on eight threads and 45.6 GB in
