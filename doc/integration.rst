@@ -612,10 +612,12 @@ The block is not signed off. These items are open on vt2, and each stands in
        endpoints (``u_demux/spare_valid_q`` to the spare register's data)
    * - data slew at FF
      - 0.32 ns (Liberty)
-     - 23 pins over, worst 331.1 ps, in the swap stage's view of vt2, all on
-       two nets that their wires limit: lane 0's ``u_freq`` fan-out behind
-       ``wire37961`` and lane 2's fetch behind ``load_slew26301``. On eco6,
-       so14 found none at SS and TT and 33 pins at FF
+     - 23 pins over at FF in every mode, worst 0.3311 ns at lane 0's bank 3
+       collar, and none at SS and TT (so16 on vt2, the same as the swap
+       stage's view). All 23 lie on two nets that their wires limit, lane 0's
+       net behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and
+       lane 2's behind ``load_slew26301`` (94 loads in ``u_fetch`` and
+       ``u_predictor``). On eco6, so14 found 33 pins at FF
    * - macro clock lead
      - 70 to 80 ps
      - 61.7 to 78.7 ps on vt2 (so16's SS parasitics), 3 of 18 pins below
