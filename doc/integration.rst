@@ -16,15 +16,17 @@ The block is not signed off. The latest database is run vt2. It is route12's
 routed database taken through the post-route ECO, which routes every net again
 (run eco6), and then through the threshold-voltage swap stage, which gives 38
 cells the SLVT twins of their masters and changes no wire. Its whole sign-off
-run is so16, and the views are those of run views16, written from vt2. Runs
-eco6 and vt2 share their routing, clock tree, scan chains, macros and grid, so
-where so16 gives no figure of its own we give eco6's from its sign-off run
-so14. Every figure below names the run that made it.
+run, so16, ends in SIGNOFF FAIL with 26 checks passing, setup, routing, DRC
+and LVS among them, and data slew at FF still open (section Open items). The
+views are those of run views16, written from vt2. Runs eco6 and vt2 share
+their routing, clock tree, scan chains, macros and grid, and so16 gives the
+same clock, IR-drop and placement figures as eco6's sign-off run so14. Every
+figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
 368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells
-(18,650.0 um2) and 17,556 um2 of macros (so14 on eco6). An SLVT twin has the
-size of its master, so the swaps keep these figures. Each lane's row buffer
+(18,650.0 um2) and 17,556 um2 of macros (so16). An SLVT twin has the size of
+its master, so these are eco6's figures too. Each lane's row buffer
 sits at the lane's east end, over the lane's last bank, on the first row above
 the macro band.
 
@@ -385,16 +387,16 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On eco6 the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so14 reads a mean register arrival at SS of
+register file's ``clk`` registers. On vt2, as on eco6, the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so16 reads a mean register arrival at SS of
 408.0 ps on ``reg_clk`` and 410.1 ps on ``clk``. No pad count balances every
 corner, so the post-route ECO also repairs hold on the paths between the two
 clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
 shift. It counts 50 ps of hold uncertainty between the two clocks there, and
-scan inputs that still miss take delay cells. Shift hold passes on so14 with +10.8 ps at
-SS, +7.9 ps at TT and +6.1 ps at FF. The threshold-voltage swap stage leaves
-the clock trees and every register as routed, so the arrivals and the clock
-figures of this section hold for vt2.
+scan inputs that still miss take delay cells. Shift hold passes on so16 with
++10.8 ps at SS, +7.9 ps at TT and +6.1 ps at FF. The threshold-voltage swap
+stage leaves the clock trees and every register as routed, and every clock
+figure of this section is the same on eco6 (so14).
 
 Each lane has one clock gate. Each lane's five macros hang on leaf buffers
 driven from the lane's gated clock, tuned to lead the mean register arrival
@@ -402,7 +404,7 @@ by 70 to 80 ps at SS. On so16's SS parasitics of vt2 they lead by 61.7 to
 78.7 ps, as on eco6 (so14), and 3 of the 18 macro clock pins lie below the
 window (``make check-macro-lead``), which is open. The port registers must land
 within 50 ps of the mean register arrival. Sign-off reads +26.6 ps at SS and
-+45.0 ps at FF on so14, which passes, and the clock slew is 48.1 ps at TT
++45.0 ps at FF on so16, which passes, and the clock slew is 48.1 ps at TT
 against the 60 ps goal.
 
 
@@ -451,9 +453,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so14 (eco6):
+so16. The swaps add 0.01 mW to eco6's total (so14), so the table holds for
+eco6 as well:
 
-.. list-table:: ``func``, TT, run so14 on eco6 (mW)
+.. list-table:: ``func``, TT, run so16 on vt2 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -503,9 +506,10 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so14 on eco6 drops 2.24% (15.7 mV) on ``VDD`` and
-1.66% (11.6 mV) on ``VSS``, within the limit. Both are worst at lane 2's row
-buffer, at the die's east edge, 48 um from the nearest VDD bump site. The
+against its share. Run so16 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
+(11.6 mV) on ``VSS``, within the limit, as on eco6 (so14). Both are worst at
+lane 2's row buffer, at the die's east edge, 48 um from the nearest VDD bump
+site. The
 row buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over
 the banks, to lower that point (run eco5). The figures rest on the macro power
 estimate.
@@ -594,8 +598,8 @@ read over the register port.
 Open items
 ==========
 
-The block is not signed off. These items are open on vt2, and each stands in
-``signoff/pending`` or among our own checks:
+The block is not signed off. Run so16 ends in SIGNOFF FAIL on vt2, and these
+items are open, each in ``signoff/pending`` or among our own checks:
 
 .. list-table::
    :header-rows: 1
@@ -604,19 +608,13 @@ The block is not signed off. These items are open on vt2, and each stands in
    * - Item
      - Limit
      - Figure and run
-   * - setup, ``func`` and ``mbist`` at SS
-     - 0
-     - Met in the swap stage's own view of vt2 with +17.9 ps and no endpoint
-       under 0, on an extraction made as sign-off's is. Sign-off's own
-       figure on vt2 comes from so16. On eco6, so14 missed by 6.3 ps on 37
-       endpoints (``u_demux/spare_valid_q`` to the spare register's data)
    * - data slew at FF
      - 0.32 ns (Liberty)
      - 23 pins over at FF in every mode, worst 0.3311 ns at lane 0's bank 3
-       collar, and none at SS and TT (so16 on vt2, the same as the swap
-       stage's view). All 23 lie on two nets that their wires limit, lane 0's
-       net behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and
-       lane 2's behind ``load_slew26301`` (94 loads in ``u_fetch`` and
+       collar, and none at SS and TT (so16, the same as the swap stage's
+       view). All 23 lie on two nets that their wires limit, lane 0's net
+       behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and lane 2's
+       behind ``load_slew26301`` (94 loads in ``u_fetch`` and
        ``u_predictor``). On eco6, so14 found 33 pins at FF
    * - macro clock lead
      - 70 to 80 ps
@@ -630,11 +628,18 @@ The block is not signed off. These items are open on vt2, and each stands in
        eco6's ECO session, which also holds both corners' timing. That is
        above what a 48 GB machine without swap leaves
 
+Setup at SS is met after the swap stage. So16 reads +17.9 ps in ``func`` and
+``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to
+``row_wdata[4]``), the figure that the stage's own view gave, against -6.3 ps on 37 endpoints on eco6 (so14). Hold is +6.1 ps
+at FF on both. So16's slack check still fails, because the pending row for
+setup no longer has a miss under it, and the electrical check stays open on
+the slew above.
+
 The swap stage can only make cells faster. Both drivers of the slew nets are
 already SLVT, so the 23 pins left need a stronger or split driver, which means
 routing again. Of the 38 cells that the stage swapped on vt2, 36 lie on the
 setup paths, 23 of them hold buffers (``BUFx2``), and the other two drive the
-slew nets. Hold in its view stays at +6.1 ps, with less margin on those paths.
+slew nets. Hold stays at +6.1 ps, with less margin on those paths.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
