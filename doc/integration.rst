@@ -77,9 +77,8 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on eco6's database, the
-LEF check on the views of run so14 (views14) and the Liberty check on run
-views14e:
+written from, which sign-off does not do. The LEF check ran on run views16
+and vt2's database, the Liberty check on run views14e and eco6's:
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +92,9 @@ views14e:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views14: passes on 926 signal pins and 205 supply pin shapes. Fails
-       on a copy with two input stream pins swapped (``-negative``)
+     - views16: passes on 926 signal pins and 205 supply pin shapes, as on
+       views14 (eco6). Fails on a copy with two input stream pins swapped
+       (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
