@@ -16,19 +16,19 @@ The block is not signed off. The latest database is run vt2. It is route12's
 routed database taken through the post-route ECO, which routes every net again
 (run eco6), and then through the threshold-voltage swap stage, which gives 38
 cells the SLVT twins of their masters and changes no wire. Its whole sign-off
-run, so16, ends in SIGNOFF FAIL with 26 checks passing, setup, routing, DRC
-and LVS among them, and data slew at FF still open (section Open items). The
-views are those of run views16, written from vt2. Runs eco6 and vt2 share
-their routing, clock tree, scan chains, macros and grid, and so16 gives the
-same clock, IR-drop and placement figures as eco6's sign-off run so14. Every
-figure below names the run that made it.
+run, so16, ends in SIGNOFF FAIL with 26 checks passing, routing, DRC and LVS
+among them. Setup is met, data slew at FF is still open, and the slack check
+fails only on a pending row that no longer has a miss under it (section Open
+items). The views are those of run views16, written from vt2. Runs eco6 and
+vt2 share their routing, clock tree, scan chains, macros and grid, and so16
+gives the same clock, IR-drop and placement figures as eco6's sign-off run
+so14. Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells
-(18,650.0 um2) and 17,556 um2 of macros (so16). An SLVT twin has the size of
-its master, so these are eco6's figures too. Each lane's row buffer
-sits at the lane's east end, over the lane's last bank, on the first row above
-the macro band.
+368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells (18,650.0 um2)
+and 17,556 um2 of macros (so16). An SLVT twin has the size of its master, so
+these are eco6's figures too. Each lane's row buffer sits at the lane's east
+end, over the lane's last bank, on the first row above the macro band.
 
 
 Hand-off views
