@@ -364,14 +364,14 @@ at 1 and the two clocks related as in shift, and scan inputs that still miss
 take delay cells.
 
 On vt2, as on eco6, the chain has 20 pads, and so16 reads a mean register
-arrival at SS of 410.1 ps on ``clk`` and 408.0 ps on ``reg_clk``. The ECO repairs the crossings
-with 50 ps of hold uncertainty between the two clocks, against 8 ps elsewhere,
-because on eco5 the routed ``reg_clk`` pin at the register bridge came about
-40 ps later than the ECO had seen it before routing. On eco6 the crossings'
-worst hold is +60.8 ps on the ECO's own extraction after routing. The swap
-stage leaves both clock trees and every register as they were, and sign-off's
-shift hold passes on vt2 with +10.8 ps at SS, +7.9 ps at TT and +6.1 ps at FF
-(so16), the same as on eco6 (so14).
+arrival at SS of 410.1 ps on ``clk`` and 408.0 ps on ``reg_clk``. The ECO
+repairs the crossings with 50 ps of hold uncertainty between the two clocks,
+against 8 ps elsewhere, because on eco5 the routed ``reg_clk`` pin at the
+register bridge came about 40 ps later than the ECO had seen it before
+routing. On eco6 the crossings' worst hold is +60.8 ps on the ECO's own
+extraction after routing. The swap stage leaves both clock trees and every
+register as they were, and sign-off's shift hold passes on vt2 with +10.8 ps
+at SS, +7.9 ps at TT and +6.1 ps at FF (so16), the same as on eco6 (so14).
 
 Clock gates in test
 -------------------
