@@ -538,10 +538,10 @@ differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
 ``make check-macro-margin`` reads the margin on sign-off's extraction: 494.8 ps
-into the macros and 681.7 ps out of them on vt2 (so16's SS parasitics), with
-none of the 3,618 timed pins under 50 ps (192 macro input pins are not timed
-in ``func``). The 50 ps are room for
-a compiled macro's setup time on the paths in and its clock-to-output on the
+into the macros and 681.7 ps out of them on vt2 (so16's SS parasitics), the
+same as on eco6 (so14), with none of the 3,618 timed pins under 50 ps (192
+macro input pins are not timed in ``func``). The 50 ps are room for a
+compiled macro's setup time on the paths in and its clock-to-output on the
 paths out to exceed the abstract views' figures.
 
 When the compiled macros arrive, the chip must replace the empty macro cells
@@ -630,16 +630,16 @@ items are open, each in ``signoff/pending`` or among our own checks:
 
 Setup at SS is met after the swap stage. So16 reads +17.9 ps in ``func`` and
 ``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to
-``row_wdata[4]``), the figure that the stage's own view gave, against -6.3 ps on 37 endpoints on eco6 (so14). Hold is +6.1 ps
-at FF on both. So16's slack check still fails, because the pending row for
-setup no longer has a miss under it, and the electrical check stays open on
-the slew above.
+``row_wdata[4]``), the figure that the stage's own view gave, against
+-6.3 ps on 37 endpoints on eco6 (so14). Hold is +6.1 ps at FF on both. So16's
+slack check still fails, because the pending row for setup no longer has a
+miss under it, and the electrical check stays open on the slew above.
 
 The swap stage can only make cells faster. Both drivers of the slew nets are
 already SLVT, so the 23 pins left need a stronger or split driver, which means
 routing again. Of the 38 cells that the stage swapped on vt2, 36 lie on the
 setup paths, 23 of them hold buffers (``BUFx2``), and the other two drive the
-slew nets. Hold stays at +6.1 ps, with less margin on those paths.
+slew nets. Hold stays at +6.1 ps (so16), with less margin on those paths.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
