@@ -77,8 +77,8 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. The LEF check ran on run views16
-and vt2's database, the Liberty check on run views14e and eco6's:
+written from, which sign-off does not do. Both ran on run views16 and vt2's
+database:
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +100,9 @@ and vt2's database, the Liberty check on run views14e and eco6's:
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views14e: passes at SS, TT and FF, every port within 0.05 ps
-       (section Liberty model check). Both negative targets fail as they
-       must
+     - views16: passes at SS, TT and FF, every port within 0.05 ps, as
+       views14e did on eco6 (section Liberty model check). Both negative
+       targets fail as they must
 
 Liberty model check
 -------------------
@@ -215,6 +215,10 @@ less flat slack:
      - -0.05
      - -0.03
      - -0.04
+
+On vt2, run views16 written by the same scripts gives the same worst
+differences as views14e in every row, except the streams' setup at FF, which
+reads +0.04 ps in place of -0.04 ps.
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
