@@ -188,11 +188,11 @@ every run.
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give eco5's figures
-  (runs so13 and views13), apart from the Liberty model check and the
-  reference clock arrivals (run views14e on eco6), not eco6's (so14), whose setup, slew, shift
-  hold, clock slew and macro lead differ (table above); their generated tables (pin map, macro places,
-  scan chains) are route12's, whose macros and chains eco5 keeps. Power is
+- doc/integration.rst and doc/test_structure.rst give vt2's figures (runs
+  so16 and views16), and eco6's where the two runs share them (routing
+  memory, the ECO's own crossing figure). Their generated tables (pin map,
+  macro places, scan chains) are route12's, whose macros, pins and chains
+  eco6 and vt2 keep (every place compared with so16's layout). Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
