@@ -588,3 +588,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 0 (the command's DRC check)
      - 18,650 cells
      - eco7.rst
+   * - views16
+     - a4df826's view scripts on vt2's database (``make views``, beside so16)
+     - LEF, late and early Liberty (3 modes x 3 corners), netlists, SPEF, port SDCs; LEF check passes, Liberty check passes at SS, TT and FF (worst 0.05 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco7.rst
