@@ -70,9 +70,9 @@ proc ::vt_swap {inst reason} {
 
 # Setup
 # Every cell of a failing data path, from the launching register's output to
-# the endpoint, takes its SLVT twin; the clock tree and the registers keep
-# theirs, so that skew, the macro lead and hold stay as routed. The slack is
-# read again after each round.
+# the endpoint, takes its SLVT twin. The clock tree and the registers keep
+# theirs, so that skew and the macro lead stay as routed. Hold buffers on
+# such a path are swapped too, and hold is read again below.
 set target 2.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 for {set round 1} {$round <= 8} {incr round} {
