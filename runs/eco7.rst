@@ -260,3 +260,7 @@ utilisation (54.14%), four-state, the LEF check and the Liberty check of
 views16 (every ``func`` port within 0.05 ps at SS, TT and FF, late and early
 models read as a pair) pass; the macro clock lead fails as above; each
 negative test fails as it must.
+
+After so16, 8390257 changed a comment of ``flow/eco_vt.tcl`` and nothing
+else. Its content stamp changes with it, so ``make signoff`` in vt2's build
+folder would run the stage and the final report again; that was not run.
