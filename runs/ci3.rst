@@ -44,3 +44,8 @@ The function checks now take no time of their own. What remains on the
 critical path is synthesis, global placement and the scan stitching, about
 20 minutes, so CI is still about two minutes over the 20 minutes it aims at
 on a shared machine. Nothing further was changed for it.
+
+Run ci4 is the same ``make ci`` at 287939c, again from an empty build folder
+and an empty home folder, with nothing else of ours running on the machine.
+Every part passed in 1,435 s, so the time of ci3 was not raised by the
+runs beside it, and CI stays about four minutes over its aim.

@@ -598,3 +598,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco7.rst
+   * - ci4
+     - 287939c (``make ci`` from an empty build, nothing else of ours running)
+     - global placement, scan chains stitched; every CI part passes in 1,435 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci3.rst
