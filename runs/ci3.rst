@@ -47,5 +47,5 @@ on a shared machine. Nothing further was changed for it.
 
 Run ci4 is the same ``make ci`` at 287939c, again from an empty build folder
 and an empty home folder, with nothing else of ours running on the machine.
-Every part passed in 1,435 s, so the time of ci3 was not raised by the
-runs beside it, and CI stays about four minutes over its aim.
+Every part passed in 1,435 s, no faster than ci3 with the
+runs beside it, so CI stays about four minutes over its aim.
