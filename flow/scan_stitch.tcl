@@ -26,6 +26,16 @@ proc ::scan_driver {net} {
   return ""
 }
 
+# Drivers are kept per net for the searches before stitching, which reach the
+# same clock, reset and enable nets, some with thousands of pins, from every
+# flop. Stitching changes connections, so it looks drivers up afresh.
+proc ::scan_net_driver {net} {
+  if {![info exists ::scan_drivers($net)]} {
+    set ::scan_drivers($net) [scan_driver $net]
+  }
+  return $::scan_drivers($net)
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc ::scan_clock_port {iterm} {
   set net [$iterm getNet]
@@ -33,7 +43,7 @@ proc ::scan_clock_port {iterm} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver [scan_driver $net]
+    set driver [scan_net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -50,6 +60,31 @@ proc ::scan_clock_port {iterm} {
   return ""
 }
 
+# What lies behind a net: its ports, and either the flop that drives it or
+# the input nets of the cell that does
+proc ::scan_fanin {net} {
+  if {![info exists ::scan_fanins($net)]} {
+    set ports [lmap bterm [$net getBTerms] {list port [$bterm getName]}]
+    set flop ""
+    set inputs {}
+    set driver [scan_net_driver $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      if {[$inst findITerm SI] ne "NULL"} {
+        set flop $inst
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend inputs [$input getNet]
+          }
+        }
+      }
+    }
+    set ::scan_fanins($net) [list $ports $flop $inputs]
+  }
+  return $::scan_fanins($net)
+}
+
 # Flops and ports within a few cells behind a flop's D pin
 proc ::scan_sources {flop depth} {
   set found {}
@@ -60,23 +95,12 @@ proc ::scan_sources {flop depth} {
       if {$net eq "NULL"} {
         continue
       }
-      foreach bterm [$net getBTerms] {
-        lappend found [list port [$bterm getName]]
+      lassign [scan_fanin $net] ports source inputs
+      lappend found {*}$ports
+      if {$source ne ""} {
+        lappend found [list flop $source]
       }
-      set driver [scan_driver $net]
-      if {$driver eq ""} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[$inst findITerm SI] ne "NULL"} {
-        lappend found [list flop $inst]
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend next_frontier [$input getNet]
-        }
-      }
+      lappend next_frontier {*}$inputs
     }
     set frontier $next_frontier
   }
