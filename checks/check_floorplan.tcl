@@ -369,18 +369,27 @@ close $config
 rule "MAX_ROUTING_LAYER M7" [expr {$top_layer eq "M7"}] "flow settings give '$top_layer'"
 
 # Scan chains, traced in the database from scan_in[i] to scan_out[i]
+# A net's driver is kept once found, since the trace meets the same clock
+# nets, some with thousands of pins, from every flop.
+proc net_driver {net} {
+  if {![info exists ::drivers($net)]} {
+    set ::drivers($net) ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set ::drivers($net) $candidate
+      }
+    }
+  }
+  return $::drivers($net)
+}
+
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
