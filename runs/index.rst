@@ -608,3 +608,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci3.rst
+   * - ci5
+     - 00a14fc (``make ci`` from an empty build, beside a routing run and other jobs)
+     - global placement, scan chains stitched in 7 s (ci3 318 s); stopped after 834 s on a mutants bench that could not start ("Text file busy"), so the placed-database checks and the early run did not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci5.rst

@@ -46,7 +46,7 @@ so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt2, `make check-utilization` | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt2, views of run so16, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt2, views of run so16, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
-| CI time | 20 minutes | 1,435 s from an empty build with the function checks beside synthesis to global placement, nothing else of ours running (run ci4; ci3 1,321 s beside an ECO run); synthesis, global placement and the scan stitching alone take about 20 minutes (ci2: 2,458 s on three cores, one step after another) | 287939c, ci4, `make ci` | open: about four minutes over |
+| CI time | 20 minutes | 1,435 s from an empty build with the function checks beside synthesis to global placement, nothing else of ours running (run ci4; ci3 1,321 s beside an ECO run). The scan stitching now takes 7 s (ci3 318 s): run ci5 reached the stitched database in 834 s on a loaded machine, then stopped on a mutants bench that could not start, and with the early run's 218 s (four jobs) the parts add up to about 1,050 s | 287939c, ci4; 00a14fc, ci5, `make ci` | open: no passing run since the change |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt2's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt2, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt2 | 0846d7b, ci3; vt2, run so16 | closed |
@@ -285,7 +285,9 @@ is the largest part, and the mutants the next.
 | floorplan check, negative test | 88 |
 | `signoff run --early` | 301 |
 
-Make and the loading of each step take the remaining 27 s.
+Make and the loading of each step take the remaining 27 s. From 24cbfaa the
+scan stitching looks each net's driver up once and takes 7 s, and the
+floorplan check about 5 s (runs/ci5.rst).
 
 `make signoff` is the one command that rebuilds and signs off from a clean
 checkout: the flow to GDS (`make flow-final`), the post-route ECO
