@@ -1,8 +1,8 @@
 # Threshold-voltage swaps on the routed database, run as the flow variant eco_vt
-# The post-route ECO routes every net again, so what it leaves can only be
-# fixed without another routing pass: a cell and its SLVT twin differ only in
-# their implant layers (the kit's LEF), so a swap keeps every wire and pin
-# shape as routed and the extraction stays exact.
+# What the post-route ECO and the load splitting leave is fixed here without
+# routing: a cell and its SLVT twin differ only in their implant layers (the
+# kit's LEF), so a swap keeps every wire and pin shape as routed and the
+# extraction stays exact.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_vt_in.odb 6_0_vt_in.sdc
@@ -67,6 +67,168 @@ proc ::vt_swap {inst reason} {
   $inst swapMaster $twin
   return 1
 }
+
+# Macro clock lead
+# The buffers between a lane's clock gate and its macros clock nothing else,
+# so their threshold voltage moves the macro clock pins alone. Where a pin
+# of such a chain leads the mean clk register arrival by less than 70 ps or
+# more than 80 ps at SS (the specification's window), the chain takes the
+# set of SLVT swaps that brings its worst pin nearest 75 ps. On run vt2
+# three of the 18 pins led by 61.7 to 66.6 ps.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+proc ::vt_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || abs($value) > 1e20} {
+      continue
+    }
+    set sum [expr {$sum + $value}]
+    incr count
+  }
+  if {!$count} {
+    error "eco_vt: no clk register has a late arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc ::vt_macro_clock_pins {} {
+  set pins {}
+  foreach macro [get_cells -quiet -filter "ref_name == fakeram_256x128 || ref_name == fakeregfile_64x64"] {
+    foreach pin [get_pins -of_objects $macro] {
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# A buffer whose every load is a macro clock pin or such a buffer
+proc ::vt_macro_only {inst} {
+  if {[dict exists $::vt_macro_only [$inst getName]]} {
+    return [dict get $::vt_macro_only [$inst getName]]
+  }
+  set only 0
+  set master [$inst getMaster]
+  if {![$master isBlock] && [string match BUF* [$master getName]]} {
+    set only 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        continue
+      }
+      if {![vt_macro_only $load]} {
+        set only 0
+        break
+      }
+    }
+  }
+  dict set ::vt_macro_only [$inst getName] $only
+  return $only
+}
+
+set ::vt_macro_only {}
+set chains {}
+foreach pin [vt_macro_clock_pins] {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while 1 {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![vt_macro_only $driver]} {
+      break
+    }
+    lappend cells $driver
+    set iterm [$driver findITerm A]
+  }
+  if {![llength $cells]} {
+    puts "eco_vt: [get_full_name $pin] has no clock buffer of its own"
+    continue
+  }
+  set top [[lindex $cells end] getName]
+  dict lappend chains $top $pin
+  foreach cell $cells {
+    dict set chain_cells $top [$cell getName] $cell
+  }
+}
+
+proc ::vt_leads {pins mean} {
+  lmap pin $pins {expr {$mean - [get_property $pin arrival_max_rise]}}
+}
+
+proc ::vt_distance {leads} {
+  set worst 0.0
+  foreach lead $leads {
+    set worst [expr {max($worst, abs($lead - 75.0))}]
+  }
+  return $worst
+}
+
+set mean [vt_register_mean]
+dict for {top pins} $chains {
+  set leads [vt_leads $pins $mean]
+  set names [lmap pin $pins {get_full_name $pin}]
+  if {[vt_distance $leads] <= 5.0} {
+    continue
+  }
+  set cells [lmap cell [dict values [dict get $chain_cells $top]] {expr {[vt_twin $cell] eq "" ? [continue] : $cell}}]
+  set best_mask 0
+  set best [vt_distance $leads]
+  for {set mask 1} {$mask < (1 << [llength $cells])} {incr mask} {
+    set masters {}
+    set bit 0
+    foreach cell $cells {
+      if {$mask & (1 << $bit)} {
+        lappend masters $cell [$cell getMaster]
+        $cell swapMaster [vt_twin $cell]
+      }
+      incr bit
+    }
+    set distance [vt_distance [vt_leads $pins $mean]]
+    foreach {cell master} $masters {
+      $cell swapMaster $master
+    }
+    if {$distance < $best - 0.05} {
+      set best $distance
+      set best_mask $mask
+    }
+  }
+  set swapped {}
+  set bit 0
+  foreach cell $cells {
+    if {$best_mask & (1 << $bit)} {
+      vt_swap $cell macro_lead
+      lappend swapped [$cell getName]
+    }
+    incr bit
+  }
+  puts [format "eco_vt: macro chain %s, leads %s ps; %s swapped, leads now %s ps" $top \
+    [join [lmap lead $leads {format %.1f $lead}] /] [expr {[llength $swapped] ? [join $swapped {, }] : "nothing"}] \
+    [join [lmap lead [vt_leads $pins $mean] {format %.1f $lead}] /]]
+}
+set mean_after [vt_register_mean]
+set all_leads [vt_leads [vt_macro_clock_pins] $mean_after]
+set outside [llength [lmap lead $all_leads {expr {$lead < 70.0 || $lead > 80.0 ? $lead : [continue]}}]]
+puts [format "eco_vt: macro clock leads %.1f to %.1f ps, %d outside 70 to 80 ps (mean register arrival %.1f ps, %.1f ps before)" \
+  [tcl::mathfunc::min {*}$all_leads] [tcl::mathfunc::max {*}$all_leads] $outside $mean_after $mean]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Setup
 # Every cell of a failing data path, from the launching register's output to
@@ -137,13 +299,14 @@ foreach name [lsort -unique $violators] {
 puts "eco_vt: [llength [lsort -unique $violators]] pins over the slew limit, $slew_count drivers swapped"
 
 # Hold
-# A swapped cell on a path that now misses hold at either corner gets its
-# old master back.
+# A swapped data cell on a path that now misses hold at either corner gets
+# its old master back. The macro clock chains keep theirs.
 set restored 0
 foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   foreach pin [[$end path] pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || $inst eq "" || ![dict exists $::vt_swapped [$inst getName]]} {
+    if {$inst eq "NULL" || $inst eq "" || ![dict exists $::vt_swapped [$inst getName]]
+        || [lindex [dict get $::vt_swapped [$inst getName]] 2] eq "macro_lead"} {
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $::vt_swapped [$inst getName]] 0]]
