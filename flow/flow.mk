@@ -30,7 +30,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco-split flow-eco-vt flow-eco flow-placed-timing flow-image
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco-vt flow-eco flow-placed-timing flow-image
 FLOW_MODES = func mbist shift
 .PHONY: check-floorplan check-floorplan-negative check-straps check-straps-negative
 
@@ -78,15 +78,13 @@ flow-final: flow-route
 ECO_SOURCE ?= $(FLOW_RESULTS)
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco
-SPLIT_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco_split
 VT_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/eco_vt
 FINAL_RESULTS = $(VT_RESULTS)
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc \
   $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/config.mk \
   $(PROJECT_ROOT)/flow/pdn.tcl $(PROJECT_ROOT)/flow/pin_edges.tcl
 ECO_STAMP = cat $(ECO_INPUTS) | sha1sum | cut -c1-40
-SPLIT_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(PROJECT_ROOT)/flow/eco_split.tcl | sha1sum | cut -c1-40
-VT_STAMP = cat $(SPLIT_RESULTS)/6_1_fill.odb $(SPLIT_RESULTS)/6_1_fill.sdc $(PROJECT_ROOT)/flow/eco_vt.tcl | sha1sum | cut -c1-40
+VT_STAMP = cat $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(PROJECT_ROOT)/flow/eco_vt.tcl | sha1sum | cut -c1-40
 FINAL_STAMP = cat $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc | sha1sum | cut -c1-40
 flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)
 	test -f $(JEMALLOC) || { echo "flow-eco-db: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }
@@ -101,29 +99,15 @@ flow-eco-db: $(if $(filter $(FLOW_RESULTS),$(ECO_SOURCE)),flow-final)
 	cp $(ECO_RESULTS)/6_0_eco_in.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	echo $$stamp > $(ECO_RESULTS)/eco_inputs.sha1
 
-# Load splitting on the ECO's routed database (flow/eco_split.tcl), as the
-# variant eco_split: only the nets that it changes are routed again.
-flow-eco-split: flow-eco-db
-	stamp=$$($(SPLIT_STAMP)) || exit 1; \
-	if [ -f $(SPLIT_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(SPLIT_RESULTS)/split_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "flow-eco-split: inputs unchanged, $(SPLIT_RESULTS)/6_1_fill.odb kept"; exit 0; fi; \
-	rm -rf $(SPLIT_RESULTS) && mkdir -p $(SPLIT_RESULTS) && \
-	cp $(ECO_RESULTS)/6_1_fill.odb $(SPLIT_RESULTS)/6_0_split_in.odb && \
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(SPLIT_RESULTS)/6_0_split_in.sdc && \
-	$(ROUTE_ENV) $(ORFS) FLOW_VARIANT=eco_split NUM_CORES=$(ROUTE_CORES) \
-	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_split.tcl RUN_LOG_NAME_STEM=6_0_eco_split && \
-	cp $(SPLIT_RESULTS)/6_0_split_in.sdc $(SPLIT_RESULTS)/6_1_fill.sdc && \
-	echo $$stamp > $(SPLIT_RESULTS)/split_inputs.sha1
-
-# Threshold-voltage swaps on the split database (flow/eco_vt.tcl), as the
-# variant eco_vt; its 6_1_fill.odb takes the stock final report and GDS.
-flow-eco-vt: flow-eco-split
+# Threshold-voltage swaps on the ECO's routed database (flow/eco_vt.tcl), as
+# the variant eco_vt; its 6_1_fill.odb takes the stock final report and GDS.
+flow-eco-vt: flow-eco-db
 	stamp=$$($(VT_STAMP)) || exit 1; \
 	if [ -f $(VT_RESULTS)/6_1_fill.odb ] && [ "$$(cat $(VT_RESULTS)/vt_inputs.sha1 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "flow-eco-vt: inputs unchanged, $(VT_RESULTS)/6_1_fill.odb kept"; exit 0; fi; \
 	rm -rf $(VT_RESULTS) && mkdir -p $(VT_RESULTS) && \
-	cp $(SPLIT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_0_vt_in.odb && \
-	cp $(SPLIT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_0_vt_in.sdc && \
+	cp $(ECO_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_0_vt_in.odb && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_0_vt_in.sdc && \
 	$(ORFS) FLOW_VARIANT=eco_vt NUM_CORES=$(ROUTE_CORES) \
 	  run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt && \
 	cp $(VT_RESULTS)/6_0_vt_in.sdc $(VT_RESULTS)/6_1_fill.sdc && \
