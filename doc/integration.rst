@@ -12,21 +12,21 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest database is run vt2. It is route12's
+The block is not signed off. The latest database is run vt3. It is route12's
 routed database taken through the post-route ECO, which routes every net again
-(run eco6), and then through the threshold-voltage swap stage, which gives 38
-cells the SLVT twins of their masters and changes no wire. Its whole sign-off
-run, so16, ends in SIGNOFF FAIL with 26 checks passing, routing, DRC and LVS
-among them. Setup is met, data slew at FF is still open, and the slack check
-fails only on a pending row that no longer has a miss under it (section Open
-items). The views are those of run views16, written from vt2. Runs eco6 and
-vt2 share their routing, clock tree, scan chains, macros and grid, and so16
-gives the same clock, IR-drop and placement figures as eco6's sign-off run
-so14. Every figure below names the run that made it.
+(run eco6), and then through the threshold-voltage swap stage, which gives 40
+cells the SLVT twins of their masters and changes no wire. Two of them are
+buffers of the macro clock chains, which set the macro clock lead. Its whole
+sign-off run, so17, ends in SIGNOFF OPEN with 27 checks passing, slack,
+routing, DRC and LVS among them, and one pending item, the data slew at FF
+(section Open items). The views are those of run views17, written from vt3.
+Runs eco6, vt2 and vt3 share their routing, clock tree buffers, scan chains,
+macros and grid, and so17 gives the same IR-drop and placement figures as
+eco6's sign-off run so14. Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
 368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells (18,650.0 um2)
-and 17,556 um2 of macros (so16). An SLVT twin has the size of its master, so
+and 17,556 um2 of macros (so17). An SLVT twin has the size of its master, so
 these are eco6's figures too. Each lane's row buffer sits at the lane's east
 end, over the lane's last bank, on the first row above the macro band.
 
@@ -77,7 +77,7 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views16 and vt2's
+written from, which sign-off does not do. Both ran on run views17 and vt3's
 database:
 
 .. list-table::
@@ -92,16 +92,16 @@ database:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views16: passes on 926 signal pins and 205 supply pin shapes, as on
-       views14 (eco6). Fails on a copy with two input stream pins swapped
+     - views17: passes on 926 signal pins and 205 supply pin shapes, as on
+       views16 (vt2) and views14 (eco6). Fails on a copy with two input stream pins swapped
        (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views16: passes at SS, TT and FF, every port within 0.05 ps, as
-       views14e did on eco6 (section Liberty model check). Both negative
+     - views17: passes at SS, TT and FF, every port within 0.05 ps, as
+       views16 on vt2 and views14e on eco6 did (section Liberty model check). Both negative
        targets fail as they must
 
 Liberty model check
@@ -216,9 +216,43 @@ less flat slack:
      - -0.03
      - -0.04
 
-On vt2, run views16 written by the same scripts gives the same worst
+On vt2, run views16 written by the same scripts gave the same worst
 differences as views14e in every row, except the streams' setup at FF, which
-reads +0.04 ps in place of -0.04 ps.
+read +0.04 ps in place of -0.04 ps. On vt3, run views17 stays within 0.05 ps
+in every row as well:
+
+.. list-table:: ``func`` models against flat timing on vt3's database, run views17 (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports, check
+     - SS
+     - TT
+     - FF
+   * - streams, setup
+     - +0.02
+     - -0.02
+     - -0.03
+   * - streams, hold
+     - -0.02
+     - -0.02
+     - +0.05
+   * - pass-through, setup
+     - +0.02
+     - -0.02
+     - -0.03
+   * - pass-through, hold
+     - -0.02
+     - -0.02
+     - -0.05
+   * - register port, setup
+     - -0.05
+     - +0.03
+     - -0.01
+   * - register port, hold
+     - -0.05
+     - -0.03
+     - -0.04
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -293,7 +327,7 @@ never over a collar channel.
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
 route12's database. Neither the post-route ECO nor the swap stage moves a pin,
 and every pin in the table stands at the same place in sign-off's layouts of
-eco6 and vt2 (runs so14 and so16).
+eco6, vt2 and vt3 (runs so14, so16 and so17).
 
 .. include:: pin_map.inc
 
@@ -344,7 +378,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views16 on vt2 (ps), the same as views14e on eco6
+.. list-table:: Clock arrival at the reference register, run views17 on vt3 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -355,9 +389,9 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 395.4, 423.6
-     - 307.0, 326.2
-     - 257.8, 272.9
+     - 396.4, 422.9
+     - 307.4, 326.0
+     - 258.2, 272.7
    * - ``clk``
      - ``shift``
      - 397.3, 421.1
@@ -391,25 +425,29 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On vt2, as on eco6, the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so16 reads a mean register arrival at SS of
-408.0 ps on ``reg_clk`` and 410.1 ps on ``clk``. No pad count balances every
+register file's ``clk`` registers. On vt3, as on eco6, the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so17 reads a mean register arrival at SS of
+408.0 ps on ``reg_clk`` and 410.3 ps on ``clk``. No pad count balances every
 corner, so the post-route ECO also repairs hold on the paths between the two
 clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
 shift. It counts 50 ps of hold uncertainty between the two clocks there, and
-scan inputs that still miss take delay cells. Shift hold passes on so16 with
-+10.8 ps at SS, +7.9 ps at TT and +6.1 ps at FF. The threshold-voltage swap
-stage leaves the clock trees and every register as routed, and every clock
-figure of this section is the same on eco6 (so14).
+scan inputs that still miss take delay cells. Shift hold passes on so17 with
++10.5 ps at SS, +7.7 ps at TT and +6.1 ps at FF. The threshold-voltage swap
+stage leaves every register and the clock trees' wires as routed, and gives
+SLVT twins only to buffers of the macro clock chains (below).
 
-Each lane has one clock gate. Each lane's five macros hang on leaf buffers
-driven from the lane's gated clock, tuned to lead the mean register arrival
-by 70 to 80 ps at SS. On so16's SS parasitics of vt2 they lead by 61.7 to
-78.7 ps, as on eco6 (so14), and 3 of the 18 macro clock pins lie below the
-window (``make check-macro-lead``), which is open. The port registers must land
-within 50 ps of the mean register arrival. Sign-off reads +26.6 ps at SS and
-+45.0 ps at FF on so16, which passes, and the clock slew is 48.1 ps at TT
-against the 60 ps goal.
+Each lane has one clock gate. Each lane's five macros hang on chains of leaf
+buffers driven from the lane's gated clock, tuned to lead the mean register
+arrival by 70 to 80 ps at SS. The post-route ECO sets the leaves on the routed
+parasitics, and the swap stage then gives a buffer of a chain its SLVT twin
+where a pin of the chain lies outside the window, about 9.5 ps earlier at SS.
+On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window. On
+vt3 the swap stage changed one buffer in lane 0's chain and one in lane 2's,
+and on so17's SS parasitics the 18 macro clock pins lead by 71.5 to 79.5 ps
+(``make check-macro-lead``). The port registers must land within 50 ps of
+the mean register arrival. Sign-off reads +26.4 ps at SS and +44.9 ps at FF
+on so17, which passes, and the clock slew is 48.1 ps at TT against the 60 ps
+goal.
 
 
 Resets
@@ -457,10 +495,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so16. The swaps add 0.01 mW to eco6's total (so14), so the table holds for
-eco6 as well:
+so17. The swaps add 0.01 mW to eco6's total (so14), so the table holds for
+eco6 and vt2 as well:
 
-.. list-table:: ``func``, TT, run so16 on vt2 (mW)
+.. list-table:: ``func``, TT, run so17 on vt3 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -510,7 +548,7 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so16 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
+against its share. Run so17 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
 (11.6 mV) on ``VSS``, within the limit, as on eco6 (so14). Both are worst at
 lane 2's row buffer, at the die's east edge, 48 um from the nearest VDD bump
 site. The
@@ -526,8 +564,8 @@ Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
 ``doc/tables.tcl`` (``make doc-tables``) from run route12's database. The
 post-route ECO and the swap stage move no macro, so these are also the places
-of eco6 and vt2, and they agree with sign-off's placement survey of vt2
-(run so16).
+of eco6, vt2 and vt3, and they agree with sign-off's placement survey of vt3
+(run so17).
 
 .. include:: macro_places.inc
 
@@ -542,7 +580,7 @@ differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
 ``make check-macro-margin`` reads the margin on sign-off's extraction: 494.8 ps
-into the macros and 681.7 ps out of them on vt2 (so16's SS parasitics), the
+into the macros and 681.7 ps out of them on vt3 (so17's SS parasitics), the
 same as on eco6 (so14), with none of the 3,618 timed pins under 50 ps (192
 macro input pins are not timed in ``func``). The 50 ps are room for a
 compiled macro's setup time on the paths in and its clock-to-output on the
@@ -602,8 +640,8 @@ read over the register port.
 Open items
 ==========
 
-The block is not signed off. Run so16 ends in SIGNOFF FAIL on vt2, and these
-items are open, each in ``signoff/pending`` or among our own checks:
+The block is not signed off. Run so17 ends in SIGNOFF OPEN on vt3, and these
+items are open, each in ``signoff/pending`` or in the README's table:
 
 .. list-table::
    :header-rows: 1
@@ -615,37 +653,35 @@ items are open, each in ``signoff/pending`` or among our own checks:
    * - data slew at FF
      - 0.32 ns (Liberty)
      - 23 pins over at FF in every mode, worst 0.3311 ns at lane 0's bank 3
-       collar, and none at SS and TT (so16, the same as the swap stage's
-       view). All 23 lie on two nets that their wires limit, lane 0's net
-       behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and lane 2's
-       behind ``load_slew26301`` (94 loads in ``u_fetch`` and
+       collar, and none at SS and TT (so17, the same as the swap stage's
+       view and as so16). All 23 lie on two nets that their wires limit, lane
+       0's net behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and
+       lane 2's behind ``load_slew26301`` (94 loads in ``u_fetch`` and
        ``u_predictor``). On eco6, so14 found 33 pins at FF
-   * - macro clock lead
-     - 70 to 80 ps
-     - 61.7 to 78.7 ps on vt2 (so16's SS parasitics), 3 of 18 pins below
-       the window (lane 0's banks 0 and 1 at 66.6 and 61.7 ps, lane 2's
-       bank 3 at 66.4 ps). The swap stage does not touch the clock, and eco6
-       read the same (so14)
    * - detailed routing memory
      - about 40 GB
      - 43.9 GB in route12's detailed routing on eight threads and 45.6 GB in
        eco6's ECO session, which also holds both corners' timing. That is
        above what a 48 GB machine without swap leaves
 
-Setup at SS is met after the swap stage. So16 reads +17.9 ps in ``func`` and
-``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to
-``row_wdata[4]``), the figure that the stage's own view gave, against
--6.3 ps on 37 endpoints on eco6 (so14). Hold is +6.1 ps at FF on both. So16's
-slack check still fails, because the pending row for setup no longer has a
-miss under it, and the electrical check stays open on the slew above.
+Setup at SS is met. So17 reads +17.9 ps in ``func`` and ``mbist``
+(``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), the
+figure that the swap stage's own view gave, against -6.3 ps on 37 endpoints
+on eco6 (so14). Hold is +6.1 ps at FF on both.
 
-The swap stage can only make cells faster. Both drivers of the slew nets are
-already SLVT, so the 23 pins left need a stronger or split driver, which means
-routing again. Of the 38 cells that the stage swapped on vt2, 36 lie on the
-setup paths, 23 of them hold buffers (``BUFx2``), and the other two drive the
-slew nets. Hold stays at +6.1 ps (so16), with less margin on those paths.
+The swap stage can only make cells faster, and a slew net's far pins are set
+by its wire: at FF ``wire37961``'s output edge is 12.5 ps and its far pin's
+331 ps. The 23 pins left need the load split and routed again. A stage that
+split the eight nets over 90% of the limit and routed only the changed nets
+over the kept wires (run split1) failed in detailed routing, which counted
+millions of markers on kept wires, so it was taken out (runs/vt3.rst). Of
+the 40 cells that the stage swapped on vt3, 36 lie on the setup paths, 23 of
+them hold buffers (``BUFx2``), two drive the slew nets and two are macro
+clock chain buffers. Hold stays at +6.1 ps (so17), with less margin on those
+paths.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
-so14. The views of run views16 are built from vt2, which is not signed off, so
-they serve to set up the chip's scripts, not to sign the chip off.
+so14. Vt3 closed the macro clock lead. The views of run views17 are built from
+vt3, which is not signed off, so they serve to set up the chip's scripts, not
+to sign the chip off.

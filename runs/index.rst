@@ -608,3 +608,43 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci3.rst
+   * - split1
+     - 12928a8's split stage on eco6's database (eight threads), then its placed database alone in a second session (four threads)
+     - stopped in detailed routing: 8 nets split, 18 routed again over the kept wires; 2,858,081 violations at 50% of the first iteration (3,986,173 at 80% in the second session), markers on kept wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst
+   * - vt3
+     - 892785c's swap stage on eco6's database (macro clock chains first)
+     - GDS; 40 cells swapped to SLVT, 2 of them in the macro clock chains
+     - +17.9 (stage's extraction)
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - vt3.rst
+   * - so17
+     - 892785c (vt3's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts beside it)
+     - SIGNOFF OPEN: 27 checks pass; electrical open on the pending slew row (23 pins at FF); our own scripts pass, the macro clock lead among them (71.5 to 79.5 ps)
+     - +17.9 (sign-off, func SS)
+     - 0
+     - +6.1 (FF, every mode)
+     - 
+     - 0 (the command's DRC check)
+     - 36,206 (cells 18,650, macros 17,556)
+     - vt3.rst
+   * - views17
+     - 892785c's view scripts on vt3's database (``make views``, beside so17)
+     - LEF, late and early Liberty (3 modes x 3 corners), netlists, SPEF, port SDCs; LEF check passes, Liberty check passes at SS, TT and FF (worst 0.05 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst

@@ -11,7 +11,7 @@ gazelle_fpc,exceptions,22
 gazelle_fpc,hold_slack_ns,0.006115
 gazelle_fpc,max_delays_ns,1
 gazelle_fpc,period_ns,1
-gazelle_fpc,power_mw,129.564
+gazelle_fpc,power_mw,129.565
 gazelle_fpc,setup_slack_ns,0.017936
 gazelle_fpc,synth_cells,127748
 gazelle_fpc,timed_endpoints,108906

@@ -11,61 +11,61 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run eco6 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left; run vt2 keeps this routing](runs/routed.png)
+![routed layout, run eco6 (the final report's routing view, scaled down): route12's database after the post-route ECO, every net routed again with no violation left; runs vt2 and vt3 keep this routing](runs/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured, the commit and the run that gave it. The latest database is
-run vt2: route12's routed database (a1fbc00) taken through the post-route
+run vt3: route12's routed database (a1fbc00) taken through the post-route
 ECO (run eco6, the ECO script of 7188c30, which b7e07f9 restores) and then
-through the threshold-voltage swap stage at a4df826 (`make flow-eco-vt`),
-which gives 38 cells their SLVT twins and changes no wire. It was signed off
-as a whole in run so16 at a4df826 (runs/eco7.rst). Runs eco6 (sign-off run
-so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
+through the threshold-voltage swap stage at 892785c (`make flow-eco-vt`),
+which gives 40 cells their SLVT twins, two of them in the macro clock
+chains, and changes no wire. It was signed off as a whole in run so17 at
+892785c (runs/vt3.rst). Runs vt2 (so16, runs/eco7.rst), eco6 (so14,
+runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | a4df826, run so16 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt2's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt2, run so16 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | a4df826, run so16 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt2, run so16 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt2, run so16 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt2, run so16 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt2, run so16 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 7ac6478, in eco6's checkout (and 75692d6) | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt2, run so16 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +17.9 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`); eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt2, run so16 | met; the check fails only on the pending row that so16 still carried, which is now removed |
-| hold, func and mbist | 0 | +6.1 ps at FF (`u_demux/spare_data_q[57]` to `lane_data[57]`), +7.9 ps at TT, +10.8 ps at SS (eco5 +7.2 ps, route12 -0.4 ps) | vt2, run so16 | closed |
-| hold, shift | 0 | +6.1 ps at FF, +7.9 ps at TT, +10.8 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt2, run so16 | closed |
-| shift at 200 MHz, setup | WNS 0 | +513.0 ps at SS | vt2, run so16 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner: +26.6 ps at SS, +37.2 ps at TT, +45.0 ps at FF (`u_demux/spare_data_q[100]`) | vt2, run so16 | closed |
-| clock slew | 60 ps | 48.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps, route12 71.8 ps) | vt2, run so16 | closed |
-| data slew | Liberty's 0.32 ns | none at SS and TT; 23 pins over at FF on two long nets (worst 0.3311 ns, lane 0's bank 3 collar), whose drivers are already SLVT; eco6 33 at FF, eco5 71 at SS, 33 at TT, 110 at FF; route12 824 at SS | vt2, run so16 | open (pending) at FF: needs stronger or split drivers and routing again |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 61.7 to 78.7 ps over the 18 macro clock pins, 3 outside (lane 0's banks 0 and 1, 66.6 and 61.7 ps; lane 2's bank 3, 66.4 ps), sign-off's SS parasitics (`make check-macro-lead`); eco6 the same; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt2, run so16, a4df826 | open (pending): leaves set by the ECO, whose routed result moved them 6 to 9 ps; the swap stage leaves the clock tree alone |
-| 50 ps setup margin at macros | 50 ps | 494.8 ps in, 681.7 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt2, run so16, a4df826 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.25% of 132,694 cells | vt2, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt2, `make check-utilization` | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt2, views of run so16, `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt2, views of run so16, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 892785c, run so17 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt3's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt3, run so17 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 892785c, run so17 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt3, run so17 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt3, run so17 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt3, run so17 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt3, run so17 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 892785c, in vt3's checkout (and 7ac6478, 75692d6) | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt3, run so17 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +17.9 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`); vt2 the same (so16), eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt3, run so17 | closed |
+| hold, func and mbist | 0 | +6.1 ps at FF (`u_demux/spare_data_q[57]` to `lane_data[57]`), +7.7 ps at TT, +10.5 ps at SS (vt2 +6.1, +7.9, +10.8 ps; eco5 +7.2 ps, route12 -0.4 ps) | vt3, run so17 | closed |
+| hold, shift | 0 | +6.1 ps at FF, +7.7 ps at TT, +10.5 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt3, run so17 | closed |
+| shift at 200 MHz, setup | WNS 0 | +512.8 ps at SS | vt3, run so17 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: +26.4 ps at SS, +37.1 ps at TT, +44.9 ps at FF (`u_demux/spare_data_q[100]`) | vt3, run so17 | closed |
+| clock slew | 60 ps | 48.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps, route12 71.8 ps) | vt3, run so17 | closed |
+| data slew | Liberty's 0.32 ns | none at SS and TT; 23 pins over at FF on two long nets (worst 0.3311 ns, lane 0's bank 3 collar), where the wire sets the edge (12.5 ps at the SLVT driver, 331 ps at the far pin); vt2 the same, eco6 33 at FF, eco5 71 at SS, 33 at TT, 110 at FF; route12 824 at SS | vt3, run so17 | open (pending) at FF: the load must be split and routed again; split1, which routed only the changed nets, failed in detailed routing (runs/vt3.rst) |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.5 to 79.5 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`): the swap stage gives one buffer of lane 0's and of lane 2's macro clock chain its SLVT twin; vt2 and eco6 61.7 to 78.7 ps, 3 outside; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt3, run so17, 892785c | closed; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 494.8 ps in, 681.7 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt3, run so17, 892785c | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.25% of 132,694 cells (30,855 SLVT) | vt3, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt3, `make check-utilization` | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt3, views of run so17, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt3, views of run so17 (run views17), `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
 | CI time | 20 minutes | 1,435 s from an empty build with the function checks beside synthesis to global placement, nothing else of ours running (run ci4; ci3 1,321 s beside an ECO run); synthesis, global placement and the scan stitching alone take about 20 minutes (ci2: 2,458 s on three cores, one step after another) | 287939c, ci4, `make ci` | open: about four minutes over |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt2's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt2, `make check-scan-flush` | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt3's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt3, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt2 | 0846d7b, ci3; vt2, run so16 | closed |
-| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt2, run so16 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt2, run so16 | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt2 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt2, run so16, runs/eco6.rst, runs/eco7.rst | closed |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt3 | 0846d7b, ci3; vt3, run so17 | closed |
+| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt3, run so17 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt3, run so17 | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt3 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt3, run so17, runs/eco6.rst, runs/eco7.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7, 45.6 and 45.1 GB in the ECO's session, which also holds both corners' timing | route12, eco5, eco6, eco7 | open |
 
-The last whole sign-off run is so16 on vt2 at a4df826: **SIGNOFF FAIL**, 26
-checks passing (slack's timing items, routing, DRC, LVS, clocks, IR and
-gatesim among them). Slack fails on one item only: so16 still carried the
-pending row for setup, which nothing failed under, and the row is gone since.
-Electrical stays open on the data slew at FF (23 pins), which stands in
-`signoff/pending` with the macro clock lead among our own checks. The run
-before it, so15 on vt1, was stopped after LVS found ten M2 wires missing
-from a GDS that the swap stage had written after its extraction
-(runs/eco7.rst). Run so14 on eco6 read setup -6.3 ps and 33 slew pins at FF,
-and eco7, the ECO with placement estimates for the nets it changes, routed
-at -26.4 ps.
+The last whole sign-off run is so17 on vt3 at 892785c: **SIGNOFF OPEN**, 27
+checks passing (slack's 54 timing items, routing, DRC, LVS, clocks, IR and
+gatesim among them) and electrical open on one pending item, the data slew
+at FF (23 pins), which stands in `signoff/pending`. Our own scripts pass on
+vt3, the macro clock lead now among them. Run so16 on vt2 had failed slack
+only on a stale pending row and read the same slew; so15 on vt1 was stopped
+after LVS found ten M2 wires missing from a GDS that the swap stage had
+written after its extraction (runs/eco7.rst). Run so14 on eco6 read setup
+-6.3 ps and 33 slew pins at FF, and eco7, the ECO with placement estimates
+for the nets it changes, routed at -26.4 ps.
 
 Since route10, at the causes that its reports showed:
 
@@ -103,7 +103,11 @@ Since route10, at the causes that its reports showed:
   drivers of pins over the slew limit take their SLVT twins, which differ
   only in the implant layers, so no wire moves and the stage's extraction is
   sign-off's. On eco6 it swapped 38 cells and took setup from -6.3 to
-  +17.9 ps (runs/eco7.rst).
+  +17.9 ps (runs/eco7.rst). From 7e9bbdf it first sets the macro clock
+  lead: a lane's macro clock chain (the buffers between its clock gate and
+  its macros, which clock nothing else) with a pin outside 70 to 80 ps takes
+  the SLVT swaps that bring it nearest 75 ps (vt3: one buffer in each of two
+  chains, runs/vt3.rst).
 - The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
   2.69% -> 2.24% (runs/eco5.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
@@ -151,8 +155,9 @@ every run.
   of the core of the 372.06 x 186.03 um outline, close to its floor.
 
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
-  route10 and route12 every pin already lies outside 70 to 80 ps, so the
-  negative test shows nothing beyond what the check itself reports there.
+  vt3 the check passes (71.5 to 79.5 ps) and the narrowed window fails, as
+  it must; on route10 to vt2, where pins already lay outside 70 to 80 ps,
+  the negative test showed nothing beyond the check itself.
 - Until 83539fc, the macro clock lead and macro margin
   checks read sign-off's SPEF with its own hierarchy divider ('|'). Names
   of the flat database that hold a '/' (the lanes' clock tree buffers) were
@@ -171,28 +176,37 @@ every run.
   estimates and came out worse than eco6 (-26.4 against -6.3 ps), so the
   estimates were taken out again (runs/eco7.rst). The threshold-voltage
   swap stage after it changes no wire, so its view is the routed one, but it
-  can only speed cells up: the slew left at FF needs stronger drivers, and
-  the macro clock lead is not touched. Its swaps of hold buffers on setup
-  paths leave hold at the figure shown, with less margin on those paths.
+  can only speed cells up, and the slew left at FF is set by two nets'
+  wires. Routing only the nets that a split changes, over the kept wires,
+  failed in the detailed router in every form tried (eco2, route12's first
+  ECO, split1: millions of markers on wires it had read back). Its swaps of
+  hold buffers on setup paths leave hold at the figure shown, with less
+  margin on those paths. The macro clock lead is set on the routed
+  parasitics by swaps in the macro clock chains, which move each chain by
+  about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
+  could not be brought inside by swaps alone.
 - `make signoff` from a clean checkout has not been run since route12: the
   database signed off is route12's (a1fbc00) taken through the ECO and the
-  swap stage, and eco6's database was taken into vt2's build folder by the
+  swap stage, and eco6's database was taken into vt3's build folder by the
   content stamp of the ECO's inputs rather than routed again. The grid
   script changed since route12 (row buffers' straps), and the ECO builds
   that grid again on the routed database before routing, so a clean build
   would place and route with it from the floorplan on and need not match
-  vt2 exactly.
+  vt3 exactly. On this machine the flow from an empty build takes about
+  3 h 15 min and the ECO about 1 h 45 min, so `make signoff` from a clean
+  checkout needs about 6 h 20 min with sign-off's 65 minutes.
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give vt2's figures (runs
-  so16 and views16), and eco6's where the two runs share them (routing
+- doc/integration.rst and doc/test_structure.rst give vt3's figures (runs
+  so17 and views17), and eco6's where the runs share them (routing
   memory, the ECO's own crossing figure). Their generated tables (pin map,
   macro places, scan chains) are route12's, whose macros, pins and chains
-  eco6 and vt2 keep (every place compared with so16's layout). Power is
+  eco6, vt2 and vt3 keep (every place compared with so16's layout, and
+  so17's placement survey differs from so16's in two masters only). Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
