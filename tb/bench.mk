@@ -34,12 +34,12 @@ define bench_must_fail
 endef
 
 # Lane gates held shut for 16 cycles in mid-test delay done past the bound, while the count stays 5,144.
-# One sweep trial moved by a cycle leaves a phase of the idle wait, or an offset around B's TLAST
+# Sweep trials moved by a cycle leave a phase of each lane's idle wait, or an offset around B's TLAST
 # decision, unmet. The release edges one cycle tighter than the design's own (first transfer on the
 # fourth edge after rst_n rises, a waiting beat taken by the second) must fail.
 bench-negative: bench-build
 	$(call bench_must_fail,bist_done_late,+test=mbist +gate_pause_ns=3000 +gate_pause_cycles=16,past the specification.s bound)
-	$(call bench_must_fail,bist_wait_phase,+test=bist_wait +sweep_nudge=-12,no trial met phase -12)
+	$(call bench_must_fail,bist_wait_phase,+test=bist_wait +sweep_nudge=-12,lane 2: no trial met phase -12)
 	$(call bench_must_fail,tlast_offset,+test=bist_traffic +sweep_nudge=2,TLAST sweep on lane 0: no trial met offset)
 	$(call bench_must_fail,first_transfer,+test=resets +first_transfer_edge=4,beat taken on clk edge 3 after rst_n rose)
 	$(call bench_must_fail,ready_by,+test=resets +ready_by_edge=2,still not taken on clk edge 2)

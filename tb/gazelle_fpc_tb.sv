@@ -491,7 +491,7 @@ module gazelle_fpc_tb;
   int ready_override = -2;
   int gap_override = -1;
 
-  // +sweep_nudge=N moves one trial of each sweep by a cycle, the one aimed at phase N of the idle
+  // +sweep_nudge=N moves trials of each sweep by a cycle, those aimed at phase N of each lane's idle
   // wait and the TLAST trials at skew N, so that the negative test sees the sweep checks fail
   int sweep_nudge = -1000;
 
@@ -1273,8 +1273,10 @@ module gazelle_fpc_tb;
       deadline = bist_deadline(mask, ack);
       if (!late && deadline >= 0 && reg_request_cycle >= deadline) begin
         late = 1'b1;
-        fail($sformatf("%s: BIST_DONE %h in a read presented %0d cycles after the write's reg_ack, %0d past the specification's bound",
-                       what, data, reg_request_cycle - ack, reg_request_cycle - deadline));
+        for (int lane = 0; lane < lane_count; lane++)
+          if (mask[lane] && !data[lane])
+            fail($sformatf("%s: BIST_DONE %h, lane %0d not done in a read presented %0d cycles after the write's reg_ack, %0d past the specification's bound",
+                           what, data, lane, reg_request_cycle - ack, reg_request_cycle - deadline));
       end
       if (cycle - request > 100000) begin
         fail($sformatf("%s: BIST_DONE still %h 100000 cycles after BIST_START %h", what, data, mask));
@@ -1911,43 +1913,46 @@ module gazelle_fpc_tb;
     check_idle_registers(what, 32'h0, 32'h0);
   endtask
 
-  // A first trial finds the phase of one opening, and the others step it over every phase from
-  // PHASE_FIRST to PHASE_LAST. The sweep fails unless the ports showed each of them.
+  // On each lane a first trial finds the phase of one opening, and the others step it over every
+  // phase from PHASE_FIRST to PHASE_LAST. The sweep fails unless the ports showed each of them on
+  // every lane.
   task automatic test_bist_wait_sweep();
-    int lane;
-    int brick;
-    int phase;
-    int first;
-    bit seen [int];
-
     load_case("short");
     initial_reset();
-    lane = 0;
-    brick = lane_bricks[lane][0];
-    foreach (lane_bricks[lane][k])
-      if (brick_length[lane_bricks[lane][k]] > brick_length[brick])
-        brick = lane_bricks[lane][k];
-    $display("BIST idle wait: lane %0d, brick of %0d beats", lane, brick_length[brick]);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int brick;
+      int phase;
+      int first;
+      bit seen [int];
 
-    bist_wait_trial(lane, brick, WAIT_LEAD, first);
-    seen[first] = 1'b1;
-    for (int target = PHASE_FIRST; target <= PHASE_LAST; target++) begin
-      int opening;
-      opening = WAIT_LEAD + target - first + (target == sweep_nudge ? 1 : 0);
-      if (opening < 0) begin
-        fail($sformatf("BIST idle wait: phase %0d needs a opening %0d cycles before the write's lead",
-                       target, -opening));
-        continue;
+      seen.delete();
+      brick = lane_bricks[lane][0];
+      foreach (lane_bricks[lane][k])
+        if (brick_length[lane_bricks[lane][k]] > brick_length[brick])
+          brick = lane_bricks[lane][k];
+      $display("BIST idle wait: lane %0d, brick of %0d beats", lane, brick_length[brick]);
+
+      bist_wait_trial(lane, brick, WAIT_LEAD, first);
+      seen[first] = 1'b1;
+      for (int target = PHASE_FIRST; target <= PHASE_LAST; target++) begin
+        int opening;
+        opening = WAIT_LEAD + target - first + (target == sweep_nudge ? 1 : 0);
+        if (opening < 0) begin
+          fail($sformatf("BIST idle wait on lane %0d: phase %0d needs an opening %0d cycles before the write's lead",
+                         lane, target, -opening));
+          continue;
+        end
+        if (target != first) begin
+          bist_wait_trial(lane, brick, opening, phase);
+          seen[phase] = 1'b1;
+        end
       end
-      if (target != first) begin
-        bist_wait_trial(lane, brick, opening, phase);
-        seen[phase] = 1'b1;
-      end
+      for (int target = PHASE_FIRST; target <= PHASE_LAST; target++)
+        if (!seen.exists(target))
+          fail($sformatf("BIST idle wait on lane %0d: no trial met phase %0d", lane, target));
+      $display("BIST idle wait on lane %0d: %0d phases met, %0d to %0d wanted", lane, seen.num(), PHASE_FIRST,
+               PHASE_LAST);
     end
-    for (int target = PHASE_FIRST; target <= PHASE_LAST; target++)
-      if (!seen.exists(target))
-        fail($sformatf("BIST idle wait: no trial met phase %0d", target));
-    $display("BIST idle wait: %0d phases met, %0d to %0d wanted", seen.num(), PHASE_FIRST, PHASE_LAST);
   endtask
 
   // Every register of the map
@@ -2451,7 +2456,7 @@ module gazelle_fpc_tb;
   initial begin
     wait (started);
     if (test_name == "bist_wait") begin
-      watchdog_cycles = 300000;
+      watchdog_cycles = 600000;
       test_bist_wait_sweep();
       finish_run();
     end
