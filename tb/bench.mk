@@ -8,13 +8,19 @@ BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PR
 BENCH_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.v
 BENCH_BINARY = $(BENCH_BUILD)/obj/bench
 
-.PHONY: bench-build bench-run bench-negative bench-negative-lane-reset
+.PHONY: bench-build bench-run bench-negative bench-negative-lane-reset bench-negative-late-wait
+
+# The bench with our models in one folder, $(1), from the RTL files $(2)
+define verilate_bench
+	cd $(PROJECT_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -j $(BENCH_THREADS) --Mdir $(1)/obj \
+	  --top-module gazelle_fpc_tb -o bench $(BENCH_MODELS) $(2) tb/gazelle_fpc_tb.sv \
+	  > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; exit 1)
+endef
 
 bench-build:
-	cd $(PROJECT_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/obj \
-	  --top-module gazelle_fpc_tb -o bench $(BENCH_MODELS) $(BENCH_RTL) tb/gazelle_fpc_tb.sv \
-	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -30 $(BENCH_BUILD)/build.log; exit 1)
+	mkdir -p $(BENCH_BUILD)
+	$(call verilate_bench,$(BENCH_BUILD),$(BENCH_RTL))
 
 # One run, as in make bench-run BENCH_ARGS="+test=resets"
 BENCH_ARGS ?= +test=workload
@@ -53,9 +59,18 @@ bench-negative-lane-reset:
 	  -e 's/^    rst_n <= main_rst_n;/    rst_late <= main_rst_n;\n    rst_n <= rst_late;/' rtl/gazelle_lane.sv > $(LATE_RESET)/gazelle_lane.sv
 	@if [ "$$(grep -c rst_late $(LATE_RESET)/gazelle_lane.sv)" != 3 ]; then \
 	  echo "bench-negative-lane-reset: the lane's reset copy was not found"; exit 1; fi
-	cd $(PROJECT_ROOT) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -j $(BENCH_THREADS) --Mdir $(LATE_RESET)/obj \
-	  --top-module gazelle_fpc_tb -o bench $(BENCH_MODELS) \
-	  $(subst rtl/gazelle_lane.sv,$(LATE_RESET)/gazelle_lane.sv,$(BENCH_RTL)) tb/gazelle_fpc_tb.sv \
-	  > $(LATE_RESET)/build.log 2>&1 || (tail -30 $(LATE_RESET)/build.log; exit 1)
+	$(call verilate_bench,$(LATE_RESET),$(subst rtl/gazelle_lane.sv,$(LATE_RESET)/gazelle_lane.sv,$(BENCH_RTL)))
 	$(call bench_must_fail,late_lane_reset,+test=resets,expected tdata,$(LATE_RESET)/obj/bench)
+
+# Controllers of lanes 1 and 2 that wait LATE_WAIT_CYCLES more once a lane that was busy at the start
+# has emptied. A start on an empty lane keeps its eight cycles, so only the idle wait sweep of those
+# lanes can see them.
+LATE_WAIT = $(BENCH_BUILD)/late_wait
+LATE_WAIT_CYCLES ?= 16
+LATE_WAIT_RTL = rtl/gazelle_bist_ctrl.sv rtl/gazelle_lane.sv rtl/gazelle_fpc.sv
+bench-negative-late-wait:
+	mkdir -p $(LATE_WAIT)
+	cd $(PROJECT_ROOT) && python3 tb/make_late_wait.py $(LATE_WAIT) $(LATE_WAIT_CYCLES) 1 2
+	$(call verilate_bench,$(LATE_WAIT),$(filter-out $(LATE_WAIT_RTL),$(BENCH_RTL)) $(addprefix $(LATE_WAIT)/,$(notdir $(LATE_WAIT_RTL))))
+	$(call bench_must_fail,late_wait_lane_1,+test=bist_wait,lane 1 not done in a read.*past the specification.s bound,$(LATE_WAIT)/obj/bench)
+	$(call bench_must_fail,late_wait_lane_2,+test=bist_wait,lane 2 not done in a read.*past the specification.s bound,$(LATE_WAIT)/obj/bench)
