@@ -158,9 +158,9 @@ own checks.
      - The demux decides at each brick's first beat and keeps the decision
        through TLAST. With a start pending no new brick is admitted, and the
        test starts once the lane is empty.
-     - ``+test=bist_traffic``, ``+test=bist_wait`` (the lane emptying in each
-       cycle around the start, with done checked against the specification's
-       deadline)
+     - ``+test=bist_traffic``, ``+test=bist_wait`` (every lane emptying in
+       each cycle around the start, with done checked against the
+       specification's deadline)
    * - R2
      - No sign-off mode times the collar select switching, so a write issued
        in the cycle of a select change could be lost and a good macro

@@ -608,3 +608,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci3.rst
+   * - wait1
+     - b788f70 (``signoff run --only bench,coverage,mutants``, four jobs)
+     - bench 16 of 16 with the idle wait sweep on every lane, coverage 6 of 6, mutants 2 of 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wait1.rst

@@ -202,11 +202,27 @@ every run.
   unknown. The check judges the outputs after reset only and passes; the
   assertion lines are printed with it.
 
-- The sweep of a lane's idle wait before a test (`+test=bist_wait`, each
-  phase confirmed at the ports) runs on lane 0 only. Lanes 1 and 2 have
-  their own controllers of the same RTL and meet the start only in the
-  demux sweep and the TLAST sweep of `+test=bist_traffic`. The seven
-  warm-up phases of the demux sweep move nothing that the ports show.
+- The sweep of the idle wait before a test (`+test=bist_wait`) runs on
+  lanes 0, 1 and 2 in turn. On each lane the ports show every phase from
+  -22 to 3 (the lane's last TLAST transfer less the `BIST_START` write's
+  `reg_ack`), 26 trials a lane, and each trial reads `BIST_DONE` on the
+  specification's deadline. Run wait1 (b788f70, runs/wait1.rst, `--only
+  bench,coverage,mutants`) passes with it: bench 16 of 16, coverage 6 of
+  6, mutants 2 of 2. The run now simulates 491,481 cycles instead of
+  164,481 and takes about 2 s more on this machine. Its netlist runs in
+  gatesim (39 to 45 s each in so16) should take about three times as
+  long, which has not been run yet.
+- Because the bench sees done only through register reads, a start after
+  a busy lane empties must be 9 cycles late to fail the sweep.
+  `make bench-negative-late-wait` builds lanes 1 and 2 with controllers
+  that wait 16 cycles more after a busy start, and the sweep fails on both
+  lanes. With `LATE_WAIT_CYCLES=9` it fails at phases -8, -3 and 2, and
+  with 8 it passes. The other eleven runs pass that build, as did the
+  whole bench while the sweep covered lane 0 alone. A start earlier than
+  the specification's is not seen at all, because the ports give no
+  earliest time for a busy lane to empty. Controllers that wait only four
+  cycles after a busy lane empties pass all twelve runs. The seven warm-up
+  phases of the demux sweep move nothing that the ports show.
 - Mutant 110 survives and is equivalent by our reading of the RTL (table
   above), with no proof: the extra row-buffer reads in a brick's first plane
   load only the read register, and every later use of it follows a fresh
