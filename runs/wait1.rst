@@ -60,5 +60,6 @@ pass on it. The specification bounds done from above at the ports, and from
 below only by the write's request, so a start that comes early after a busy
 lane is not visible.
 
-Gatesim was not run. Its runs of ``+test=bist_wait`` took 39 to 45 s each on
-the netlists in so16 and will take about three times as long.
+Gatesim was not run. In so16 its runs of ``+test=bist_wait`` took 8 to 13 s
+each on the synthesised netlist and 39 to 45 s on the routed one, and they
+will take about three times as long.

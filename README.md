@@ -210,8 +210,9 @@ every run.
   bench,coverage,mutants`) passes with it: bench 16 of 16, coverage 6 of
   6, mutants 2 of 2. The run now simulates 491,481 cycles instead of
   164,481 and takes about 2 s more on this machine. Its netlist runs in
-  gatesim (39 to 45 s each in so16) should take about three times as
-  long, which has not been run yet.
+  gatesim (8 to 13 s each on the synthesised netlist and 39 to 45 s on
+  the routed one in so16) should take about three times as long, which
+  has not been run yet.
 - Because the bench sees done only through register reads, a start after
   a busy lane empties must be 9 cycles late to fail the sweep.
   `make bench-negative-late-wait` builds lanes 1 and 2 with controllers
