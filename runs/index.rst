@@ -611,16 +611,12 @@ taps and repair buffers, without fill and decap, plus macros.
    * - split1
      - 12928a8's split stage on eco6's database (eight threads), then its placed database alone in a second session (four threads)
      - stopped in detailed routing: 8 nets split, 18 routed again over the kept wires; 2,858,081 violations at 50% of the first iteration (3,986,173 at 80% in the second session), markers on kept wires
-   * - wait1
-     - b788f70 (``signoff run --only bench,coverage,mutants``, four jobs)
-     - bench 16 of 16 with the idle wait sweep on every lane, coverage 6 of 6, mutants 2 of 2
      - 
      - 
      - 
      - 
      - 
      - 
-<<<<<<< HEAD
      - vt3.rst
    * - vt3
      - 892785c's swap stage on eco6's database (macro clock chains first)
@@ -652,6 +648,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - vt3.rst
-=======
+   * - wait1
+     - b788f70 (``signoff run --only bench,coverage,mutants``, four jobs)
+     - bench 16 of 16 with the idle wait sweep on every lane, coverage 6 of 6, mutants 2 of 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - wait1.rst
->>>>>>> bench-wait
