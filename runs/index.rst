@@ -658,3 +658,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - wait1.rst
+   * - wait2
+     - 2169c95 (``signoff run --only bench,coverage,mutants,gatesim``, four jobs, vt3's database)
+     - bench 16 of 16, coverage 6 of 6, mutants 2 of 2, gatesim 24 of 24 with the idle wait sweep on every lane
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wait1.rst

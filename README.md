@@ -27,8 +27,8 @@ runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 |---|---|---|---|---|
 | lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 892785c, run so17 (bench) | closed |
 | March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt3's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt3, run so17 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 892785c, run so17 | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt3, run so17 | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 2169c95, run wait2 (bench with the idle wait sweep on every lane); 892785c, run so17 before it | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt3, runs so17 and wait2 (2169c95's bench) | closed |
 | netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt3, run so17 | closed |
 | netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt3, run so17 | closed by the check |
 | structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt3, run so17 | closed |
@@ -223,10 +223,11 @@ every run.
   specification's deadline. Run wait1 (b788f70, runs/wait1.rst, `--only
   bench,coverage,mutants`) passes with it: bench 16 of 16, coverage 6 of
   6, mutants 2 of 2. The run now simulates 491,481 cycles instead of
-  164,481 and takes about 2 s more on this machine. Its netlist runs in
-  gatesim (8 to 13 s each on the synthesised netlist and 39 to 45 s on
-  the routed one in so16) should take about three times as long, which
-  has not been run yet.
+  164,481 and takes about 2 s more on this machine. On vt3's netlists
+  (run wait2 at 2169c95, `--only bench,coverage,mutants,gatesim`) gatesim
+  passes 24 of 24, its `bist_wait` runs taking 21 to 22 s each on the
+  synthesised netlist and 105 to 108 s on the routed one (8 to 13 s and
+  39 to 45 s in so16), and bench, coverage and mutants pass again.
 - Because the bench sees done only through register reads, a start after
   a busy lane empties must be 9 cycles late to fail the sweep.
   `make bench-negative-late-wait` builds lanes 1 and 2 with controllers
