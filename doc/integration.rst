@@ -660,9 +660,10 @@ items are open, each in ``signoff/pending`` or in the README's table:
        ``u_predictor``). On eco6, so14 found 33 pins at FF
    * - detailed routing memory
      - about 40 GB
-     - 43.9 GB in route12's detailed routing on eight threads and 45.6 GB in
-       eco6's ECO session, which also holds both corners' timing. That is
-       above what a 48 GB machine without swap leaves
+     - 43.9 GB in route12's detailed routing on eight threads, 45.4 GB in
+       the first iteration on four (run drt4), and 45.6 GB in eco6's ECO
+       session, which also holds both corners' timing. That is above what a
+       48 GB machine without swap leaves, whatever the thread count
 
 Setup at SS is met. So17 reads +17.9 ps in ``func`` and ``mbist``
 (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), the

@@ -668,3 +668,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - wait1.rst
+   * - drt4
+     - route12's checkout and global-routed database, the flow's detailed routing on four threads (stopped after the first iteration)
+     - first iteration: 50,441 violations as on eight threads; peak 45.4 GB (router), 46.5 GB resident, against 43.7 GB on eight
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst

@@ -146,3 +146,22 @@ out), the macro clock lead (above), the SLVT share (23.25%), utilisation
 views17, every ``func`` port within 0.05 ps at SS, TT and FF. Each negative
 test fails as it must; the macro clock lead's narrowed window (85 to 95 ps)
 now fails on a database where the check itself passes.
+
+Detailed routing memory on four threads: run drt4 (stopped)
+------------------------------------------------------------
+
+The requirement is a thread count whose peak stays under about 40 GB. Run
+drt4 is the flow's detailed routing step (``do-5_2_route`` of the stock
+flow, route12's checkout and global-routed database) on four threads, in a
+build folder of its own, stopped after the first iteration, which gave the
+same 50,441 violations as route12 on eight::
+
+    route12, 8 threads: [INFO DRT-0267] cpu time = 03:30:23, elapsed time = 00:29:02, memory = 2056.00 (MB), peak = 43747.66 (MB)
+    drt4, 4 threads:    [INFO DRT-0267] cpu time = 03:03:14, elapsed time = 00:47:41, memory = 4179.71 (MB), peak = 45376.67 (MB)
+
+The resident size of the process, read every 15 s, rose to 46.5 GB. In both
+runs the router's memory climbs through each batch of workers and falls back
+to 2 to 4 GB between batches, so the peak follows the batch and not the
+thread count (route10 to route12: 44.7 GB on twelve threads, 42.9 on ten,
+43.9 on eight). No thread count brings this design under 40 GB, and the
+item stays open.

@@ -54,7 +54,7 @@ runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 | power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt3, run so17 | measured; the same workload drives the IR check |
 | static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt3, run so17 | closed |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt3 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt3, run so17, runs/eco6.rst, runs/eco7.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve); 47.7, 45.6 and 45.1 GB in the ECO's session, which also holds both corners' timing | route12, eco5, eco6, eco7 | open |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7, 45.6 and 45.1 GB in the ECO's session, which also holds both corners' timing | route12, drt4, eco5, eco6, eco7 | open: no thread count brings it under 40 GB (runs/vt3.rst) |
 
 The last whole sign-off run is so17 on vt3 at 892785c: **SIGNOFF OPEN**, 27
 checks passing (slack's 54 timing items, routing, DRC, LVS, clocks, IR and
@@ -116,8 +116,8 @@ Since route10, at the causes that its reports showed:
 
 Detailed routing peaks at about 43 GB in its first iteration whatever the
 thread count (44.7 GB on twelve threads in route10, 42.9 GB on ten in
-route11, 43.9 GB on eight in route12): the router holds a whole batch of
-workers at once (runs/route12.rst). That is above the 40 GB that a fresh
+route11, 43.9 GB on eight in route12, 45.4 GB on four in drt4): the router
+holds a whole batch of workers at once (runs/route12.rst, runs/vt3.rst). That is above the 40 GB that a fresh
 machine of this size leaves without swap; 40 GB of swap was added by hand
 here, and the flow does not set it up.
 
