@@ -608,6 +608,76 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci3.rst
+   * - split1
+     - 12928a8's split stage on eco6's database (eight threads), then its placed database alone in a second session (four threads)
+     - stopped in detailed routing: 8 nets split, 18 routed again over the kept wires; 2,858,081 violations at 50% of the first iteration (3,986,173 at 80% in the second session), markers on kept wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst
+   * - vt3
+     - 892785c's swap stage on eco6's database (macro clock chains first)
+     - GDS; 40 cells swapped to SLVT, 2 of them in the macro clock chains
+     - +17.9 (stage's extraction)
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - vt3.rst
+   * - so17
+     - 892785c (vt3's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts beside it)
+     - SIGNOFF OPEN: 27 checks pass; electrical open on the pending slew row (23 pins at FF); our own scripts pass, the macro clock lead among them (71.5 to 79.5 ps)
+     - +17.9 (sign-off, func SS)
+     - 0
+     - +6.1 (FF, every mode)
+     - 
+     - 0 (the command's DRC check)
+     - 36,206 (cells 18,650, macros 17,556)
+     - vt3.rst
+   * - views17
+     - 892785c's view scripts on vt3's database (``make views``, beside so17)
+     - LEF, late and early Liberty (3 modes x 3 corners), netlists, SPEF, port SDCs; LEF check passes, Liberty check passes at SS, TT and FF (worst 0.05 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst
+   * - wait1
+     - b788f70 (``signoff run --only bench,coverage,mutants``, four jobs)
+     - bench 16 of 16 with the idle wait sweep on every lane, coverage 6 of 6, mutants 2 of 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wait1.rst
+   * - wait2
+     - 2169c95 (``signoff run --only bench,coverage,mutants,gatesim``, four jobs, vt3's database)
+     - bench 16 of 16, coverage 6 of 6, mutants 2 of 2, gatesim 24 of 24 with the idle wait sweep on every lane
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wait1.rst
+   * - drt4
+     - route12's checkout and global-routed database, the flow's detailed routing on four threads (stopped after the first iteration)
+     - first iteration: 50,441 violations as on eight threads; peak 45.4 GB (router), 46.5 GB resident, against 43.7 GB on eight
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - vt3.rst
    * - ci5
      - 00a14fc (``make ci`` from an empty build, beside a routing run and other jobs)
      - global placement, scan chains stitched in 7 s (ci3 318 s); stopped after 834 s on a mutants bench that could not start ("Text file busy"), so the placed-database checks and the early run did not run
