@@ -77,6 +77,8 @@ proc ::vt_swap {inst reason} {
 # three of the 18 pins led by 61.7 to 66.6 ps.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# The mean is taken as checks/macro_lead.tcl takes it, written again here so
+# that the check stays independent of the stage it judges.
 proc ::vt_register_mean {} {
   set sum 0.0
   set count 0
