@@ -145,3 +145,23 @@ No ``make ci`` has passed since the change. The function checks' failure
 was not looked into or run again, and the early run was timed at four
 jobs only. The scratch drivers and profiled copies of the two scripts were
 not kept.
+
+Run ci6
+-------
+
+Run ci6 is ``.ci/run`` at f8919f8 (the change merged into main) in a fresh
+clone, with an empty build folder and an empty home folder, started at
+15:38 while the ECO of run eco8 was in detailed routing on eight threads
+beside it. Every part passed (rc 0) in 1,041 s::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 23 s
+    PASS  coverage     6 of 6 items passed, 24 s
+    PASS  mutants      2 of 2 items passed, 236 s
+    Took 8 seconds: source .../flow/scan_stitch.tcl
+
+Synthesis took 3 min 48 s (Yosys) and the global placement step 8 min 32 s,
+the stitching hook 8 s of it; the floorplan and strap checks, their negative
+tests and the early run then passed side by side. CI is now under its
+20-minute aim with a routing run beside it. The mutants check's "Text file
+busy" of ci5 did not come back; it was not looked into further.

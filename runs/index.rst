@@ -688,3 +688,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci5.rst
+   * - ci6
+     - f8919f8 (``.ci/run`` in a fresh clone, empty build and home folders, eco8's routing beside it)
+     - global placement, scan chains stitched in 8 s; every CI part passes in 1,041 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci5.rst

@@ -47,7 +47,7 @@ runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.14% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt3, `make check-utilization` | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt3, views of run so17, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt3, views of run so17 (run views17), `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
-| CI time | 20 minutes | 1,435 s from an empty build with the function checks beside synthesis to global placement, nothing else of ours running (run ci4; ci3 1,321 s beside an ECO run). The scan stitching now takes 7 s (ci3 318 s): run ci5 reached the stitched database in 834 s on a loaded machine, then stopped on a mutants bench that could not start, and with the early run's 218 s (four jobs) the parts add up to about 1,050 s | 287939c, ci4; 00a14fc, ci5, `make ci` | open: no passing run since the change |
+| CI time | 20 minutes | 1,041 s from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | f8919f8, ci6, `.ci/run` (`make ci`) | closed |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt3's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt3, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt3 | 0846d7b, ci3; vt3, run so17 | closed |
@@ -302,8 +302,8 @@ The whole flow and sign-off run judge those.
 A run of `.ci/run` at commit 06ada81 from an empty build folder, with an
 empty home folder and three cores (`NUM_CORES=3 SIGNOFF_CORES=3`), passed
 in 2,458 s (run ci2, on a machine that other jobs kept 10 to 14 cores busy),
-so CI still runs well over the 20 minutes that it aims at. Global placement
-is the largest part, and the mutants the next.
+so CI then ran well over the 20 minutes that it aims at. Global placement
+was the largest part, and the mutants the next.
 
 | part | time (s) |
 |---|---|
@@ -319,7 +319,10 @@ is the largest part, and the mutants the next.
 
 Make and the loading of each step take the remaining 27 s. From 24cbfaa the
 scan stitching looks each net's driver up once and takes 7 s, and the
-floorplan check about 5 s (runs/ci5.rst).
+floorplan check about 5 s (runs/ci5.rst). Run ci6, `.ci/run` at f8919f8
+with the default thread counts from an empty build and home folder, passed
+in 1,041 s with a routing run of eight threads beside it, under the 20
+minutes.
 
 `make signoff` is the one command that rebuilds and signs off from a clean
 checkout: the flow to GDS (`make flow-final`), the post-route ECO
