@@ -783,6 +783,84 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Wide high-fanout nets
+# A net with more than 90 loads spread over more than 25 um takes a copy of
+# its driver, on the same inputs, for the half of its loads on the far side
+# of the median across the longer side. On vt2 two such nets made by the
+# repair above (94 loads over about 31 x 39 and 30 x 18 um) read 331 ps at
+# their far pins at FF against a 12.5 ps edge at their SLVT drivers: once
+# routed, the wire sets the edge, so the load is split before routing.
+proc ::eco_split_wide_net {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] || [[$driver getMaster] isSequential]
+      || [[$driver getMaster] isBlock] || [llength $loads] <= 90} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 25 * [$block getDbUnitsPerMicron]} {
+    return 0
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_coordinate [lindex [$driver getLocation] [expr {$axis - 1}]]
+  set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+  set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+  set far [expr {abs($driver_coordinate - $low_middle) > abs($driver_coordinate - $high_middle) ? $low : $high}]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_far"]
+  set far_net [odb::dbNet_create $block "[$net getName]_far"]
+  foreach iterm [$driver getITerms] {
+    set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $copy_iterm connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $copy_iterm connect $far_net
+    }
+  }
+  set far_xs {}
+  set far_ys {}
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $far_net
+    lappend far_xs $x
+    lappend far_ys $y
+  }
+  set middle [expr {[llength $far_xs] / 2}]
+  $copy setLocation [lindex [lsort -integer $far_xs] $middle] [lindex [lsort -integer $far_ys] $middle]
+  $copy setPlacementStatus PLACED
+  puts [format "eco: %s (%s, %d loads over %.1f x %.1f um): %d loads to %s" [$net getName] \
+    [[$driver getMaster] getName] [llength $loads] [expr {double($width) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($height) / [$block getDbUnitsPerMicron]}] [llength $far] [$copy getName]]
+  return 1
+}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    lappend wide_nets $net
+  }
+}
+set split_count 0
+foreach net $wide_nets {
+  incr split_count [eco_split_wide_net $net]
+}
+puts "eco: $split_count wide nets of more than 90 loads split"
+
 # Legalisation of new and resized cells alone
 set changed_insts {}
 set locked {}
