@@ -698,3 +698,43 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - ci5.rst
+   * - eco8
+     - fcbe05b's ECO on route12's database (eight threads; wide nets of more than 90 loads split before routing)
+     - routed with no violation after iteration 9, 6,142 s, peak 45.0 GB; 11 nets split
+     - +19.3 (its own extraction)
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 
+     - eco8.rst
+   * - vt4
+     - cc003c0's swap stage on eco8's database
+     - GDS; 4 cells swapped to SLVT (2 macro clock chain buffers, 2 slew drivers)
+     - +19.3 (stage's extraction)
+     - 0
+     - +5.9
+     - 
+     - 
+     - 
+     - eco8.rst
+   * - so18
+     - cc003c0 (vt4's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts beside it)
+     - SIGNOFF OPEN: 27 checks pass; electrical open on the pending slew row (3 pins at FF); our own scripts pass
+     - +19.3 (sign-off, func SS)
+     - 0
+     - +5.9 (FF, every mode)
+     - 
+     - 0 (the command's DRC check)
+     - 
+     - eco8.rst
+   * - views18
+     - cc003c0's view scripts on vt4's database (``make views``, beside so18)
+     - LEF check passes, Liberty check passes at SS, TT and FF (worst 0.05 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco8.rst
