@@ -12,22 +12,23 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest database is run vt3. It is route12's
-routed database taken through the post-route ECO, which routes every net again
-(run eco6), and then through the threshold-voltage swap stage, which gives 40
-cells the SLVT twins of their masters and changes no wire. Two of them are
-buffers of the macro clock chains, which set the macro clock lead. Its whole
-sign-off run, so17, ends in SIGNOFF OPEN with 27 checks passing, slack,
-routing, DRC and LVS among them, and one pending item, the data slew at FF
-(section Open items). The views are those of run views17, written from vt3.
-Runs eco6, vt2 and vt3 share their routing, clock tree buffers, scan chains,
-macros and grid, and so17 gives the same IR-drop and placement figures as
-eco6's sign-off run so14. Every figure below names the run that made it.
+The block is not signed off. The latest database is run vt4. It is route12's
+routed database taken through the post-route ECO, which splits the load of
+its widest high-fanout nets and routes every net again (run eco8), and then
+through the threshold-voltage swap stage, which gives four cells the SLVT
+twins of their masters and changes no wire. Two of them are buffers of the
+macro clock chains, which set the macro clock lead. Its whole sign-off run,
+so18, ends in SIGNOFF OPEN with 27 checks passing, slack, routing, DRC and
+LVS among them, and one pending item, the data slew at FF (section Open
+items). The views are those of run views18, written from vt4. Runs eco6 to
+vt4 share their placement (sign-off's placement survey of vt4 gives every
+cell the place of vt3's, apart from fill and the 11 new drivers), clock tree
+buffers, scan chains, macros and grid. Every figure below names the run that
+made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.14% by 132,694 placed cells (18,650.0 um2)
-and 17,556 um2 of macros (so17). An SLVT twin has the size of its master, so
-these are eco6's figures too. Each lane's row buffer sits at the lane's east
+368.82 x 182.52 um is filled to 54.15% by 132,705 placed cells (18,654.4 um2)
+and 17,556 um2 of macros (vt4, ``make check-utilization``). Each lane's row buffer sits at the lane's east
 end, over the lane's last bank, on the first row above the macro band.
 
 
@@ -77,7 +78,7 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views17 and vt3's
+written from, which sign-off does not do. Both ran on run views18 and vt4's
 database:
 
 .. list-table::
@@ -92,16 +93,16 @@ database:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views17: passes on 926 signal pins and 205 supply pin shapes, as on
-       views16 (vt2) and views14 (eco6). Fails on a copy with two input stream pins swapped
+     - views18: passes on 926 signal pins and 205 supply pin shapes, as on
+       views17 (vt3) and views14 (eco6). Fails on a copy with two input stream pins swapped
        (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views17: passes at SS, TT and FF, every port within 0.05 ps, as
-       views16 on vt2 and views14e on eco6 did (section Liberty model check). Both negative
+     - views18: passes at SS, TT and FF, every port within 0.05 ps, as
+       views17 on vt3 and views14e on eco6 did (section Liberty model check). Both negative
        targets fail as they must
 
 Liberty model check
@@ -218,10 +219,10 @@ less flat slack:
 
 On vt2, run views16 written by the same scripts gave the same worst
 differences as views14e in every row, except the streams' setup at FF, which
-read +0.04 ps in place of -0.04 ps. On vt3, run views17 stays within 0.05 ps
+read +0.04 ps in place of -0.04 ps. On vt4, run views18 stays within 0.05 ps
 in every row as well:
 
-.. list-table:: ``func`` models against flat timing on vt3's database, run views17 (ps)
+.. list-table:: ``func`` models against flat timing on vt4's database, run views18 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -230,29 +231,29 @@ in every row as well:
      - TT
      - FF
    * - streams, setup
-     - +0.02
-     - -0.02
-     - -0.03
-   * - streams, hold
-     - -0.02
-     - -0.02
+     - +0.04
      - +0.05
-   * - pass-through, setup
-     - +0.02
-     - -0.02
-     - -0.03
-   * - pass-through, hold
-     - -0.02
-     - -0.02
-     - -0.05
-   * - register port, setup
-     - -0.05
-     - +0.03
      - -0.01
-   * - register port, hold
+   * - streams, hold
+     - +0.04
+     - +0.01
+     - +0.03
+   * - pass-through, setup
+     - +0.04
      - -0.05
-     - -0.03
+     - -0.01
+   * - pass-through, hold
+     - +0.04
+     - +0.01
+     - +0.03
+   * - register port, setup
+     - -0.02
+     - +0.01
+     - -0.02
+   * - register port, hold
+     - +0.02
      - -0.04
+     - +0.04
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -327,7 +328,7 @@ never over a collar channel.
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
 route12's database. Neither the post-route ECO nor the swap stage moves a pin,
 and every pin in the table stands at the same place in sign-off's layouts of
-eco6, vt2 and vt3 (runs so14, so16 and so17).
+eco6, vt2, vt3 and vt4 (runs so14, so16, so17 and so18).
 
 .. include:: pin_map.inc
 
@@ -378,7 +379,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views17 on vt3 (ps)
+.. list-table:: Clock arrival at the reference register, run views18 on vt4 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -389,19 +390,19 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 396.4, 422.9
-     - 307.4, 326.0
-     - 258.2, 272.7
+     - 396.5, 423.2
+     - 307.5, 326.3
+     - 258.1, 273.2
    * - ``clk``
      - ``shift``
-     - 397.3, 421.1
-     - 315.9, 334.7
-     - 272.1, 288.3
+     - 397.2, 421.0
+     - 318.6, 331.9
+     - 271.9, 288.3
    * - ``reg_clk``
      - all
      - 397.2, 414.0
-     - 292.4, 303.7
-     - 230.1, 238.0
+     - 292.4, 303.8
+     - 230.2, 238.0
 
 The ``reg_clk`` arrivals follow the ``clk`` ones because of the pad chain at
 the ``reg_clk`` root (section Clocks). They match at SS and come earlier at TT
@@ -425,14 +426,14 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On vt3, as on eco6, the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so17 reads a mean register arrival at SS of
-408.0 ps on ``reg_clk`` and 410.3 ps on ``clk``. No pad count balances every
+register file's ``clk`` registers. On vt4, as on eco6, the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so18 reads a mean register arrival at SS of
+408.0 ps on ``reg_clk`` and 410.5 ps on ``clk``. No pad count balances every
 corner, so the post-route ECO also repairs hold on the paths between the two
 clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
 shift. It counts 50 ps of hold uncertainty between the two clocks there, and
-scan inputs that still miss take delay cells. Shift hold passes on so17 with
-+10.5 ps at SS, +7.7 ps at TT and +6.1 ps at FF. The threshold-voltage swap
+scan inputs that still miss take delay cells. Shift hold passes on so18 with
++12.6 ps at SS, +9.8 ps at TT and +5.9 ps at FF. The threshold-voltage swap
 stage leaves every register and the clock trees' wires as routed, and gives
 SLVT twins only to buffers of the macro clock chains (below).
 
@@ -442,12 +443,12 @@ arrival by 70 to 80 ps at SS. The post-route ECO sets the leaves on the routed
 parasitics, and the swap stage then gives a buffer of a chain its SLVT twin
 where a pin of the chain lies outside the window, about 9.5 ps earlier at SS.
 On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window. On
-vt3 the swap stage changed one buffer in lane 0's chain and one in lane 2's,
-and on so17's SS parasitics the 18 macro clock pins lead by 71.5 to 79.5 ps
-(``make check-macro-lead``). The port registers must land within 50 ps of
-the mean register arrival. Sign-off reads +26.4 ps at SS and +44.9 ps at FF
-on so17, which passes, and the clock slew is 48.1 ps at TT against the 60 ps
-goal.
+vt3 and vt4 the swap stage changed one buffer in lane 0's chain and one in
+lane 2's, and on so18's SS parasitics the 18 macro clock pins lead by 71.8 to
+79.8 ps (``make check-macro-lead``), lane 1's bank 2 0.2 ps inside the window.
+The port registers must land within 50 ps of the mean register arrival.
+Sign-off reads +22.2 ps at SS and +41.0 ps at FF on so18, which passes, and
+the clock slew is 47.6 ps at TT against the 60 ps goal.
 
 
 Resets
@@ -495,10 +496,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so17. The swaps add 0.01 mW to eco6's total (so14), so the table holds for
-eco6 and vt2 as well:
+so18. Runs so14 (eco6) to so18 agree on every part of the table to within
+0.01 mW:
 
-.. list-table:: ``func``, TT, run so17 on vt3 (mW)
+.. list-table:: ``func``, TT, run so18 on vt4 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -548,7 +549,7 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so17 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
+against its share. Run so18 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
 (11.6 mV) on ``VSS``, within the limit, as on eco6 (so14). Both are worst at
 lane 2's row buffer, at the die's east edge, 48 um from the nearest VDD bump
 site. The
@@ -564,8 +565,8 @@ Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
 ``doc/tables.tcl`` (``make doc-tables``) from run route12's database. The
 post-route ECO and the swap stage move no macro, so these are also the places
-of eco6, vt2 and vt3, and they agree with sign-off's placement survey of vt3
-(run so17).
+of eco6 to vt4, and they agree with sign-off's placement survey of vt4
+(run so18).
 
 .. include:: macro_places.inc
 
@@ -579,9 +580,9 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 494.8 ps
-into the macros and 681.7 ps out of them on vt3 (so17's SS parasitics), the
-same as on eco6 (so14), with none of the 3,618 timed pins under 50 ps (192
+``make check-macro-margin`` reads the margin on sign-off's extraction: 494.4 ps
+into the macros and 683.2 ps out of them on vt4 (so18's SS parasitics; eco6
+494.8 and 681.7 ps, so14), with none of the 3,618 timed pins under 50 ps (192
 macro input pins are not timed in ``func``). The 50 ps are room for a
 compiled macro's setup time on the paths in and its clock-to-output on the
 paths out to exceed the abstract views' figures.
@@ -640,7 +641,7 @@ read over the register port.
 Open items
 ==========
 
-The block is not signed off. Run so17 ends in SIGNOFF OPEN on vt3, and these
+The block is not signed off. Run so18 ends in SIGNOFF OPEN on vt4, and these
 items are open, each in ``signoff/pending`` or in the README's table:
 
 .. list-table::
@@ -652,12 +653,10 @@ items are open, each in ``signoff/pending`` or in the README's table:
      - Figure and run
    * - data slew at FF
      - 0.32 ns (Liberty)
-     - 23 pins over at FF in every mode, worst 0.3311 ns at lane 0's bank 3
-       collar, and none at SS and TT (so17, the same as the swap stage's
-       view and as so16). All 23 lie on two nets that their wires limit, lane
-       0's net behind ``wire37961`` (94 loads, 88 of them in ``u_freq``) and
-       lane 2's behind ``load_slew26301`` (94 loads in ``u_fetch`` and
-       ``u_predictor``). On eco6, so14 found 33 pins at FF
+     - 3 pins over at FF in every mode, worst 0.3234 ns, and none at SS and
+       TT (so18). All three lie on lane 0's coded packer net behind
+       ``wire37963`` (89 loads over 28.7 x 31.1 um). On vt3, so17 found 23
+       pins on two nets of 94 loads, which the ECO now splits
    * - detailed routing memory
      - about 40 GB
      - 43.9 GB in route12's detailed routing on eight threads, 45.4 GB in
@@ -665,24 +664,24 @@ items are open, each in ``signoff/pending`` or in the README's table:
        session, which also holds both corners' timing. That is above what a
        48 GB machine without swap leaves, whatever the thread count
 
-Setup at SS is met. So17 reads +17.9 ps in ``func`` and ``mbist``
-(``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), the
-figure that the swap stage's own view gave, against -6.3 ps on 37 endpoints
-on eco6 (so14). Hold is +6.1 ps at FF on both.
+Setup at SS is met. So18 reads +19.3 ps in ``func`` and ``mbist``
+(``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), against
++17.9 ps on vt3 (so17) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
++5.9 ps at FF.
 
-The swap stage can only make cells faster, and a slew net's far pins are set
-by its wire: at FF ``wire37961``'s output edge is 12.5 ps and its far pin's
-331 ps. The 23 pins left need the load split and routed again. A stage that
-split the eight nets over 90% of the limit and routed only the changed nets
-over the kept wires (run split1) failed in detailed routing, which counted
-millions of markers on kept wires, so it was taken out (runs/vt3.rst). Of
-the 40 cells that the stage swapped on vt3, 36 lie on the setup paths, 23 of
-them hold buffers (``BUFx2``), two drive the slew nets and two are macro
-clock chain buffers. Hold stays at +6.1 ps (so17), with less margin on those
-paths.
+A slew net's far pins are set by its wire: on vt3 at FF ``wire37961``'s
+output edge was 12.5 ps and its far pin's 331 ps, so a faster driver cannot
+help, and the load must be split before routing. A stage that split such
+nets and routed only the changed nets over the kept wires (run split1)
+failed in detailed routing, which counted millions of markers on kept wires
+(runs/vt3.rst). The ECO now gives every net of more than 90 loads spread over
+more than 25 um a second driver for its far half before it routes every net
+again (run eco8, 11 nets). The net left, 89 loads, is one under that count
+(runs/eco8.rst). On vt4 the swap stage swapped four cells: the two macro
+clock chain buffers and the drivers of two nets still over the limit.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
-so14. Vt3 closed the macro clock lead. The views of run views17 are built from
-vt3, which is not signed off, so they serve to set up the chip's scripts, not
-to sign the chip off.
+so14. Vt3 closed the macro clock lead and eco8 most of the data slew. The
+views of run views18 are built from vt4, which is not signed off, so they
+serve to set up the chip's scripts, not to sign the chip off.

@@ -205,14 +205,13 @@ every run.
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give vt3's figures (runs
-  so17 and views17), and eco6's where the runs share them (routing
-  memory, the ECO's own crossing figure); vt4's (so18) are in this table
-  and runs/eco8.rst and were not yet carried into the two documents. Their
-  generated tables (pin map, macro places, scan chains) are route12's, whose
-  macros, pins and chains eco6, vt2 and vt3 keep (every place compared with
-  so16's layout, and so17's placement survey differs from so16's in two
-  masters only). Power is
+- doc/integration.rst and doc/test_structure.rst give vt4's figures (runs
+  so18 and views18), and eco6's where the runs share them (routing memory,
+  the ECO's own crossing figure). Their generated tables (pin map, macro
+  places, scan chains) are route12's, whose macros, pins and chains eco6 to
+  vt4 keep (every place compared with so16's layout; so17's placement
+  survey differs from so16's in two masters only, and so18's from so17's in
+  fill and the 11 new drivers only). Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
