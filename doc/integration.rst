@@ -496,8 +496,8 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so18. Runs so14 (eco6) to so18 agree on every part of the table to within
-0.01 mW:
+so18. Runs so16 (vt2) to so18 agree on every part of the table to within
+0.02 mW:
 
 .. list-table:: ``func``, TT, run so18 on vt4 (mW)
    :header-rows: 1
