@@ -121,7 +121,7 @@ own-checks``) started once the extraction was written::
 
 The three pins left lie on lane 0's coded packer net behind ``wire37963``
 (89 loads over 28.7 x 31.1 um), one load under the rule, so a lower load
-count (80, which would take about twice as many nets) is the next step. The
+count (80, which takes 17 nets of eco6's database in place of 11) is the next step. The
 hold at FF now ends at lane 0's BIST collar (``u_fetch/value_w[9]`` to
 ``u_bist/row_ce`` scan input). The highest macro clock lead, 79.8 ps at lane
 1's bank 2, is 0.2 ps inside the window.
