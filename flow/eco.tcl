@@ -784,12 +784,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Wide high-fanout nets
-# A net with more than 90 loads spread over more than 25 um takes a copy of
+# A net with more than 80 loads spread over more than 25 um takes a copy of
 # its driver, on the same inputs, for the half of its loads on the far side
 # of the median across the longer side. On vt2 two such nets made by the
 # repair above (94 loads over about 31 x 39 and 30 x 18 um) read 331 ps at
 # their far pins at FF against a 12.5 ps edge at their SLVT drivers: once
-# routed, the wire sets the edge, so the load is split before routing.
+# routed, the wire sets the edge, so the load is split before routing. With
+# 90 loads as the bound (run eco8), a net of 89 loads over 28.7 x 31.1 um
+# still read 323 ps.
 proc ::eco_split_wide_net {net} {
   set block [ord::get_db_block]
   set driver ""
@@ -802,7 +804,7 @@ proc ::eco_split_wide_net {net} {
     }
   }
   if {$driver eq "" || [llength [$net getBTerms]] || [[$driver getMaster] isSequential]
-      || [[$driver getMaster] isBlock] || [llength $loads] <= 90} {
+      || [[$driver getMaster] isBlock] || [llength $loads] <= 80} {
     return 0
   }
   set xs [lmap load $loads {lindex $load 1}]
@@ -859,7 +861,7 @@ set split_count 0
 foreach net $wide_nets {
   incr split_count [eco_split_wide_net $net]
 }
-puts "eco: $split_count wide nets of more than 90 loads split"
+puts "eco: $split_count wide nets of more than 80 loads split"
 
 # Legalisation of new and resized cells alone
 set changed_insts {}
