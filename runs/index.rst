@@ -738,3 +738,53 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - eco8.rst
+   * - eco9
+     - 132305d (route12's database; wide nets split from 81 loads)
+     - ECO routed, no violation after iteration 9; 17 nets split
+     - +18.7 (ECO's extraction)
+     - 0
+     - +7.1
+     - 
+     - 0 (router)
+     - 
+     - eco9.rst
+   * - vt5
+     - 132305d's swap stage on eco9's database
+     - GDS; 3 cells swapped to SLVT (2 macro clock chain buffers, 1 slew driver)
+     - +18.7 (stage's extraction)
+     - 0
+     - +7.1
+     - 
+     - 
+     - 
+     - eco9.rst
+   * - so19
+     - 72580a6 (vt5's database; ``make views signoff-run SIGNOFF_RECORD=1``, our own scripts beside it)
+     - SIGNOFF PASS: 28 checks pass, nothing pending; our own scripts pass
+     - +18.7 (sign-off, func SS)
+     - 0
+     - +7.1 (FF, every mode)
+     - 
+     - 0 (the command's DRC check)
+     - 36,212 (sign-off's cell area 18,656 and macros 17,556)
+     - eco9.rst
+   * - views19
+     - 72580a6's view scripts on vt5's database (``make views``, beside so19)
+     - LEF check passes, Liberty check passes at SS, TT and FF (worst 0.05 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco9.rst
+   * - clean1
+     - 72580a6 (``make signoff`` from an empty build folder)
+     - running when this row was written: detailed routing of the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco9.rst

@@ -1,0 +1,161 @@
+Runs eco9 and vt5: the split bound lowered to 80 loads
+======================================================
+
+Run vt4 left three pins over the slew limit at FF, all on lane 0's coded
+packer net behind ``wire37963``: 89 loads over 28.7 x 31.1 um, one load
+under the ECO's rule of more than 90 (runs/eco8.rst). From 132305d the rule
+in ``flow/eco.tcl`` (``eco_split_wide_net``) takes every signal net of more
+than 80 loads spread over more than 25 um. Nothing else changed.
+
+Run eco9 is the ECO at 132305d on route12's database (eight threads,
+5,389 s; detailed routing 1 h 14 min, ending with no violation after
+iteration 9, peak 47.7 GB with the swap file in use). The rule took 17 nets,
+eco8's 11 and six more of 81 to 89 loads, the coded packer net among them::
+
+    eco: g_lane\[0\].u_lane/u_coded_pack/net37962 (BUFx16f_ASAP7_75t_R, 89 loads over 28.7 x 30.5 um): 45 loads to g_lane\[0\].u_lane/u_coded_pack/wire37963_far
+    eco: g_lane\[1\].u_lane/net38033 (BUFx16f_ASAP7_75t_R, 81 loads over 39.0 x 30.2 um): 41 loads to g_lane\[1\].u_lane/wire38034_far
+    ...
+    eco: 17 wide nets of more than 80 loads split
+    eco: 1448 cells new, resized or moved, 2405 nets changed; wires of all 132893 routed nets destroyed
+
+Run vt5 is the swap stage on eco9's result (same commit). It read five pins
+over the limit, on lane 0's fetch (``u_fetch/_08471_/A2``, 333.9 ps) and
+bank 1 collar, gave their one driver its SLVT twin and then read none
+(the driver's own output pin was one of the five)::
+
+    eco_vt before: 5 pins over the slew limit, worst 333.9 ps against 320.0 ps
+    eco_vt: macro chain macro_clock_root_0_0, leads 66.3/61.3 ps; macro_clock_buffer_0_0 swapped, leads now 75.8/70.9 ps
+    eco_vt: macro chain macro_clock_root_2_1, leads 69.5/65.8 ps; macro_clock_root_2_1 swapped, leads now 78.8/75.2 ps
+    eco_vt: 5 pins over the slew limit, 1 drivers swapped
+    eco_vt after: setup 18.7 ps (TNS 0.0 ps, 0 endpoints), hold 7.1 ps (0 endpoints)
+    eco_vt after: 0 pins over the slew limit, worst 314.6 ps against 320.0 ps
+    eco_vt: 3 cells swapped to SLVT
+
+.. list-table:: The ECO's own extraction after routing, and the swap stage
+   :header-rows: 1
+
+   * - figure
+     - eco8
+     - eco9
+     - vt4 (eco8 and swaps)
+     - vt5 (eco9 and swaps)
+   * - nets split
+     - 11 (over 90 loads)
+     - 17 (over 80 loads)
+     - 
+     - 
+   * - setup, SS (ps)
+     - +19.3
+     - +18.7
+     - +19.3
+     - +18.7
+   * - hold (ps)
+     - +5.9
+     - +7.1
+     - +5.9
+     - +7.1
+   * - pins over the slew limit (worst, ps)
+     - 12 (332.9)
+     - 5 (333.9)
+     - 3 (323.4)
+     - 0 (314.6)
+   * - port registers, SS and FF (ps)
+     - +22.4, +41.1
+     - +22.7, +41.4
+     - 
+     - 
+   * - macro clock lead (ps)
+     - 62.0 to 79.8 before the swaps
+     - 
+     - 71.8 to 79.8
+     - 71.0 to 78.9
+   * - detailed routing: time, peak memory
+     - 1 h 24 min, 45.0 GB
+     - 1 h 14 min, 47.7 GB
+     - 
+     - 
+
+The macro clock chains of lane 0's bank 1 and lane 2's bank 2 again took one
+SLVT swap each, as on vt3 and vt4. The five pins that eco9 left are on one
+net, lane 0's ``bank_rdata[153]``: an ``INVx1`` in bank 1's collar
+(``u_bank1/_0620_``) that drives four loads, two of them in the fetch, and
+its SLVT twin brings them under the limit. The stage's worst pin left, 314.6 ps,
+is lane 2's reset copy behind the far half of its split.
+
+Sign-off of vt5: run so19
+-------------------------
+
+Commit 72580a6 removes ``signoff/pending``, since its one row (the slew at
+FF) would stand over nothing. At 72580a6 in vt5's checkout, ``make
+flow-eco`` (the ECO and swap stage kept by their stamps), then ``make -j 2
+-k views signoff-run SIGNOFF_RECORD=1 SIGNOFF_CORES=12``, 52 minutes, with
+our own scripts (``make -k own-checks``, 27 minutes) started once the
+extraction was written::
+
+    PASS  electrical   19 of 19 items passed, 1068 s
+    PASS  slack        54 of 54 items passed, 1073 s
+    PASS  clocks       24 of 24 items passed, 2387 s
+    SIGNOFF PASS gazelle_fpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of vt4 and vt5
+   :header-rows: 1
+
+   * - figure
+     - so18 (vt4)
+     - so19 (vt5)
+   * - verdict
+     - SIGNOFF OPEN (slew at FF pending)
+     - SIGNOFF PASS
+   * - setup, func and mbist at SS (ps)
+     - +19.3
+     - +18.7
+   * - hold at SS, TT, FF (ps)
+     - +12.6, +9.8, +5.9
+     - +13.9, +10.8, +7.1
+   * - data slew pins over (worst at FF)
+     - 3 at FF (323.4 ps)
+     - 0 (290.1 ps; 314.6 ps at SS)
+   * - port skew at SS, TT, FF (ps)
+     - 22.2, 33.2, 41.0
+     - 22.6, 33.5, 41.4
+   * - clock slew at TT (ps)
+     - 47.6
+     - 44.4
+   * - IR drop, VDD and VSS
+     - 2.24%, 1.66%
+     - 2.24%, 1.66%
+   * - power, func at TT (mW)
+     - 129.6
+     - 129.6
+   * - routing, DRC, LVS
+     - pass
+     - pass
+   * - macro clock lead (ps)
+     - 71.8 to 79.8
+     - 71.0 to 78.9
+   * - macro margin in, out (ps)
+     - 494.4, 683.2
+     - 497.6, 680.5
+   * - SLVT share, utilisation
+     - 23.23% of 132,705 cells, 54.15%
+     - 23.22% of 132,711 cells, 54.15%
+
+The hold at FF now ends in lane 2's fetch (``u_fetch/value_wb[2]`` to the
+``value_nw[2]`` scan input), and at SS and TT at lane 2's coded packer
+(``u_merge/spare_data_q[18]`` to the ``fifo_data[399]`` scan input). The
+macro clock lead is 1.0 ps inside the window at its low end (lane 0's bank
+1) and 1.1 ps at its high end (lane 2's bank 2).
+
+Our own scripts on vt5 (``make -k own-checks``) all pass: the scan flush
+through all 16 chains, the macro margin, the macro clock lead, the SLVT
+share, utilisation, the four-state run, the LEF check and the Liberty check
+of run views19 (worst model less flat slack within 0.05 ps at SS, TT and
+FF, for example +0.05 ps on the stream hold at SS), and each negative test
+fails as it must.
+
+What was not run: vt5 was routed from route12's database in a build folder
+of its own, not by ``make signoff`` from an empty build. Run clean1, that
+clean build at 72580a6, was started beside so19 (19:36) and was still in the
+flow's detailed routing when this record was written. Detailed routing in
+eco9's session peaked at 47.7 GB with the swap file in use, so the memory
+target stays open.

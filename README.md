@@ -11,60 +11,67 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run vt4 (the final report's routing view, scaled down): route12's database after the post-route ECO of run eco8, every net routed again with no violation left](runs/routed.png)
+![routed layout, run vt5 (the final report's routing view, scaled down): route12's database after the post-route ECO of run eco9, every net routed again with no violation left](runs/routed.png)
 
-The design is **not signed off**. The table below gives each target with the
-figure measured, the commit and the run that gave it. The latest database is
-run vt4: route12's routed database (a1fbc00) taken through the post-route
-ECO at fcbe05b (run eco8, which splits the load of every net of more than
-90 loads spread over more than 25 um before routing every net again) and
-then through the threshold-voltage swap stage at cc003c0, which gives four
-cells their SLVT twins, two of them in the macro clock chains, and changes
-no wire. It was signed off as a whole in run so18 at cc003c0
-(runs/eco8.rst). Runs vt3 (so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst),
-eco6 (so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before it.
+The design is **signed off** on run vt5: sign-off run so19 at 72580a6 ends
+in **SIGNOFF PASS**, and our own scripts pass on the same database. The
+table below gives each target with the figure measured, the commit and the
+run that gave it. Run vt5 is route12's routed database (a1fbc00) taken
+through the post-route ECO at 132305d (run eco9, which splits the load of
+every net of more than 80 loads spread over more than 25 um before routing
+every net again) and then through the threshold-voltage swap stage, which
+gives three cells their SLVT twins, two of them in the macro clock chains,
+and changes no wire (runs/eco9.rst). Runs vt4 (so18, runs/eco8.rst), vt3
+(so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst)
+and eco5 (so13, runs/eco5.rst) came before it.
+
+Release 1.0 is not declared yet. The database signed off was routed from
+route12's database in a build folder of its own, not by one `make signoff`
+from an empty build, and that clean run (about 6 h 20 min here) has not
+finished (weaknesses below). The routing memory target is open.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | cc003c0, run so18 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt4's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt4, run so18 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | cc003c0, run so18 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt4, run so18 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt4, run so18 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt4, run so18 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt4, run so18 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | cc003c0, in vt4's checkout (and 892785c, 7ac6478) | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt4, run so18 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +19.3 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`), no setup swap needed; vt3 +17.9 ps (so17), eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt4, run so18 | closed |
-| hold, func and mbist | 0 | +5.9 ps at FF (lane 0's `u_fetch/value_w[9]` to the BIST collar's `row_ce` scan input), +9.8 ps at TT, +12.6 ps at SS (vt3 +6.1, +7.7, +10.5 ps; eco5 +7.2 ps, route12 -0.4 ps) | vt4, run so18 | closed |
-| hold, shift | 0 | +5.9 ps at FF, +9.8 ps at TT, +12.6 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt4, run so18 | closed |
-| shift at 200 MHz, setup | WNS 0 | +512.2 ps at SS | vt4, run so18 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner: +22.2 ps at SS, +33.2 ps at TT, +41.0 ps at FF (`u_demux/spare_data_q[100]`) | vt4, run so18 | closed |
-| clock slew | 60 ps | 47.6 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (eco5 76.0 ps, route12 71.8 ps) | vt4, run so18 | closed |
-| data slew | Liberty's 0.32 ns | none at SS and TT; 3 pins over at FF (worst 0.3234 ns), all on lane 0's coded packer net behind `wire37963` (89 loads over 28.7 x 31.1 um, one under the ECO's 90-load split rule); vt3 23 at FF on two nets that the rule now splits (the wire set the edge: 12.5 ps at the SLVT driver, 331 ps at the far pin), eco6 33, eco5 110 at FF; route12 824 at SS | vt4, run so18 | open (pending) at FF: the split rule needs a lower load count (runs/eco8.rst); split1, which routed only the changed nets, failed in detailed routing (runs/vt3.rst) |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.8 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`): the swap stage gives one buffer of lane 0's and of lane 2's macro clock chain its SLVT twin (vt3 71.5 to 79.5 ps); vt2 and eco6 61.7 to 78.7 ps, 3 outside; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt4, run so18, cc003c0 | closed, 0.2 ps inside at lane 1's bank 2; negative test fails as it must |
-| 50 ps setup margin at macros | 50 ps | 494.4 ps in, 683.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt4, run so18, cc003c0 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.23% of 132,705 cells (30,821 SLVT) | vt4, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.15% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt4, `make check-utilization` | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt4, views of run so18 (run views18), `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt4, views of run so18 (run views18), `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 72580a6, run so19 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt5's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt5, run so19 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 72580a6, run so19 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt5, run so19 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt5, run so19 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt5, run so19 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt5, run so19 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 72580a6, in vt5's checkout (and cc003c0, 892785c) | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt5, run so19 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +18.7 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`), no setup swap needed; vt4 +19.3 ps (so18), vt3 +17.9 ps (so17), eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt5, run so19 | closed |
+| hold, func and mbist | 0 | +7.1 ps at FF (lane 2's `u_fetch/value_wb[2]` to the `value_nw[2]` scan input), +10.8 ps at TT, +13.9 ps at SS (vt4 +5.9, +9.8, +12.6 ps; eco5 +7.2 ps, route12 -0.4 ps) | vt5, run so19 | closed |
+| hold, shift | 0 | +7.1 ps at FF, +10.8 ps at TT, +13.9 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt5, run so19 | closed |
+| shift at 200 MHz, setup | WNS 0 | +513.6 ps at SS | vt5, run so19 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: +22.6 ps at SS, +33.5 ps at TT, +41.4 ps at FF (`u_demux/spare_data_q[100]`) | vt5, run so19 | closed |
+| clock slew | 60 ps | 44.4 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (vt4 47.6 ps, eco5 76.0 ps, route12 71.8 ps) | vt5, run so19 | closed |
+| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.3146 ns at SS (lane 2's reset copy `_091__far`), 0.2901 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (17 nets), and the swap stage gave the one driver left with 5 pins over its SLVT twin. vt4 3 pins at FF on a net of 89 loads under eco8's 90-load rule (the wire set the edge: 12.5 ps at the SLVT driver, 331 ps at the far pin on vt3), vt3 23, eco6 33, eco5 110 at FF; route12 824 at SS | vt5, run so19 (runs/eco9.rst) | closed; split1, which routed only the changed nets, failed in detailed routing (runs/vt3.rst) |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.0 to 78.9 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`): the swap stage gives one buffer of lane 0's and of lane 2's macro clock chain its SLVT twin (vt4 71.8 to 79.8 ps, vt3 71.5 to 79.5 ps); vt2 and eco6 61.7 to 78.7 ps, 3 outside; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt5, run so19, 72580a6 | closed, 1.0 ps inside at lane 0's bank 1 and 1.1 ps at lane 2's bank 2; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 497.6 ps in, 680.5 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt5, run so19, 72580a6 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.22% of 132,711 cells | vt5, `make check-vt-share` | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.15% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt5, `make check-utilization` | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt5, views of run so19 (run views19), `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt5, views of run so19 (run views19), `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
 | CI time | 20 minutes | 1,041 s from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | f8919f8, ci6, `.ci/run` (`make ci`) | closed |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt4's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt4, `make check-scan-flush` | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt5's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt5, `make check-scan-flush` | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt4 | 0846d7b, ci3; vt4, run so18 | closed |
-| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt4, run so18 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt4, run so18 | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (49,497 after iteration 0); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt4 (vt1's GDS, written after an extraction, missed ten M2 wires: so15); eco8's routing ends with none after iteration 9 | vt4, run so18, runs/eco8.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7, 45.6 and 45.1 GB in the ECO's session, which also holds both corners' timing | route12, drt4, eco5, eco6, eco7 | open: no thread count brings it under 40 GB (runs/vt3.rst) |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt5 | 0846d7b, ci3; vt5, run so19 | closed |
+| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt5, run so19 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt5, run so19 | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (eco9); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt5 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt5, run so19, runs/eco9.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7 GB in eco9's session, which also holds both corners' timing (eco8 45.0, eco5 to eco7 45.1 to 47.7) | route12, drt4, eco5 to eco9 | open: no thread count brings it under 40 GB (runs/vt3.rst) |
 
-The last whole sign-off run is so18 on vt4 at cc003c0: **SIGNOFF OPEN**, 27
-checks passing (slack's 54 timing items, routing, DRC, LVS, clocks, IR and
-gatesim among them) and electrical open on one pending item, the data slew
-at FF (3 pins on one net), which stands in `signoff/pending`. Our own
-scripts pass on vt4. Run so17 on vt3 read the same verdict with 23 slew
-pins (runs/vt3.rst); so16 on vt2 failed slack only on a stale pending row;
-so15 on vt1 was stopped after LVS found ten M2 wires missing from a GDS that
-the swap stage had written after its extraction (runs/eco7.rst).
+The last whole sign-off run is so19 on vt5 at 72580a6: **SIGNOFF PASS**,
+28 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
+LVS, clocks, IR and gatesim among them), with frozen, antenna, rebuilt,
+levels, faults and record not applicable, and nothing pending. Our own
+scripts pass on vt5. Run so18 on vt4 had ended in SIGNOFF OPEN on 3 slew
+pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on vt2
+failed slack only on a stale pending row; so15 on vt1 was stopped after LVS
+found ten M2 wires missing from a GDS that the swap stage had written after
+its extraction (runs/eco7.rst).
 
 Since route10, at the causes that its reports showed:
 
@@ -105,13 +112,14 @@ Since route10, at the causes that its reports showed:
   +17.9 ps (runs/eco7.rst). From 7e9bbdf it first sets the macro clock
   lead: a lane's macro clock chain (the buffers between its clock gate and
   its macros, which clock nothing else) with a pin outside 70 to 80 ps takes
-  the SLVT swaps that bring it nearest 75 ps (vt3 and vt4: one buffer in
+  the SLVT swaps that bring it nearest 75 ps (vt3 to vt5: one buffer in
   each of two chains, runs/vt3.rst).
 - From fcbe05b the ECO splits the load of every net of more than 90 loads
   spread over more than 25 um before it routes again: such nets' far pins
   were set by their wires (vt3: 12.5 ps at the driver, 331 ps at the far
-  pin at FF). Run eco8 split 11 nets and vt4 leaves 3 slew pins of 23
-  (runs/eco8.rst).
+  pin at FF). Run eco8 split 11 nets and vt4 left 3 slew pins of 23
+  (runs/eco8.rst). From 132305d the bound is 80 loads: run eco9 split 17
+  nets, and vt5 leaves no pin over the limit (runs/eco9.rst).
 - The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
   2.69% -> 2.24% (runs/eco5.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
@@ -120,7 +128,8 @@ Since route10, at the causes that its reports showed:
 
 Detailed routing peaks at about 43 GB in its first iteration whatever the
 thread count (44.7 GB on twelve threads in route10, 42.9 GB on ten in
-route11, 43.9 GB on eight in route12, 45.4 GB on four in drt4): the router
+route11, 43.9 GB on eight in route12, 45.4 GB on four in drt4, 47.7 GB in
+eco9's session): the router
 holds a whole batch of workers at once (runs/route12.rst, runs/vt3.rst). That is above the 40 GB that a fresh
 machine of this size leaves without swap; 40 GB of swap was added by hand
 here, and the flow does not set it up.
@@ -146,8 +155,8 @@ is the die-area goal (69,000 to 69,250 um2), and the flow builds it from
 run route11 on.
 
 The design is flat, so flat timing across a hierarchy does not apply. Open
-items with their figures stand in `signoff/pending`; runs/index.rst lists
-every run.
+sign-off items would stand in `signoff/pending` with their figures; none is
+open on vt5, so the file is gone. runs/index.rst lists every run.
 
 ## Known weaknesses of the checks
 
@@ -159,7 +168,8 @@ every run.
   of the core of the 372.06 x 186.03 um outline, close to its floor.
 
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
-  vt3 and vt4 the check passes (71.5 to 79.5 and 71.8 to 79.8 ps) and the
+  vt3 to vt5 the check passes (71.5 to 79.5, 71.8 to 79.8 and 71.0 to
+  78.9 ps) and the
   narrowed window fails, as it must; on route10 to vt2, where pins already lay outside 70 to 80 ps,
   the negative test showed nothing beyond the check itself.
 - Until 83539fc, the macro clock lead and macro margin
@@ -180,8 +190,8 @@ every run.
   estimates and came out worse than eco6 (-26.4 against -6.3 ps), so the
   estimates were taken out again (runs/eco7.rst). The threshold-voltage
   swap stage after it changes no wire, so its view is the routed one, but it
-  can only speed cells up, and the slew left at FF is set by two nets'
-  wires. Routing only the nets that a split changes, over the kept wires,
+  can only speed cells up, so a pin whose slew the wire sets needs the
+  ECO's split before routing (vt3, vt4). Routing only the nets that a split changes, over the kept wires,
   failed in the detailed router in every form tried (eco2, route12's first
   ECO, split1: millions of markers on wires it had read back). Its swaps of
   hold buffers on setup paths leave hold at the figure shown, with less
@@ -189,16 +199,18 @@ every run.
   parasitics by swaps in the macro clock chains, which move each chain by
   about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
   could not be brought inside by swaps alone.
-- `make signoff` from a clean checkout has not been run since route12: the
-  database signed off is route12's (a1fbc00) taken through the ECO and the
-  swap stage (eco8 and vt4, routed in their own build folder from
-  route12's database, not from a clean flow). The grid
-  script changed since route12 (row buffers' straps), and the ECO builds
-  that grid again on the routed database before routing, so a clean build
-  would place and route with it from the floorplan on and need not match
-  vt4 exactly. On this machine the flow from an empty build takes about
-  3 h 15 min and the ECO about 1 h 45 min, so `make signoff` from a clean
-  checkout needs about 6 h 20 min with sign-off's 65 minutes.
+- `make signoff` from a clean checkout has not been run to its end since
+  route12: the database signed off is route12's (a1fbc00) taken through the
+  ECO and the swap stage (eco9 and vt5, routed in their own build folder
+  from route12's database, not from a clean flow). The grid script changed
+  since route12 (row buffers' straps), and the ECO builds that grid again on
+  the routed database before routing, so a clean build places and routes
+  with it from the floorplan on and need not match vt5 exactly. On this
+  machine the flow from an empty build takes about 3 h 20 min and the ECO
+  about 1 h 45 min, so `make signoff` from a clean checkout needs about
+  6 h 30 min with sign-off's hour. Run clean1, `make signoff` at 72580a6
+  from an empty build folder, was started at 19:41 beside so19 and had not
+  ended when these figures were written.
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
@@ -275,7 +287,7 @@ every run.
 | constraints/ | one SDC per mode (func, shift, mbist) and the flow's SDC |
 | flow/ | ORFS configuration and hook scripts (floorplan, grid, scan, clock tree, views) |
 | checks/ | our own scripts for what sign-off does not measure, each with a negative test |
-| signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
+| signoff/ | sign-off configuration and the locked limits (open items would stand in `pending`) |
 | doc/ | specification, interface, design review, test structure, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
