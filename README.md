@@ -61,12 +61,12 @@ finished (weaknesses below). The routing memory target is open.
 | power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt5, run so19 | measured; the same workload drives the IR check |
 | static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt5, run so19 | closed |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (eco9); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt5 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt5, run so19, runs/eco9.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7 GB in eco9's session, which also holds both corners' timing (eco8 45.0, eco5 to eco7 45.1 to 47.7) | route12, drt4, eco5 to eco9 | open: no thread count brings it under 40 GB (runs/vt3.rst) |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7 GB in eco9's session, which also holds both corners' timing (eco8 45.0, eco5 to eco7 45.1 to 47.7) | route12, drt4, eco5 to eco9 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
 The last whole sign-off run is so19 on vt5 at 72580a6: **SIGNOFF PASS**,
 28 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
 LVS, clocks, IR and gatesim among them), with frozen, antenna, rebuilt,
-levels, faults and record not applicable, and nothing pending. Our own
+levels, faults and record not applicable, and no sign-off item pending. Our own
 scripts pass on vt5. Run so18 on vt4 had ended in SIGNOFF OPEN on 3 slew
 pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on vt2
 failed slack only on a stale pending row; so15 on vt1 was stopped after LVS
@@ -155,8 +155,10 @@ is the die-area goal (69,000 to 69,250 um2), and the flow builds it from
 run route11 on.
 
 The design is flat, so flat timing across a hierarchy does not apply. Open
-sign-off items would stand in `signoff/pending` with their figures; none is
-open on vt5, so the file is gone. runs/index.rst lists every run.
+items stand in `signoff/pending` with their figures. No sign-off item is
+open on vt5, and the file holds one row of our own, the routing memory
+(`flow:route_memory`), which sign-off does not judge. runs/index.rst lists
+every run.
 
 ## Known weaknesses of the checks
 
@@ -287,7 +289,7 @@ open on vt5, so the file is gone. runs/index.rst lists every run.
 | constraints/ | one SDC per mode (func, shift, mbist) and the flow's SDC |
 | flow/ | ORFS configuration and hook scripts (floorplan, grid, scan, clock tree, views) |
 | checks/ | our own scripts for what sign-off does not measure, each with a negative test |
-| signoff/ | sign-off configuration and the locked limits (open items would stand in `pending`) |
+| signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
 | doc/ | specification, interface, design review, test structure, integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
 
