@@ -9,7 +9,7 @@ than 80 loads spread over more than 25 um. Nothing else changed.
 
 Run eco9 is the ECO at 132305d on route12's database (eight threads,
 5,389 s; detailed routing 1 h 14 min, ending with no violation after
-iteration 9, peak 47.7 GB with the swap file in use). The rule took 17 nets,
+iteration 8, peak 47.7 GB with the swap file in use). The rule took 17 nets,
 eco8's 11 and six more of 81 to 89 loads, the coded packer net among them::
 
     eco: g_lane\[0\].u_lane/u_coded_pack/net37962 (BUFx16f_ASAP7_75t_R, 89 loads over 28.7 x 30.5 um): 45 loads to g_lane\[0\].u_lane/u_coded_pack/wire37963_far

@@ -740,7 +740,7 @@ taps and repair buffers, without fill and decap, plus macros.
      - eco8.rst
    * - eco9
      - 132305d (route12's database; wide nets split from 81 loads)
-     - ECO routed, no violation after iteration 9; 17 nets split
+     - ECO routed, no violation after iteration 8; 17 nets split
      - +18.7 (ECO's extraction)
      - 0
      - +7.1

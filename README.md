@@ -60,7 +60,7 @@ finished (weaknesses below). The routing memory target is open.
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt5 | 0846d7b, ci3; vt5, run so19 | closed |
 | power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt5, run so19 | measured; the same workload drives the IR check |
 | static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt5, run so19 | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 9 (eco9); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt5 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt5, run so19, runs/eco9.rst | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 8 (eco9; eco8 after iteration 9); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt5 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt5, run so19, runs/eco9.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7 GB in eco9's session, which also holds both corners' timing (eco8 45.0, eco5 to eco7 45.1 to 47.7) | route12, drt4, eco5 to eco9 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
 The last whole sign-off run is so19 on vt5 at 72580a6: **SIGNOFF PASS**,
