@@ -12,24 +12,28 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest database is run vt4. It is route12's
-routed database taken through the post-route ECO, which splits the load of
-its widest high-fanout nets and routes every net again (run eco8), and then
-through the threshold-voltage swap stage, which gives four cells the SLVT
-twins of their masters and changes no wire. Two of them are buffers of the
-macro clock chains, which set the macro clock lead. Its whole sign-off run,
-so18, ends in SIGNOFF OPEN with 27 checks passing, slack, routing, DRC and
-LVS among them, and one pending item, the data slew at FF (section Open
-items). The views are those of run views18, written from vt4. Runs eco6 to
-vt4 share their placement (sign-off's placement survey of vt4 gives every
-cell the place of vt3's, apart from fill and the 11 new drivers), clock tree
-buffers, scan chains, macros and grid. Every figure below names the run that
-made it.
+The block is signed off on run vt5. Vt5 is route12's routed database taken
+through the post-route ECO, which splits the load of every net of more than
+80 loads spread over more than 25 um and routes every net again (run eco9,
+17 nets), and then through the threshold-voltage swap stage, which gives
+three cells the SLVT twins of their masters and changes no wire. Two of them
+are buffers of the macro clock chains, which set the macro clock lead, and
+the third drives a net in lane 0's neighbor fetch that was over the slew
+limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with 28 checks
+passing, slack, electrical, routing, DRC and LVS among them. Six checks do
+not apply to this block (frozen, antenna, rebuilt, levels, faults and
+record). Our own scripts pass on vt5 too, and each of their negative tests
+fails as it must. The views are those of run views19, written from vt5. Runs
+eco6 to vt5 share their placement (sign-off's placement survey of vt5 gives
+every cell the place of vt4's, apart from fill and the 6 drivers that eco9's
+lower split bound adds), clock tree buffers, scan chains, macros and grid.
+Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.15% by 132,705 placed cells (18,654.4 um2)
-and 17,556 um2 of macros (vt4, ``make check-utilization``). Each lane's row buffer sits at the lane's east
-end, over the lane's last bank, on the first row above the macro band.
+368.82 x 182.52 um is filled to 54.15% by 132,711 placed cells (18,656.5 um2)
+and 17,556 um2 of macros (vt5, ``make check-utilization``). Each lane's row
+buffer sits at the lane's east end, over the lane's last bank, on the first
+row above the macro band.
 
 
 Hand-off views
@@ -78,7 +82,7 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views18 and vt4's
+written from, which sign-off does not do. Both ran on run views19 and vt5's
 database:
 
 .. list-table::
@@ -93,17 +97,17 @@ database:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views18: passes on 926 signal pins and 205 supply pin shapes, as on
-       views17 (vt3) and views14 (eco6). Fails on a copy with two input stream pins swapped
-       (``-negative``)
+     - views19: passes on 926 signal pins and 205 supply pin shapes, as on
+       views18 (vt4) and views14 (eco6). Fails on a copy with two input
+       stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views18: passes at SS, TT and FF, every port within 0.05 ps, as
-       views17 on vt3 and views14e on eco6 did (section Liberty model check). Both negative
-       targets fail as they must
+     - views19: passes at SS, TT and FF, every port within 0.05 ps, as
+       views18 on vt4 and views14e on eco6 did (section Liberty model
+       check). Both negative targets fail as they must
 
 Liberty model check
 -------------------
@@ -145,7 +149,7 @@ lumped load, which OpenSTA takes as the cell's delay at that load less its
 delay at none. Flat timing puts the same driver on the pin's routed net, and
 the wire from the pin to the first cells belongs to the block, so it stays in
 the arcs. On ``clk`` at SS the flat driver and wire take 36.5 ps (late) and
-34.9 ps (early), against 29.9 ps lumped.
+34.9 ps (early), against 29.9 ps lumped (run views14e on eco6).
 
 The check puts the pair in a wrapper with the block's own ports, linked
 through the views' LEF, reads the views' port SDC for the same corner, and
@@ -219,10 +223,10 @@ less flat slack:
 
 On vt2, run views16 written by the same scripts gave the same worst
 differences as views14e in every row, except the streams' setup at FF, which
-read +0.04 ps in place of -0.04 ps. On vt4, run views18 stays within 0.05 ps
-in every row as well:
+read +0.04 ps in place of -0.04 ps. On vt5, run views19 stays within 0.05 ps
+in every row as well, as views18 did on vt4:
 
-.. list-table:: ``func`` models against flat timing on vt4's database, run views18 (ps)
+.. list-table:: ``func`` models against flat timing on vt5's database, run views19 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -231,29 +235,29 @@ in every row as well:
      - TT
      - FF
    * - streams, setup
-     - +0.04
-     - +0.05
-     - -0.01
-   * - streams, hold
-     - +0.04
-     - +0.01
-     - +0.03
-   * - pass-through, setup
-     - +0.04
-     - -0.05
-     - -0.01
-   * - pass-through, hold
-     - +0.04
-     - +0.01
-     - +0.03
-   * - register port, setup
-     - -0.02
-     - +0.01
-     - -0.02
-   * - register port, hold
      - +0.02
-     - -0.04
      - +0.04
+     - -0.04
+   * - streams, hold
+     - +0.05
+     - +0.01
+     - +0.02
+   * - pass-through, setup
+     - +0.02
+     - +0.04
+     - -0.04
+   * - pass-through, hold
+     - +0.05
+     - +0.01
+     - +0.02
+   * - register port, setup
+     - +0.05
+     - -0.02
+     - +0.03
+   * - register port, hold
+     - +0.05
+     - +0.04
+     - +0.02
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -282,7 +286,7 @@ Two negative targets must fail. ``check-liberty-model-negative`` takes the
 ``s_axis_tdata`` arcs out of both SS models and fails on the ports timed on
 one side only. ``check-liberty-model-early-negative`` reads the late SS model
 as the early one too, as ``write_timing_model`` alone gives it, and fails the
-streams' hold (``m_axis_tvalid`` +268.9 ps at SS).
+streams' hold (``m_axis_tvalid`` +270.9 ps at SS in run views19).
 
 The check compares the models with the same flat timing that filled them, so
 its near-zero differences show that the tables, the pair, the port SDC and
@@ -328,7 +332,7 @@ never over a collar channel.
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
 route12's database. Neither the post-route ECO nor the swap stage moves a pin,
 and every pin in the table stands at the same place in sign-off's layouts of
-eco6, vt2, vt3 and vt4 (runs so14, so16, so17 and so18).
+eco6 and vt2 to vt5 (runs so14 and so16 to so19).
 
 .. include:: pin_map.inc
 
@@ -379,7 +383,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views18 on vt4 (ps)
+.. list-table:: Clock arrival at the reference register, run views19 on vt5 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -390,14 +394,14 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 396.5, 423.2
-     - 307.5, 326.3
-     - 258.1, 273.2
+     - 395.3, 423.0
+     - 306.8, 325.6
+     - 257.6, 272.5
    * - ``clk``
      - ``shift``
-     - 397.2, 421.0
-     - 318.6, 331.9
-     - 271.9, 288.3
+     - 396.6, 420.3
+     - 315.3, 334.0
+     - 271.5, 287.7
    * - ``reg_clk``
      - all
      - 397.2, 414.0
