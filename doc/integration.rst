@@ -17,9 +17,9 @@ through the post-route ECO, which splits the load of every net of more than
 80 loads spread over more than 25 um and routes every net again (run eco9,
 17 nets), and then through the threshold-voltage swap stage, which gives
 three cells the SLVT twins of their masters and changes no wire. Two of them
-are buffers of the macro clock chains, which set the macro clock lead, and
-the third drives a net in lane 0's neighbor fetch that was over the slew
-limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with 28 checks
+are buffers of the macro clock chains, which set the macro clock lead. The
+third is an inverter in lane 0's bank 1 collar whose net into the neighbor
+fetch was over the slew limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with 28 checks
 passing, slack, electrical, routing, DRC and LVS among them. Six checks do
 not apply to this block (frozen, antenna, rebuilt, levels, faults and
 record). Our own scripts pass on vt5 too, and each of their negative tests
@@ -647,8 +647,9 @@ read over the register port.
 Open items
 ==========
 
-The block is not signed off. Run so18 ends in SIGNOFF OPEN on vt4, and these
-items are open, each in ``signoff/pending`` or in the README's table:
+Run so19 ends in SIGNOFF PASS on vt5, and no sign-off item is pending. One
+target of our own stays open, in ``signoff/pending`` as a row that sign-off
+does not judge and in the README's table:
 
 .. list-table::
    :header-rows: 1
@@ -657,37 +658,48 @@ items are open, each in ``signoff/pending`` or in the README's table:
    * - Item
      - Limit
      - Figure and run
-   * - data slew at FF
-     - 0.32 ns (Liberty)
-     - 3 pins over at FF in every mode, worst 0.3234 ns, and none at SS and
-       TT (so18). All three lie on lane 0's coded packer net behind
-       ``wire37963`` (89 loads over 28.7 x 31.1 um). On vt3, so17 found 23
-       pins on two nets of 94 loads, which the ECO now splits
    * - detailed routing memory
      - about 40 GB
      - 43.9 GB in route12's detailed routing on eight threads, 45.4 GB in
-       the first iteration on four (run drt4), and 45.6 GB in eco6's ECO
-       session, which also holds both corners' timing. That is above what a
-       48 GB machine without swap leaves, whatever the thread count
+       the first iteration on four (run drt4), and 47.7 GB in eco9's ECO
+       session on eight, which also holds both corners' timing (eco6
+       45.6 GB). That is above what a 48 GB machine without swap leaves,
+       whatever the thread count
 
-Setup at SS is met. So18 reads +19.3 ps in ``func`` and ``mbist``
+Vt5 was routed from route12's database in a build folder of its own, not by
+``make signoff`` from an empty build. That clean run had not finished when
+these figures were taken. It need not match vt5 exactly, because the grid
+script changed after route12 (the row buffers' straps) and a clean build
+places and routes with the new grid from the floorplan on.
+
+Setup at SS is met. So19 reads +18.7 ps in ``func`` and ``mbist``
 (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), against
-+17.9 ps on vt3 (so17) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
-+5.9 ps at FF.
++19.3 ps on vt4 (so18) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
++7.1 ps at FF (``g_lane[2].u_lane/u_fetch/value_wb[2]`` to the
+``value_nw[2]`` scan input), +10.8 ps at TT and +13.9 ps at SS in every
+mode.
 
-A slew net's far pins are set by its wire: on vt3 at FF ``wire37961``'s
-output edge was 12.5 ps and its far pin's 331 ps, so a faster driver cannot
-help, and the load must be split before routing. A stage that split such
-nets and routed only the changed nets over the kept wires (run split1)
-failed in detailed routing, which counted millions of markers on kept wires
-(runs/vt3.rst). The ECO now gives every net of more than 90 loads spread over
-more than 25 um a second driver for its far half before it routes every net
-again (run eco8, 11 nets). The net left, 89 loads, is one under that count
-(runs/eco8.rst). On vt4 the swap stage swapped four cells: the two macro
-clock chain buffers and the drivers of two nets still over the limit.
+The data slew, the last item pending on vt4, is closed. So18 found 3 pins
+over at FF, worst 0.3234 ns, all on lane 0's coded packer net behind
+``wire37963``, whose 89 loads over 28.7 x 31.1 um lay one under the ECO's
+split rule of more than 90. A slew net's far pins are set by its wire (on vt3
+at FF ``wire37961``'s output edge was 12.5 ps and its far pin's 331 ps), so
+a faster driver cannot help, and the load must be split before routing. A
+stage that split such nets and routed only the changed nets over the kept
+wires (run split1) failed in detailed routing, which counted millions of
+markers on kept wires (runs/vt3.rst). The ECO now gives every net of more
+than 80 loads spread over more than 25 um a second driver for its far half
+before it routes every net again (run eco9, 17 nets, the coded packer net
+among them). Eco9's own extraction left 5 pins over the limit, all on one
+net from an inverter in lane 0's bank 1 collar into the neighbor fetch, and
+the swap stage gave that inverter its SLVT twin (runs/eco9.rst). So19 reads no
+pin over the limit at any corner, worst 0.3146 ns at SS on lane 2's reset
+copy (``g_lane[2].u_lane/_091__far/A``) and 0.2901 ns at FF.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
-so14. Vt3 closed the macro clock lead and eco8 most of the data slew. The
-views of run views18 are built from vt4, which is not signed off, so they
-serve to set up the chip's scripts, not to sign the chip off.
+so14. Vt3 closed the macro clock lead, eco8 most of the data slew, and eco9
+with vt5 the rest. The views of run views19 are built from vt5, the database
+that so19 signs off. Their timing through the macros rests on the abstract
+SRAM views and is an estimate until the compiled macros arrive (section
+Compiled SRAMs).
