@@ -556,12 +556,11 @@ the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
 against its share. Run so19 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
-(11.6 mV) on ``VSS``, within the limit, as on vt4 (so18) and eco6 (so14). Both are worst at
-lane 2's row buffer, at the die's east edge, 48 um from the nearest VDD bump
-site. The
-row buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over
-the banks, to lower that point (run eco5). The figures rest on the macro power
-estimate.
+(11.6 mV) on ``VSS``, within the limit, as on vt4 (so18) and eco6 (so14).
+Both are worst at lane 2's row buffer, at the die's east edge, 48 um from the
+nearest VDD bump site. The row buffers' own grids take M5 straps at a 0.9 um
+pitch, against 2.7 um over the banks, to lower that point (run eco5). The
+figures rest on the macro power estimate.
 
 
 Macro places
