@@ -5,14 +5,14 @@ Gazelle-FPC test structure
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. The latest database is run vt4,
-route12's routed database taken through the post-route ECO (run eco8) and
-then through the threshold-voltage swap stage, which gives four cells their
-SLVT twins and leaves every register, cell place and wire as it was. The
-ECO keeps route12's scan stitching, so the scan chains, lockup latches, clock
-gates and macros of vt4 are those of eco6. Each figure
-below names the run that made it, mostly vt4's sign-off run so18 and our own
-checks beside it.
+Scan shifts at 200 MHz on both clocks. The block is signed off on run vt5,
+route12's routed database taken through the post-route ECO (run eco9) and
+then through the threshold-voltage swap stage, which gives three cells their
+SLVT twins and leaves every register, cell place and wire as it was. The ECO
+keeps route12's scan stitching, so the scan chains, lockup latches, clock
+gates and macros of vt5 are those of eco6. Each figure below names the run
+that made it, mostly vt5's sign-off run so19, which ends in SIGNOFF PASS, and
+our own checks beside it.
 
 
 Test ports
@@ -244,8 +244,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of vt4 in sign-off's netlist
-simulation (run so18), where every lane reads ``1418_0003``.
+and the same run passes on the routed netlist of vt5 in sign-off's netlist
+simulation (run so19), where every lane reads ``1418_0003``.
 
 What a fail reports
 -------------------
@@ -290,7 +290,7 @@ Scan
 Sixteen chains cover every flop, the pass-through stage and the
 synchronizers included. Every flop is ``SDFHx1_ASAP7_75t_L``, swapped in after
 the floorplan, and the chains are stitched by location after global
-placement. Runs eco6 to vt4 keep route12's stitching: 16,978 scan flops on
+placement. Runs eco6 to vt5 keep route12's stitching: 16,978 scan flops on
 16 chains of 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and
 four lockup latches.
 
@@ -306,10 +306,11 @@ Chains
 ------
 
 The table is generated from run route12's database and stitching report,
-whose chains eco6 to vt4 keep. Every first and last flop stands at the
+whose chains eco6 to vt5 keep. Every first and last flop stands at the
 place that sign-off's placement survey of vt2 gives (run so16), and the
-surveys of vt3 and vt4 (so17, so18) give every cell the same place, apart
-from fill and vt4's 11 new drivers. The scan ports are
+surveys of vt3 to vt5 (so17 to so19) give every cell the same place, apart
+from fill and the drivers that the ECO's split adds (11 on vt4 and 6 more on
+vt5). The scan ports are
 on the west edge, so the first and last flops of a chain lie wherever
 stitching by location began and ended it.
 
@@ -324,7 +325,7 @@ clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
 margin. It takes no shift position. There are four, at the places of
-sign-off's placement surveys of vt2 to vt4 (runs so16 to so18):
+sign-off's placement surveys of vt2 to vt5 (runs so16 to so19):
 
 .. list-table::
    :header-rows: 1
@@ -366,16 +367,16 @@ ECO therefore repairs hold on the crossings with ``scan_en`` and ``test_mode``
 at 1 and the two clocks related as in shift, and scan inputs that still miss
 take delay cells.
 
-On vt4, as on eco6, the chain has 20 pads, and so18 reads a mean register
-arrival at SS of 410.5 ps on ``clk`` and 408.0 ps on ``reg_clk``. The ECO
+On vt5, as on eco6, the chain has 20 pads, and so19 reads a mean register
+arrival at SS of 409.8 ps on ``clk`` and 408.1 ps on ``reg_clk``. The ECO
 repairs the crossings with 50 ps of hold uncertainty between the two clocks,
 against 8 ps elsewhere, because on eco5 the routed ``reg_clk`` pin at the
 register bridge came about 40 ps later than the ECO had seen it before
-routing. On eco6 the crossings' worst hold is +60.8 ps on the ECO's own
-extraction after routing. The swap stage leaves every register and the
-clock trees' wires as they were, and sign-off's shift hold passes on vt4 with
-+12.6 ps at SS, +9.8 ps at TT and +5.9 ps at FF (so18), against +10.8, +7.9
-and +6.1 ps on eco6 (so14).
+routing. On eco9 the crossings' worst hold is +60.7 ps on the ECO's own
+extraction after routing (eco6 +60.8 ps). The swap stage leaves every
+register and the clock trees' wires as they were, and sign-off's shift hold
+passes on vt5 with +13.9 ps at SS, +10.8 ps at TT and +7.1 ps at FF (so19),
+against +12.6, +9.8 and +5.9 ps on vt4 (so18).
 
 Clock gates in test
 -------------------
@@ -385,8 +386,8 @@ most of a lane's flops are behind it. Its test enable is ``scan_en``, so in
 shift every gate passes every edge. In capture (``scan_en`` at 0) a gate
 passes the edge only if its functional enable is high. That enable is made by
 flops on the free clock, which are on the chains, so a pattern controls it.
-The places are those of sign-off's placement surveys of vt2 to vt4 (runs so16
-to so18).
+The places are those of sign-off's placement surveys of vt2 to vt5 (runs so16
+to so19).
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +434,7 @@ bit shifted into that register.
 
 Only shift is a signed-off mode. Capture uses the functional paths, which are
 timed at 1.0 GHz in function, so a 200 MHz capture has about 4 ns more setup
-margin than function. At 1.0 GHz, so18 meets setup on vt4 with +19.3 ps at
+margin than function. At 1.0 GHz, so19 meets setup on vt5 with +18.7 ps at
 SS.
 Capture hold between ``clk`` and ``reg_clk`` is timed in no mode, because the
 functional modes treat the two clocks as asynchronous and the shift mode holds
@@ -450,8 +451,8 @@ different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
 a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of vt4 all 16 chains pass, with 1,127 or 1,128 bits compared in each
-(our own scripts beside run so18).
+netlist of vt5 all 16 chains pass, with 1,127 or 1,128 bits compared in each
+(our own scripts beside run so19).
 Its negative target swaps two flops between chains 2 and 9 and fails exactly
 those two chains. The flush shows that every chain is connected, has the
 length and polarity of the stitching report, and shifts through its lockup
