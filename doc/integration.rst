@@ -13,16 +13,16 @@ in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
 The block is signed off on run vt5. Vt5 is route12's routed database taken
-through the post-route ECO, which splits the load of every net of more than
-80 loads spread over more than 25 um and routes every net again (run eco9,
-17 nets), and then through the threshold-voltage swap stage, which gives
-three cells the SLVT twins of their masters and changes no wire. Two of them
-are buffers of the macro clock chains, which set the macro clock lead. The
-third is an inverter in lane 0's bank 1 collar whose net into the neighbor
-fetch was over the slew limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with 28 checks
-passing, slack, electrical, routing, DRC and LVS among them. Six checks do
-not apply to this block (frozen, antenna, rebuilt, levels, faults and
-record). Our own scripts pass on vt5 too, and each of their negative tests
+through the post-route ECO, which splits the load of every net of more than 80
+loads spread over more than 25 um and routes every net again (run eco9, 17
+nets), and then through the threshold-voltage swap stage, which gives three
+cells the SLVT twins of their masters and changes no wire. Two of them are
+buffers of the macro clock chains, which set the macro clock lead. The third
+is an inverter in lane 0's bank 1 collar whose net into the neighbor fetch was
+over the slew limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with
+28 checks passing, slack, electrical, routing, DRC and LVS among them. Six
+checks do not apply to this block (frozen, antenna, rebuilt, levels, faults
+and record). Our own scripts pass on vt5 too, and each of their negative tests
 fails as it must. The views are those of run views19, written from vt5. Runs
 eco6 to vt5 share their placement (sign-off's placement survey of vt5 gives
 every cell the place of vt4's, apart from fill and the 6 drivers that eco9's
