@@ -12,24 +12,28 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is not signed off. The latest database is run vt4. It is route12's
-routed database taken through the post-route ECO, which splits the load of
-its widest high-fanout nets and routes every net again (run eco8), and then
-through the threshold-voltage swap stage, which gives four cells the SLVT
-twins of their masters and changes no wire. Two of them are buffers of the
-macro clock chains, which set the macro clock lead. Its whole sign-off run,
-so18, ends in SIGNOFF OPEN with 27 checks passing, slack, routing, DRC and
-LVS among them, and one pending item, the data slew at FF (section Open
-items). The views are those of run views18, written from vt4. Runs eco6 to
-vt4 share their placement (sign-off's placement survey of vt4 gives every
-cell the place of vt3's, apart from fill and the 11 new drivers), clock tree
-buffers, scan chains, macros and grid. Every figure below names the run that
-made it.
+The block is signed off on run vt5. Vt5 is route12's routed database taken
+through the post-route ECO, which splits the load of every net of more than 80
+loads spread over more than 25 um and routes every net again (run eco9, 17
+nets), and then through the threshold-voltage swap stage, which gives three
+cells the SLVT twins of their masters and changes no wire. Two of them are
+buffers of the macro clock chains, which set the macro clock lead. The third
+is an inverter in lane 0's bank 1 collar whose net into the neighbor fetch was
+over the slew limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with
+28 checks passing, slack, electrical, routing, DRC and LVS among them. Six
+checks do not apply to this block (frozen, antenna, rebuilt, levels, faults
+and record). Our own scripts pass on vt5 too, and each of their negative tests
+fails as it must. The views are those of run views19, written from vt5. Runs
+eco6 to vt5 share their placement (sign-off's placement survey of vt5 gives
+every cell the place of vt4's, apart from fill and the 6 drivers that eco9's
+lower split bound adds), clock tree buffers, scan chains, macros and grid.
+Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.15% by 132,705 placed cells (18,654.4 um2)
-and 17,556 um2 of macros (vt4, ``make check-utilization``). Each lane's row buffer sits at the lane's east
-end, over the lane's last bank, on the first row above the macro band.
+368.82 x 182.52 um is filled to 54.15% by 132,711 placed cells (18,656.5 um2)
+and 17,556 um2 of macros (vt5, ``make check-utilization``). Each lane's row
+buffer sits at the lane's east end, over the lane's last bank, on the first
+row above the macro band.
 
 
 Hand-off views
@@ -78,7 +82,7 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views18 and vt4's
+written from, which sign-off does not do. Both ran on run views19 and vt5's
 database:
 
 .. list-table::
@@ -93,17 +97,17 @@ database:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views18: passes on 926 signal pins and 205 supply pin shapes, as on
-       views17 (vt3) and views14 (eco6). Fails on a copy with two input stream pins swapped
-       (``-negative``)
+     - views19: passes on 926 signal pins and 205 supply pin shapes, as on
+       views18 (vt4) and views14 (eco6). Fails on a copy with two input
+       stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views18: passes at SS, TT and FF, every port within 0.05 ps, as
-       views17 on vt3 and views14e on eco6 did (section Liberty model check). Both negative
-       targets fail as they must
+     - views19: passes at SS, TT and FF, every port within 0.05 ps, as
+       views18 on vt4 and views14e on eco6 did (section Liberty model
+       check). Both negative targets fail as they must
 
 Liberty model check
 -------------------
@@ -145,7 +149,7 @@ lumped load, which OpenSTA takes as the cell's delay at that load less its
 delay at none. Flat timing puts the same driver on the pin's routed net, and
 the wire from the pin to the first cells belongs to the block, so it stays in
 the arcs. On ``clk`` at SS the flat driver and wire take 36.5 ps (late) and
-34.9 ps (early), against 29.9 ps lumped.
+34.9 ps (early), against 29.9 ps lumped (run views14e on eco6).
 
 The check puts the pair in a wrapper with the block's own ports, linked
 through the views' LEF, reads the views' port SDC for the same corner, and
@@ -219,10 +223,10 @@ less flat slack:
 
 On vt2, run views16 written by the same scripts gave the same worst
 differences as views14e in every row, except the streams' setup at FF, which
-read +0.04 ps in place of -0.04 ps. On vt4, run views18 stays within 0.05 ps
-in every row as well:
+read +0.04 ps in place of -0.04 ps. On vt5, run views19 stays within 0.05 ps
+in every row as well, as views18 did on vt4:
 
-.. list-table:: ``func`` models against flat timing on vt4's database, run views18 (ps)
+.. list-table:: ``func`` models against flat timing on vt5's database, run views19 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -231,29 +235,29 @@ in every row as well:
      - TT
      - FF
    * - streams, setup
-     - +0.04
-     - +0.05
-     - -0.01
-   * - streams, hold
-     - +0.04
-     - +0.01
-     - +0.03
-   * - pass-through, setup
-     - +0.04
-     - -0.05
-     - -0.01
-   * - pass-through, hold
-     - +0.04
-     - +0.01
-     - +0.03
-   * - register port, setup
-     - -0.02
-     - +0.01
-     - -0.02
-   * - register port, hold
      - +0.02
-     - -0.04
      - +0.04
+     - -0.04
+   * - streams, hold
+     - +0.05
+     - +0.01
+     - +0.02
+   * - pass-through, setup
+     - +0.02
+     - +0.04
+     - -0.04
+   * - pass-through, hold
+     - +0.05
+     - +0.01
+     - +0.02
+   * - register port, setup
+     - +0.05
+     - -0.02
+     - +0.03
+   * - register port, hold
+     - +0.05
+     - +0.04
+     - +0.02
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -282,7 +286,7 @@ Two negative targets must fail. ``check-liberty-model-negative`` takes the
 ``s_axis_tdata`` arcs out of both SS models and fails on the ports timed on
 one side only. ``check-liberty-model-early-negative`` reads the late SS model
 as the early one too, as ``write_timing_model`` alone gives it, and fails the
-streams' hold (``m_axis_tvalid`` +268.9 ps at SS).
+streams' hold (``m_axis_tvalid`` +270.9 ps at SS in run views19).
 
 The check compares the models with the same flat timing that filled them, so
 its near-zero differences show that the tables, the pair, the port SDC and
@@ -328,7 +332,7 @@ never over a collar channel.
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
 route12's database. Neither the post-route ECO nor the swap stage moves a pin,
 and every pin in the table stands at the same place in sign-off's layouts of
-eco6, vt2, vt3 and vt4 (runs so14, so16, so17 and so18).
+eco6 and vt2 to vt5 (runs so14 and so16 to so19).
 
 .. include:: pin_map.inc
 
@@ -379,7 +383,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views18 on vt4 (ps)
+.. list-table:: Clock arrival at the reference register, run views19 on vt5 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -390,14 +394,14 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 396.5, 423.2
-     - 307.5, 326.3
-     - 258.1, 273.2
+     - 395.3, 423.0
+     - 306.8, 325.6
+     - 257.6, 272.5
    * - ``clk``
      - ``shift``
-     - 397.2, 421.0
-     - 318.6, 331.9
-     - 271.9, 288.3
+     - 396.6, 420.3
+     - 315.3, 334.0
+     - 271.5, 287.7
    * - ``reg_clk``
      - all
      - 397.2, 414.0
@@ -426,14 +430,14 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On vt4, as on eco6, the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so18 reads a mean register arrival at SS of
-408.0 ps on ``reg_clk`` and 410.5 ps on ``clk``. No pad count balances every
+register file's ``clk`` registers. On vt5, as on eco6, the chain has 20
+``BUFx4f_ASAP7_75t_L`` pads, and so19 reads a mean register arrival at SS of
+408.1 ps on ``reg_clk`` and 409.8 ps on ``clk``. No pad count balances every
 corner, so the post-route ECO also repairs hold on the paths between the two
 clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
 shift. It counts 50 ps of hold uncertainty between the two clocks there, and
-scan inputs that still miss take delay cells. Shift hold passes on so18 with
-+12.6 ps at SS, +9.8 ps at TT and +5.9 ps at FF. The threshold-voltage swap
+scan inputs that still miss take delay cells. Shift hold passes on so19 with
++13.9 ps at SS, +10.8 ps at TT and +7.1 ps at FF. The threshold-voltage swap
 stage leaves every register and the clock trees' wires as routed, and gives
 SLVT twins only to buffers of the macro clock chains (below).
 
@@ -443,12 +447,14 @@ arrival by 70 to 80 ps at SS. The post-route ECO sets the leaves on the routed
 parasitics, and the swap stage then gives a buffer of a chain its SLVT twin
 where a pin of the chain lies outside the window, about 9.5 ps earlier at SS.
 On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window. On
-vt3 and vt4 the swap stage changed one buffer in lane 0's chain and one in
-lane 2's, and on so18's SS parasitics the 18 macro clock pins lead by 71.8 to
-79.8 ps (``make check-macro-lead``), lane 1's bank 2 0.2 ps inside the window.
+vt3 to vt5 the swap stage changed one buffer in lane 0's chain and one in
+lane 2's. On so19's SS parasitics the 18 macro clock pins of vt5 lead by 71.0
+to 78.9 ps (``make check-macro-lead``), lane 0's bank 1 1.0 ps inside the
+window (vt4 71.8 to 79.8 ps on so18's).
 The port registers must land within 50 ps of the mean register arrival.
-Sign-off reads +22.2 ps at SS and +41.0 ps at FF on so18, which passes, and
-the clock slew is 47.6 ps at TT against the 60 ps goal.
+Sign-off reads +22.6 ps at SS, +33.5 ps at TT and +41.4 ps at FF on so19
+(``u_demux/spare_data_q[100]``), which passes, and the clock slew is 44.4 ps
+at TT against the 60 ps goal.
 
 
 Resets
@@ -496,10 +502,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so18. Runs so16 (vt2) to so18 agree on every part of the table to within
-0.02 mW:
+so19. Runs so16 (vt2) to so19 agree on every part of the table to within
+0.03 mW:
 
-.. list-table:: ``func``, TT, run so18 on vt4 (mW)
+.. list-table:: ``func``, TT, run so19 on vt5 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -549,13 +555,12 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so18 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
-(11.6 mV) on ``VSS``, within the limit, as on eco6 (so14). Both are worst at
-lane 2's row buffer, at the die's east edge, 48 um from the nearest VDD bump
-site. The
-row buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over
-the banks, to lower that point (run eco5). The figures rest on the macro power
-estimate.
+against its share. Run so19 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
+(11.6 mV) on ``VSS``, within the limit, as on vt4 (so18) and eco6 (so14).
+Both are worst at lane 2's row buffer, at the die's east edge, 48 um from the
+nearest VDD bump site. The row buffers' own grids take M5 straps at a 0.9 um
+pitch, against 2.7 um over the banks, to lower that point (run eco5). The
+figures rest on the macro power estimate.
 
 
 Macro places
@@ -565,8 +570,8 @@ Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
 ``doc/tables.tcl`` (``make doc-tables``) from run route12's database. The
 post-route ECO and the swap stage move no macro, so these are also the places
-of eco6 to vt4, and they agree with sign-off's placement survey of vt4
-(run so18).
+of eco6 to vt5, and they agree with sign-off's placement survey of vt5
+(run so19).
 
 .. include:: macro_places.inc
 
@@ -580,10 +585,10 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 494.4 ps
-into the macros and 683.2 ps out of them on vt4 (so18's SS parasitics; eco6
-494.8 and 681.7 ps, so14), with none of the 3,618 timed pins under 50 ps (192
-macro input pins are not timed in ``func``). The 50 ps are room for a
+``make check-macro-margin`` reads the margin on sign-off's extraction: 497.6 ps
+into the macros and 680.5 ps out of them on vt5 (so19's SS parasitics; vt4
+494.4 and 683.2 ps on so18's), with none of the 3,618 timed pins under 50 ps
+(192 macro input pins are not timed in ``func``). The 50 ps are room for a
 compiled macro's setup time on the paths in and its clock-to-output on the
 paths out to exceed the abstract views' figures.
 
@@ -641,8 +646,9 @@ read over the register port.
 Open items
 ==========
 
-The block is not signed off. Run so18 ends in SIGNOFF OPEN on vt4, and these
-items are open, each in ``signoff/pending`` or in the README's table:
+Run so19 ends in SIGNOFF PASS on vt5, and no sign-off item is pending. One
+target of our own stays open, in ``signoff/pending`` as a row that sign-off
+does not judge and in the README's table:
 
 .. list-table::
    :header-rows: 1
@@ -651,37 +657,48 @@ items are open, each in ``signoff/pending`` or in the README's table:
    * - Item
      - Limit
      - Figure and run
-   * - data slew at FF
-     - 0.32 ns (Liberty)
-     - 3 pins over at FF in every mode, worst 0.3234 ns, and none at SS and
-       TT (so18). All three lie on lane 0's coded packer net behind
-       ``wire37963`` (89 loads over 28.7 x 31.1 um). On vt3, so17 found 23
-       pins on two nets of 94 loads, which the ECO now splits
    * - detailed routing memory
      - about 40 GB
      - 43.9 GB in route12's detailed routing on eight threads, 45.4 GB in
-       the first iteration on four (run drt4), and 45.6 GB in eco6's ECO
-       session, which also holds both corners' timing. That is above what a
-       48 GB machine without swap leaves, whatever the thread count
+       the first iteration on four (run drt4), and 47.7 GB in eco9's ECO
+       session on eight, which also holds both corners' timing (eco6
+       45.6 GB). That is above what a 48 GB machine without swap leaves,
+       whatever the thread count
 
-Setup at SS is met. So18 reads +19.3 ps in ``func`` and ``mbist``
+Vt5 was routed from route12's database in a build folder of its own, not by
+``make signoff`` from an empty build. That clean run had not finished when
+these figures were taken. It need not match vt5 exactly, because the grid
+script changed after route12 (the row buffers' straps) and a clean build
+places and routes with the new grid from the floorplan on.
+
+Setup at SS is met. So19 reads +18.7 ps in ``func`` and ``mbist``
 (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), against
-+17.9 ps on vt3 (so17) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
-+5.9 ps at FF.
++19.3 ps on vt4 (so18) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
++7.1 ps at FF (``g_lane[2].u_lane/u_fetch/value_wb[2]`` to the
+``value_nw[2]`` scan input), +10.8 ps at TT and +13.9 ps at SS in every
+mode.
 
-A slew net's far pins are set by its wire: on vt3 at FF ``wire37961``'s
-output edge was 12.5 ps and its far pin's 331 ps, so a faster driver cannot
-help, and the load must be split before routing. A stage that split such
-nets and routed only the changed nets over the kept wires (run split1)
-failed in detailed routing, which counted millions of markers on kept wires
-(runs/vt3.rst). The ECO now gives every net of more than 90 loads spread over
-more than 25 um a second driver for its far half before it routes every net
-again (run eco8, 11 nets). The net left, 89 loads, is one under that count
-(runs/eco8.rst). On vt4 the swap stage swapped four cells: the two macro
-clock chain buffers and the drivers of two nets still over the limit.
+The data slew, the last item pending on vt4, is closed. So18 found 3 pins
+over at FF, worst 0.3234 ns, all on lane 0's coded packer net behind
+``wire37963``, whose 89 loads over 28.7 x 31.1 um lay one under the ECO's
+split rule of more than 90. A slew net's far pins are set by its wire (on vt3
+at FF ``wire37961``'s output edge was 12.5 ps and its far pin's 331 ps), so
+a faster driver cannot help, and the load must be split before routing. A
+stage that split such nets and routed only the changed nets over the kept
+wires (run split1) failed in detailed routing, which counted millions of
+markers on kept wires (runs/vt3.rst). The ECO now gives every net of more
+than 80 loads spread over more than 25 um a second driver for its far half
+before it routes every net again (run eco9, 17 nets, the coded packer net
+among them). Eco9's own extraction left 5 pins over the limit, all on one
+net from an inverter in lane 0's bank 1 collar into the neighbor fetch, and
+the swap stage gave that inverter its SLVT twin (runs/eco9.rst). So19 reads no
+pin over the limit at any corner, worst 0.3146 ns at SS on lane 2's reset
+copy (``g_lane[2].u_lane/_091__far/A``) and 0.2901 ns at FF.
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
-so14. Vt3 closed the macro clock lead and eco8 most of the data slew. The
-views of run views18 are built from vt4, which is not signed off, so they
-serve to set up the chip's scripts, not to sign the chip off.
+so14. Vt3 closed the macro clock lead, eco8 most of the data slew, and eco9
+with vt5 the rest. The views of run views19 are built from vt5, the database
+that so19 signs off. Their timing through the macros rests on the abstract
+SRAM views and is an estimate until the compiled macros arrive (section
+Compiled SRAMs).
