@@ -12,7 +12,8 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block is signed off on run vt5. Vt5 is route12's routed database taken
+The block passes sign-off on run vt5, though it does not yet count as signed
+off (see Open items). Vt5 is route12's routed database taken
 through the post-route ECO, which splits the load of every net of more than 80
 loads spread over more than 25 um and routes every net again (run eco9, 17
 nets), and then through the threshold-voltage swap stage, which gives three
@@ -666,8 +667,9 @@ does not judge and in the README's table:
        whatever the thread count
 
 Vt5 was routed from route12's database in a build folder of its own, not by
-``make signoff`` from an empty build. That clean run had not finished when
-these figures were taken. It need not match vt5 exactly, because the grid
+``make signoff`` from an empty build. The block counts as signed off only when
+that clean run gives SIGNOFF PASS with our own scripts passing, and it had
+not finished when these figures were taken. It need not match vt5 exactly, because the grid
 script changed after route12 (the row buffers' straps) and a clean build
 places and routes with the new grid from the floorplan on.
 

@@ -5,7 +5,7 @@ Gazelle-FPC test structure
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. The block is signed off on run vt5,
+Scan shifts at 200 MHz on both clocks. The block passes sign-off on run vt5,
 route12's routed database taken through the post-route ECO (run eco9) and
 then through the threshold-voltage swap stage, which gives three cells their
 SLVT twins and leaves every register, cell place and wire as it was. The ECO

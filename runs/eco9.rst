@@ -159,5 +159,5 @@ clean build at 72580a6, was started beside so19 (19:36) and was still in the
 flow's detailed routing when this record was written. Detailed routing in
 eco9's session peaked at 47.7 GB with the swap file in use, so the memory
 target stays open. It stands in ``signoff/pending`` again as a row of our
-own (``flow:route_memory``), which sign-off does not judge; so19 ran without
+own (``route_memory``), which sign-off does not judge; so19 ran without
 the file.

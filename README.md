@@ -13,8 +13,10 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![routed layout, run vt5 (the final report's routing view, scaled down): route12's database after the post-route ECO of run eco9, every net routed again with no violation left](runs/routed.png)
 
-The design is **signed off** on run vt5: sign-off run so19 at 72580a6 ends
-in **SIGNOFF PASS**, and our own scripts pass on the same database. The
+The design is **not signed off** yet. Sign-off run so19 at 72580a6 ends in
+**SIGNOFF PASS** on run vt5, and our own scripts pass on the same database,
+but the design counts as signed off only once `make signoff` from a clean
+checkout gives that, and the routing memory target is open. The
 table below gives each target with the figure measured, the commit and the
 run that gave it. Run vt5 is route12's routed database (a1fbc00) taken
 through the post-route ECO at 132305d (run eco9, which splits the load of
@@ -25,10 +27,11 @@ and changes no wire (runs/eco9.rst). Runs vt4 (so18, runs/eco8.rst), vt3
 (so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst)
 and eco5 (so13, runs/eco5.rst) came before it.
 
-Release 1.0 is not declared yet. The database signed off was routed from
-route12's database in a build folder of its own, not by one `make signoff`
-from an empty build, and that clean run (about 6 h 20 min here) has not
-finished (weaknesses below). The routing memory target is open.
+Release 1.0 is not declared. Run vt5 was routed from route12's database in
+a build folder of its own, not by one `make signoff` from an empty build,
+and that clean run (clean1, about 6 h 30 min here) had not finished when
+these figures were written (weaknesses below). Hand-off views and documents
+come from vt5, the best routed database.
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
@@ -157,7 +160,7 @@ run route11 on.
 The design is flat, so flat timing across a hierarchy does not apply. Open
 items stand in `signoff/pending` with their figures. No sign-off item is
 open on vt5, and the file holds one row of our own, the routing memory
-(`flow:route_memory`), which sign-off does not judge. runs/index.rst lists
+(`route_memory`), which sign-off does not judge. runs/index.rst lists
 every run.
 
 ## Known weaknesses of the checks
@@ -202,7 +205,7 @@ every run.
   about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
   could not be brought inside by swaps alone.
 - `make signoff` from a clean checkout has not been run to its end since
-  route12: the database signed off is route12's (a1fbc00) taken through the
+  route12: the database that passes sign-off is route12's (a1fbc00) taken through the
   ECO and the swap stage (eco9 and vt5, routed in their own build folder
   from route12's database, not from a clean flow). The grid script changed
   since route12 (row buffers' straps), and the ECO builds that grid again on
