@@ -27,7 +27,8 @@ and record). Our own scripts pass on vt5 too, and each of their negative tests
 fails as it must. The views are those of run views19, written from vt5. Runs
 eco6 to vt5 share their placement (sign-off's placement survey of vt5 gives
 every cell the place of vt4's, apart from fill and the 6 drivers that eco9's
-lower split bound adds), clock tree buffers, scan chains, macros and grid.
+lower split bound adds, and three cells differ from vt4's in threshold
+voltage only), clock tree buffers, scan chains, macros and grid.
 Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of

@@ -222,13 +222,15 @@ every run.
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give vt4's figures (runs
-  so18 and views18), and eco6's where the runs share them (routing memory,
-  the ECO's own crossing figure). Their generated tables (pin map, macro
-  places, scan chains) are route12's, whose macros, pins and chains eco6 to
-  vt4 keep (every place compared with so16's layout; so17's placement
-  survey differs from so16's in two masters only, and so18's from so17's in
-  fill and the 11 new drivers only). Power is
+- doc/integration.rst and doc/test_structure.rst give vt5's figures (runs
+  so19 and views19), and earlier runs' where a figure was not read again on
+  vt5, each with its run. Their generated tables (pin map, macro places,
+  scan chains) are route12's, whose macros, pins and chains eco6 to vt5 keep
+  (every place compared with so16's layout; so17's placement survey differs
+  from so16's in two masters only, so18's from so17's in fill and the 11 new
+  drivers only, and so19's from so18's in fill, the 6 further drivers
+  and three masters of another threshold voltage only; vt5's LEF equals vt4's byte for byte). A clean build places and
+  stitches anew, so these tables must be written again from it. Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
