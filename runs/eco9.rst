@@ -146,6 +146,34 @@ The hold at FF now ends in lane 2's fetch (``u_fetch/value_wb[2]`` to the
 macro clock lead is 1.0 ps inside the window at its low end (lane 0's bank
 1) and 1.1 ps at its high end (lane 2's bank 2).
 
+The worst paths of so19 (``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of the run's folder, shortened). The setup path
+runs from a bank select register of lane 1's fetch through a chain of ten
+buffers, each feeding about ten loads, and then five ``BUFx16f`` to the row
+write data::
+
+    Startpoint: g_lane[1].u_lane/u_fetch/fetch_bank_q[3]$_SDFFCE_PN0P_
+    Endpoint: g_lane[1].u_lane/u_fetch/row_wdata[4]$_DFFE_PP_
+                        0.0195    0.0023    0.4395 ^ g_lane[1].u_lane/u_fetch/fetch_bank_q[3]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+        12   10.0094    0.0286    0.0368    0.5629 ^ g_lane[1].u_lane/u_fetch/load_slew30709/Y (BUFx6f_ASAP7_75t_L)
+        ...
+        22   30.5387    0.0305    0.0678    1.1748 v g_lane[1].u_lane/u_fetch/load_slew28722/Y (BUFx16f_ASAP7_75t_SL)
+         1    0.6181    0.0316    0.0403    1.3600 v g_lane[1].u_lane/u_fetch/_10982_/Y (OAI21x1_ASAP7_75t_R)
+                        0.0189    0.0010    1.3820 ^ g_lane[1].u_lane/u_fetch/row_wdata[4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0464    1.3983   clock reconvergence pessimism
+                                            0.0187   slack (MET)
+
+    Startpoint: g_lane[2].u_lane/u_fetch/value_wb[2]$_DFFE_PP_
+    Endpoint: g_lane[2].u_lane/u_fetch/value_nw[2]$_DFFE_PP_
+    Path Type: min
+         3    2.4416    0.0201    0.0326    0.2746 v g_lane[2].u_lane/u_fetch/value_wb[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0202    0.0002    0.2749 v g_lane[2].u_lane/u_fetch/value_nw[2]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                        0.0197    0.0052    0.2898 ^ g_lane[2].u_lane/u_fetch/value_nw[2]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0071   slack (MET)
+
+The hold path ends at a scan input, which sign-off times in every mode, from
+the previous flop of the chain on a neighbouring leaf.
+
 Our own scripts on vt5 (``make -k own-checks``) all pass: the scan flush
 through all 16 chains, the macro margin, the macro clock lead, the SLVT
 share, utilisation, the four-state run, the LEF check and the Liberty check
