@@ -183,8 +183,8 @@ fails as it must.
 
 What was not run: vt5 was routed from route12's database in a build folder
 of its own, not by ``make signoff`` from an empty build. Run clean1, that
-clean build at 72580a6, was started beside so19 (19:36) and was still in the
-flow's detailed routing when this record was written. Detailed routing in
+clean build at 72580a6, was started beside so19 (19:36); its ECO stopped in
+global routing, and run clean2 repeats it (runs/clean1.rst). Detailed routing in
 eco9's session peaked at 47.7 GB with the swap file in use, so the memory
 target stays open. It stands in ``signoff/pending`` again as a row of our
 own (``route_memory``), which sign-off does not judge; so19 ran without

@@ -780,11 +780,21 @@ taps and repair buffers, without fill and decap, plus macros.
      - eco9.rst
    * - clean1
      - 72580a6 (``make signoff`` from an empty build folder)
-     - running when this row was written: detailed routing of the flow
+     - flow to its final report in 2 h 20 min (routing peak 47.1 GB); the ECO stopped in its incremental global route (GRT-0232)
+     - -17.7 (ECO's extraction before its changes)
+     - -257.1
+     - +0.2
+     - 0 (flow's global route)
+     - 0 (flow's router)
+     - 
+     - clean1.rst
+   * - clean2
+     - f5e99e4 (``make signoff`` again in clean1's build folder; flow stages kept)
+     - running when this row was written: the ECO
      - 
      - 
      - 
      - 
      - 
      - 
-     - eco9.rst
+     - clean1.rst

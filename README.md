@@ -29,8 +29,8 @@ and eco5 (so13, runs/eco5.rst) came before it.
 
 Release 1.0 is not declared. Run vt5 was routed from route12's database in
 a build folder of its own, not by one `make signoff` from an empty build,
-and that clean run (clean1, about 6 h 30 min here) had not finished when
-these figures were written (weaknesses below). Hand-off views and documents
+and that clean run (clean1, then clean2) had not finished when these
+figures were written (weaknesses below). Hand-off views and documents
 come from vt5, the best routed database.
 
 | target | limit | measured | commit, run | state |
@@ -205,17 +205,21 @@ every run.
   about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
   could not be brought inside by swaps alone.
 - `make signoff` from a clean checkout has not been run to its end since
-  route12: the database that passes sign-off is route12's (a1fbc00) taken through the
-  ECO and the swap stage (eco9 and vt5, routed in their own build folder
-  from route12's database, not from a clean flow). The grid script changed
-  since route12 (row buffers' straps), and the ECO builds that grid again on
-  the routed database before routing, so a clean build places and routes
-  with it from the floorplan on and need not match vt5 exactly. On this
-  machine the flow from an empty build takes about 3 h 20 min and the ECO
-  about 1 h 45 min, so `make signoff` from a clean checkout needs about
-  6 h 30 min with sign-off's hour. Run clean1, `make signoff` at 72580a6
-  from an empty build folder, was started at 19:41 beside so19 and had not
-  ended when these figures were written.
+  route12: the database that passes sign-off is route12's (a1fbc00) taken
+  through the ECO and the swap stage (eco9 and vt5, routed in their own
+  build folder from route12's database, not from a clean flow). Run clean1,
+  `make signoff` at 72580a6 from an empty build folder, reached the flow's
+  final report in 2 h 20 min, and its ECO then stopped in the incremental
+  global route after the splits (GRT-0232), a step that had passed on
+  route12's database in every ECO run. The grid script changed since
+  route12 (row buffers' straps), so a clean build places and routes anew
+  and need not match vt5. From f5e99e4 the ECO reports that congestion and
+  goes on to detailed routing; run clean2 is `make signoff` again in
+  clean1's build folder at f5e99e4, which kept the flow's stages and ran
+  the ECO again (runs/clean1.rst). On this machine the whole run takes
+  about 5 h 30 min (flow 2 h 20 min, ECO about 1 h 35 min, swap stage and
+  final report 15 min, views and sign-off about an hour, then our own
+  scripts).
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
