@@ -25,12 +25,25 @@ endpoints, -0.4 ps, 933 pins). It split 19 nets of more than 80 loads (eco9
 On route12's database the same step had passed in every ECO run. The
 router printed no overflow figures before stopping, so where it found
 congestion was not read. From f5e99e4 the ECO runs that step with
-``-allow_congestion``, writes the router's congestion report, and prints
-its marker count, leaving any congestion to detailed routing, whose result
-sign-off's routing and DRC checks judge.
+``-allow_congestion`` and asks for the router's congestion report, leaving
+any congestion to detailed routing, whose result sign-off's routing and DRC
+checks judge.
 
 Run clean2 is ``make signoff SIGNOFF_CORES=12`` again in clean1's build
 folder, with its checkout moved to f5e99e4, started at 22:11. The commit
 changes only the ECO script among the build's inputs, so the flow's stages
 were kept (make found nothing to do up to the final report, and the GDS
 merge ran again in 15 s on file dates) and the ECO ran again.
+
+In clean2 the router finished with a warning, and the ECO's own line after
+it is wrong::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    eco: global route after the changes without congestion
+
+The router writes no congestion report in incremental mode, so the ECO's
+test for the report's file cannot see congestion, and its line says none
+where GRT-0115 says otherwise. The warning is the router's own word. The
+line stays in ``flow/eco.tcl`` at f5e99e4, since changing the script changes
+the ECO's stamp and would route the ECO again; it is to be corrected with
+the ECO's next change.
