@@ -220,12 +220,12 @@ every run.
   about 5 h 30 min (flow 2 h 20 min, ECO about 1 h 35 min, swap stage and
   final report 15 min, views and sign-off about an hour, then our own
   scripts).
-- From f5e99e4 the ECO prints "global route after the changes without
+- At f5e99e4 the ECO printed "global route after the changes without
   congestion" whenever the router wrote no congestion report, but in
-  incremental mode it writes none, so the line is wrong whenever the
-  router's own GRT-0115 warning stands above it, as in clean2. The line is
-  left until the ECO's next change, because changing the script would route
-  the ECO again.
+  incremental mode it writes none, so the line was wrong in clean2, where
+  the router's own GRT-0115 warning stands above it. From the next commit
+  the line is gone and the warning is the only sign; that change alters the
+  ECO's stamp, so a `make signoff` after it routes the ECO again.
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
