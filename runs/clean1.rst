@@ -43,7 +43,8 @@ it is wrong::
 
 The router writes no congestion report in incremental mode, so the ECO's
 test for the report's file cannot see congestion, and its line says none
-where GRT-0115 says otherwise. The warning is the router's own word. The
-line stays in ``flow/eco.tcl`` at f5e99e4, since changing the script changes
-the ECO's stamp and would route the ECO again; it is to be corrected with
-the ECO's next change.
+where GRT-0115 says otherwise. The warning is the router's own word. From
+7b62e62 the line is gone from ``flow/eco.tcl``, and the comment there names
+the warning as the only sign. Clean2 goes on at f5e99e4 with the line; the
+change alters the ECO's stamp, so a ``make signoff`` in this build folder
+after it routes the ECO again.

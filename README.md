@@ -223,7 +223,7 @@ every run.
 - At f5e99e4 the ECO printed "global route after the changes without
   congestion" whenever the router wrote no congestion report, but in
   incremental mode it writes none, so the line was wrong in clean2, where
-  the router's own GRT-0115 warning stands above it. From the next commit
+  the router's own GRT-0115 warning stands above it. From 7b62e62
   the line is gone and the warning is the only sign; that change alters the
   ECO's stamp, so a `make signoff` after it routes the ECO again.
 - The Liberty models are filled from the same flat timing that their check
