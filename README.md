@@ -213,7 +213,7 @@ every run.
   global route after the splits (GRT-0232), a step that had passed on
   route12's database in every ECO run. The grid script changed since
   route12 (row buffers' straps), so a clean build places and routes anew
-  and need not match vt5. From f5e99e4 the ECO reports that congestion and
+  and need not match vt5. From f5e99e4 the ECO lets that congestion pass and
   goes on to detailed routing; run clean2 is `make signoff` again in
   clean1's build folder at f5e99e4, which kept the flow's stages and ran
   the ECO again (runs/clean1.rst). On this machine the whole run takes
