@@ -318,8 +318,96 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10
 }
 puts "eco_vt: $restored swapped cells on paths under 0 ps hold restored"
 
+# Hold, by slower twins
+# Where hold still misses, the data cells of the path and its launching
+# register step to the next slower flavour (SLVT to LVT, LVT to RVT), which
+# keeps the footprint and every wire. A round's swaps that take func setup
+# under its target are undone. The capturing register and the clock tree
+# keep theirs. Clean2's ECO left one endpoint at -2.2 ps.
+proc ::vt_slower {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $slower]
+  if {$found eq "NULL" || [$found getWidth] != [$master getWidth] || [$found getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $found
+}
+
+proc ::vt_setup_through {inst} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -through [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $worst
+}
+
+set hold_target 1.0
+set slowed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  set changed {}
+  foreach end $ends {
+    set capture [[$end pin] instance]
+    foreach pin [[$end path] pins] {
+      if {[$pin instance] eq "" || [$pin instance] eq $capture} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {$inst eq "NULL" || $inst eq "" || [dict exists $changed [$inst getName]]} {
+        if {$port eq "CLK"} {
+          break
+        }
+        continue
+      }
+      set slower [vt_slower $inst]
+      if {$slower ne ""} {
+        dict set changed [$inst getName] [list $inst [$inst getMaster]]
+        $inst swapMaster $slower
+      }
+      if {$port eq "CLK"} {
+        break
+      }
+    }
+  }
+  set kept 0
+  dict for {name change} $changed {
+    lassign $change inst old
+    if {[vt_setup_through $inst] < $target} {
+      $inst swapMaster $old
+      continue
+    }
+    if {[dict exists $::vt_swapped $name]} {
+      set first [lindex [dict get $::vt_swapped $name] 0]
+    } else {
+      set first [$old getName]
+    }
+    dict set ::vt_swapped $name [list $first [[$inst getMaster] getName] hold]
+    incr kept
+  }
+  incr slowed $kept
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco_vt: hold round %d, %d endpoints under %.1f ps, %d cells slowed, %d undone for setup, worst now %.1f ps" \
+    $round [llength $ends] $hold_target $kept [expr {[dict size $changed] - $kept}] $worst]
+  if {$kept == 0} {
+    break
+  }
+}
+
 vt_report after
-puts "eco_vt: [dict size $::vt_swapped] cells swapped to SLVT"
+puts "eco_vt: [dict size $::vt_swapped] cells swapped ($slowed of them slowed for hold)"
 set file [open $::env(REPORTS_DIR)/6_0_vt_swaps.txt w]
 dict for {name swap} $::vt_swapped {
   puts $file "$name [join $swap { }]"
