@@ -1,5 +1,5 @@
-Runs clean1 and clean2: make signoff from an empty build
-========================================================
+Runs clean1 to clean3: make signoff from an empty build
+=========================================================
 
 Run clean1 is ``make signoff SIGNOFF_CORES=12`` at 72580a6 in a fresh
 checkout with an empty build folder, started at 19:36 beside sign-off run
@@ -43,8 +43,53 @@ it is wrong::
 
 The router writes no congestion report in incremental mode, so the ECO's
 test for the report's file cannot see congestion, and its line says none
-where GRT-0115 says otherwise. The warning is the router's own word. From
-7b62e62 the line is gone from ``flow/eco.tcl``, and the comment there names
-the warning as the only sign. Clean2 goes on at f5e99e4 with the line; the
-change alters the ECO's stamp, so a ``make signoff`` in this build folder
-after it routes the ECO again.
+where GRT-0115 says otherwise. The warning is the router's own word. Commit
+7b62e62 took the line out, and e6b1815 put the script back as it was at
+f5e99e4, so that this build's ECO is kept by its stamp; the line stays a
+listed weakness until the ECO's next change.
+
+The ECO then routed with no violation after its ninth pass (48,812 after
+the first, eco9 50,326; detailed routing 1 h 18 min, peak 47.6 GB), 5,669 s
+in all. On its own extraction::
+
+    eco after: setup 16.4 ps (TNS 0.0 ps, 0 endpoints), hold -2.2 ps (1 endpoints)
+    eco after: 0 pins over the slew limit, worst 320.0 ps against 320.0 ps
+    eco after: port registers at slow: worst +25.6 ps at u_passthrough/out_data[138]$_DFF_P_, 0 of 834 beyond 50 ps
+    eco after: port registers at fast: worst +43.8 ps at u_demux/spare_data_q[100]$_DFFE_PP_, 0 of 834 beyond 50 ps
+
+The swap stage set the macro clock lead (three chains took one SLVT swap
+each, leads 71.9 to 79.8 ps) and left hold at -2.2 ps, since it could only
+speed cells up. The miss is a scan shift in the register file, read in a
+probe session on the stage's database and SPEF (``report_checks -path_delay
+min``)::
+
+    Startpoint: u_reg_file/resp_rdata[0]$_DFFE_PP_
+    Endpoint: u_reg_file/brick_count_q[7]$_SDFFE_PN0P_
+         3    6.3703   38.7339   42.5775  261.6747 v u_reg_file/resp_rdata[0]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.5523    6.1294   20.6664  282.3411 v hold36865/Y (BUFx2_ASAP7_75t_R)
+         ...
+                        5.1691    0.0519  329.3144 v u_reg_file/brick_count_q[7]$_SDFFE_PN0P_/SI (SDFHx1_ASAP7_75t_L)
+        13   19.1369   18.2218   83.9065  328.2786 ^ clkbuf_leaf_13_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                                           -2.2224   slack (VIOLATED)
+
+Five hold buffers, already RVT, stand on the path, and the capturing leaf
+arrives late behind ``wire32246``. The ECO had repaired hold with a margin
+of 10 ps before routing, so routing took more than 12 ps from this path.
+Clean2 was stopped during its sign-off run, whose hold check would have
+failed on this endpoint.
+
+From e6b1815 the swap stage ends with a hold step: where hold slack is
+under 1 ps, the cells of the path and its launching register take the
+twin of the next slower flavour (SLVT to LVT, LVT to RVT), and a round's
+swaps that take func setup through the cell under 2 ps are undone. Run
+vt6test, that stage on clean2's ECO database in a folder of its own::
+
+    eco_vt: hold round 1, 1 endpoints under 1.0 ps, 1 cells slowed, 0 undone for setup, worst now 7.3 ps
+    eco_vt after: setup 16.4 ps (TNS 0.0 ps, 0 endpoints), hold 7.3 ps (0 endpoints)
+    eco_vt after: 0 pins over the slew limit, worst 320.0 ps against 320.0 ps
+    eco_vt: 4 cells swapped (1 of them slowed for hold)
+
+The register ``resp_rdata[0]`` took its RVT twin. Run clean3 is ``make
+signoff SIGNOFF_CORES=12`` in the same build folder at e6b1815 (started
+00:10): the flow and the ECO are kept by their stamps, and the swap stage,
+final report, views, sign-off and our own scripts run again.

@@ -790,7 +790,27 @@ taps and repair buffers, without fill and decap, plus macros.
      - clean1.rst
    * - clean2
      - f5e99e4 (``make signoff`` again in clean1's build folder; flow stages kept)
-     - running when this row was written: the ECO
+     - ECO routed with no violation after its ninth pass (5,669 s, peak 47.6 GB); swap stage; stopped in sign-off on a hold miss of its own stage's figures
+     - +16.4 (swap stage's extraction)
+     - 0
+     - -2.2 (1 endpoint, a register file scan shift)
+     - 
+     - 0 (router)
+     - 
+     - clean1.rst
+   * - vt6test
+     - e6b1815's swap stage on clean2's ECO database (own folder)
+     - swap stage; the hold step slowed one register (LVT to RVT)
+     - +16.4 (stage's extraction)
+     - 0
+     - +7.3
+     - 
+     - 
+     - 
+     - clean1.rst
+   * - clean3
+     - e6b1815 (``make signoff`` again in the same build folder; flow and ECO kept)
+     - running when this row was written: swap stage, final report, views and sign-off
      - 
      - 
      - 

@@ -29,7 +29,7 @@ and eco5 (so13, runs/eco5.rst) came before it.
 
 Release 1.0 is not declared. Run vt5 was routed from route12's database in
 a build folder of its own, not by one `make signoff` from an empty build,
-and that clean run (clean1, then clean2) had not finished when these
+and that clean build (clean1 to clean3) had not finished when these
 figures were written (weaknesses below). Hand-off views and documents
 come from vt5, the best routed database.
 
@@ -117,6 +117,9 @@ Since route10, at the causes that its reports showed:
   its macros, which clock nothing else) with a pin outside 70 to 80 ps takes
   the SLVT swaps that bring it nearest 75 ps (vt3 to vt5: one buffer in
   each of two chains, runs/vt3.rst).
+  From e6b1815 it ends with a hold step: a path under 1 ps of hold slack
+  steps its cells and launching register to the next slower flavour where
+  func setup through them stays above 2 ps (runs/clean1.rst).
 - From fcbe05b the ECO splits the load of every net of more than 90 loads
   spread over more than 25 um before it routes again: such nets' far pins
   were set by their wires (vt3: 12.5 ps at the driver, 331 ps at the far
@@ -213,19 +216,26 @@ every run.
   global route after the splits (GRT-0232), a step that had passed on
   route12's database in every ECO run. The grid script changed since
   route12 (row buffers' straps), so a clean build places and routes anew
-  and need not match vt5. From f5e99e4 the ECO lets that congestion pass and
-  goes on to detailed routing; run clean2 is `make signoff` again in
-  clean1's build folder at f5e99e4, which kept the flow's stages and ran
-  the ECO again (runs/clean1.rst). On this machine the whole run takes
-  about 5 h 30 min (flow 2 h 20 min, ECO about 1 h 35 min, swap stage and
-  final report 15 min, views and sign-off about an hour, then our own
-  scripts).
-- At f5e99e4 the ECO printed "global route after the changes without
-  congestion" whenever the router wrote no congestion report, but in
-  incremental mode it writes none, so the line was wrong in clean2, where
-  the router's own GRT-0115 warning stands above it. From 7b62e62
-  the line is gone and the warning is the only sign; that change alters the
-  ECO's stamp, so a `make signoff` after it routes the ECO again.
+  and need not match vt5. From f5e99e4 the ECO lets that congestion pass
+  and goes on to detailed routing. Run clean2 (`make signoff` again in
+  clean1's build folder at f5e99e4, flow stages kept) routed the ECO with
+  no violation, but its extraction left one hold miss of -2.2 ps, a scan
+  shift in the register file behind five RVT hold buffers. From e6b1815 the
+  swap stage slows such a path's cells and launching register by one
+  threshold-voltage step where setup allows (run vt6test: +7.3 ps). Run
+  clean3 is `make signoff` in the same folder at e6b1815, with the flow and
+  the ECO kept by their stamps (runs/clean1.rst). The three runs together
+  are one build from an empty folder, not one uninterrupted run. On this
+  machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO about
+  1 h 35 min, swap stage and final report 15 min, views and sign-off about
+  an hour, then our own scripts).
+- The ECO's line "global route after the changes without congestion"
+  (from f5e99e4) reads a missing congestion report as none, but in
+  incremental mode the router writes no report, so the line is wrong
+  wherever the router's GRT-0115 warning stands above it, as in clean2. It
+  was taken out at 7b62e62 and put back at e6b1815, because any change of
+  the ECO script changes its stamp and routes the ECO again; it goes with
+  the ECO's next change.
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
