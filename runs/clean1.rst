@@ -93,3 +93,24 @@ The register ``resp_rdata[0]`` took its RVT twin. Run clean3 is ``make
 signoff SIGNOFF_CORES=12`` in the same build folder at e6b1815 (started
 00:10): the flow and the ECO are kept by their stamps, and the swap stage,
 final report, views, sign-off and our own scripts run again.
+
+Clean3, as far as it went
+-------------------------
+
+The swap stage gave the same result as vt6test (setup +16.4 ps, hold
++7.3 ps, no slew pin over, 4 cells swapped). The whole sign-off run then
+passed every check that had ended by 01:17, 29 of them, slack's 54 items
+and electrical's 19 among them, with DRC, LVS, IR and clocks::
+
+    PASS  drc          3 of 3 items passed, 879 s
+    PASS  electrical   19 of 19 items passed, 1154 s
+    PASS  slack        54 of 54 items passed, 1160 s
+    PASS  clocks       24 of 24 items passed, 2540 s
+
+Its routing check was still running then, so the run has no verdict in
+this record. Our own scripts (``make -k own-checks``, started beside the
+sign-off run once its extraction was written, 00:42 to 01:12) all passed,
+and every negative test failed as it must: the scan flush through all 16
+chains, the four-state run, the macro margin (511.9 ps in, 681.2 ps out),
+the macro clock lead (71.9 to 79.8 ps), the SLVT share (23.32% of 132,498
+cells), utilisation (54.13%), and the LEF and Liberty checks on its views.

@@ -224,7 +224,10 @@ every run.
   swap stage slows such a path's cells and launching register by one
   threshold-voltage step where setup allows (run vt6test: +7.3 ps). Run
   clean3 is `make signoff` in the same folder at e6b1815, with the flow and
-  the ECO kept by their stamps (runs/clean1.rst). The three runs together
+  the ECO kept by their stamps: its sign-off run passed all 29 checks that
+  had ended by 01:17 (slack, electrical, DRC, LVS, IR and clocks among
+  them) with the routing check still running, and our own scripts passed
+  on it (runs/clean1.rst). The three runs together
   are one build from an empty folder, not one uninterrupted run. On this
   machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO about
   1 h 35 min, swap stage and final report 15 min, views and sign-off about
