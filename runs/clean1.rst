@@ -107,8 +107,18 @@ and electrical's 19 among them, with DRC, LVS, IR and clocks::
     PASS  slack        54 of 54 items passed, 1160 s
     PASS  clocks       24 of 24 items passed, 2540 s
 
-Its routing check was still running then, so the run has no verdict in
-this record. Our own scripts (``make -k own-checks``, started beside the
+Its routing check then passed too (6 of 6, 3,276 s)::
+
+    SIGNOFF PASS gazelle_fpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clean3's figures from sign-off: setup +16.4 ps at SS; hold +14.8, +12.0
+and +2.7 ps at SS, TT and FF (at FF from the input ``pt_in_data[99]`` to
+``u_passthrough/out_data[99]``); data slew 0 pins over, worst 0.320 ns at
+SS on lane 2's reset copy (exactly at the limit) and 0.272 ns at FF; port
+skew 25.6 ps at SS and 43.8 ps at FF; clock slew 47.1 ps at TT; IR 2.24%
+and 1.66%; power 129.5 mW. Hold at FF and slew at SS stand at thin
+margins. make signoff then began its own run of our scripts, which the
+session's end stopped; the run beside sign-off is the one recorded. Our own scripts (``make -k own-checks``, started beside the
 sign-off run once its extraction was written, 00:42 to 01:12) all passed,
 and every negative test failed as it must: the scan flush through all 16
 chains, the four-state run, the macro margin (511.9 ps in, 681.2 ps out),

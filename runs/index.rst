@@ -810,10 +810,10 @@ taps and repair buffers, without fill and decap, plus macros.
      - clean1.rst
    * - clean3
      - e6b1815 (``make signoff`` again in the same build folder; flow and ECO kept)
-     - swap stage, final report, views; sign-off passed 29 checks by 01:17 with its routing check still running (no verdict recorded); our own scripts pass
-     - +16.4 (swap stage's extraction); slack check passes
+     - SIGNOFF PASS (29 checks); our own scripts pass (run beside sign-off)
+     - +16.4 (sign-off, func SS)
      - 0
-     - +7.3 (swap stage's extraction)
+     - +2.7 (sign-off, FF)
      - 
      - 
      - 

@@ -14,9 +14,11 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 ![routed layout, run vt5 (the final report's routing view, scaled down): route12's database after the post-route ECO of run eco9, every net routed again with no violation left](runs/routed.png)
 
 The design is **not signed off** yet. Sign-off run so19 at 72580a6 ends in
-**SIGNOFF PASS** on run vt5, and our own scripts pass on the same database,
-but the design counts as signed off only once `make signoff` from a clean
-checkout gives that, and the routing memory target is open. The
+**SIGNOFF PASS** on run vt5, and our own scripts pass on the same database.
+The build from an empty folder (runs clean1 to clean3, resumed over three
+commits) also ended in SIGNOFF PASS at e6b1815 with our own scripts
+passing, but it was not one uninterrupted `make signoff`, and the routing
+memory target is open. The
 table below gives each target with the figure measured, the commit and the
 run that gave it. Run vt5 is route12's routed database (a1fbc00) taken
 through the post-route ECO at 132305d (run eco9, which splits the load of
@@ -224,10 +226,11 @@ every run.
   swap stage slows such a path's cells and launching register by one
   threshold-voltage step where setup allows (run vt6test: +7.3 ps). Run
   clean3 is `make signoff` in the same folder at e6b1815, with the flow and
-  the ECO kept by their stamps: its sign-off run passed all 29 checks that
-  had ended by 01:17 (slack, electrical, DRC, LVS, IR and clocks among
-  them) with the routing check still running, and our own scripts passed
-  on it (runs/clean1.rst). The three runs together
+  the ECO kept by their stamps: **SIGNOFF PASS** (29 checks; setup
+  +16.4 ps, hold +2.7 ps at FF, data slew 0 pins over with 0.320 ns at SS,
+  exactly the limit), and our own scripts passed on it, run beside the
+  sign-off run (runs/clean1.rst). Release 1.0 still needs `signoff run
+  --release` on a build of the release commit. The three runs together
   are one build from an empty folder, not one uninterrupted run. On this
   machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO about
   1 h 35 min, swap stage and final report 15 min, views and sign-off about
