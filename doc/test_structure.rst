@@ -305,8 +305,8 @@ flop's position, from which its polarity follows.
 Chains
 ------
 
-The table is generated from run route12's database and stitching report,
-whose chains eco6 to vt5 keep. Every first and last flop stands at the
+The table is generated from run clean3's database and stitching report; it
+equals the one generated from route12's, whose chains eco6 to vt5 keep. Every first and last flop stands at the
 place that sign-off's placement survey of vt2 gives (run so16), and the
 surveys of vt3 to vt5 (so17 to so19) give every cell the same place, apart
 from fill and the drivers that the ECO's split adds (11 on vt4 and 6 more on

@@ -937,20 +937,12 @@ proc ::eco_regrid {} {
 eco_regrid
 global_connect
 
-# Congestion is reported and left to detailed routing, whose result the
-# routing checks judge: on the clean build's database (run clean1) the
-# incremental router stopped with GRT-0232 after the splits
-set congestion_report $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-file delete -force $congestion_report
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-if {[file exists $congestion_report]} {
-  set report_file [open $congestion_report]
-  set markers [regexp -all -line {^violation type:} [read $report_file]]
-  close $report_file
-  puts "eco: global route congested after the changes, $markers markers in $congestion_report"
-} else {
-  puts "eco: global route after the changes without congestion"
-}
+# Congestion left here goes on to detailed routing, whose result the routing
+# checks judge: on the clean build's database (run clean1) the incremental
+# router stopped with GRT-0232 after the splits. In incremental mode it
+# writes no congestion report, and its GRT-0115 warning in the log is the
+# only sign of congestion.
+global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Routing

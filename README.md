@@ -29,11 +29,14 @@ and changes no wire (runs/eco9.rst). Runs vt4 (so18, runs/eco8.rst), vt3
 (so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst)
 and eco5 (so13, runs/eco5.rst) came before it.
 
-Release 1.0 is not declared. Run vt5 was routed from route12's database in
-a build folder of its own, not by one `make signoff` from an empty build,
-and that clean build (clean1 to clean3) had not finished when these
-figures were written (weaknesses below). Hand-off views and documents
-come from vt5, the best routed database.
+Release 1.0 is not declared yet. This commit is its candidate: its design,
+flow and check files are those of e6b1815, where the clean build (clean1 to
+clean3) passed, apart from one log line of the ECO (below). Run release1 is
+`make signoff` from a clean checkout of this commit with an empty build
+folder; its figures decide the release and replace the ones below.
+Hand-off views and documents come from vt5, the best routed database, until
+then; the generated pin, macro and chain tables come from clean3's database
+(they equal route12's).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
@@ -236,12 +239,12 @@ every run.
   1 h 35 min, swap stage and final report 15 min, views and sign-off about
   an hour, then our own scripts).
 - The ECO's line "global route after the changes without congestion"
-  (from f5e99e4) reads a missing congestion report as none, but in
-  incremental mode the router writes no report, so the line is wrong
-  wherever the router's GRT-0115 warning stands above it, as in clean2. It
-  was taken out at 7b62e62 and put back at e6b1815, because any change of
-  the ECO script changes its stamp and routes the ECO again; it goes with
-  the ECO's next change.
+  (f5e99e4 to e6b1815) read a missing congestion report as none, but in
+  incremental mode the router writes no report, so the line was wrong
+  wherever the router's GRT-0115 warning stood above it, as in clean2 and
+  clean3. From this commit the ECO no longer asks for the report or prints
+  the line; the GRT-0115 warning in its log is the sign of congestion left
+  to detailed routing.
 - The Liberty models are filled from the same flat timing that their check
   compares them with, so the check proves the writing and reading of the
   pair and the port constraints, not the flat timing itself. It compares
