@@ -818,3 +818,23 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - clean1.rst
+   * - release1
+     - 84d1848 (``make signoff SIGNOFF_CORES=12`` from a clean checkout, empty build folder, started 01:53)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release1.rst (when it ends)
+   * - rel1c
+     - 84d1848's checkout on clean3's build (``signoff run --release``)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release1.rst (when it ends)

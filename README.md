@@ -11,75 +11,75 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run vt5 (the final report's routing view, scaled down): route12's database after the post-route ECO of run eco9, every net routed again with no violation left](runs/routed.png)
+![routed layout, run clean3 (the final report's routing view, scaled down): the build from an empty folder after the post-route ECO and the swap stage, every net routed again with no violation left](runs/routed.png)
 
-The design is **not signed off** yet. Sign-off run so19 at 72580a6 ends in
-**SIGNOFF PASS** on run vt5, and our own scripts pass on the same database.
-The build from an empty folder (runs clean1 to clean3, resumed over three
-commits) also ended in SIGNOFF PASS at e6b1815 with our own scripts
-passing, but it was not one uninterrupted `make signoff`, and the routing
-memory target is open. The
+The design is **not signed off** yet. The build from an empty folder at
+e6b1815 (runs clean1 to clean3, resumed over three commits) ended in
+**SIGNOFF PASS**, and our own scripts passed on it, but it was not one
+uninterrupted `make signoff`, and the routing memory target is open. The
 table below gives each target with the figure measured, the commit and the
-run that gave it. Run vt5 is route12's routed database (a1fbc00) taken
-through the post-route ECO at 132305d (run eco9, which splits the load of
-every net of more than 80 loads spread over more than 25 um before routing
-every net again) and then through the threshold-voltage swap stage, which
-gives three cells their SLVT twins, two of them in the macro clock chains,
-and changes no wire (runs/eco9.rst). Runs vt4 (so18, runs/eco8.rst), vt3
-(so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst)
-and eco5 (so13, runs/eco5.rst) came before it.
+run that gave it: clean3's figures, from its sign-off run and from our own
+scripts run beside it (runs/clean1.rst). Clean3's database is the flow from
+an empty folder, the post-route ECO (which splits the load of every net of
+more than 80 loads spread over more than 25 um and routes every net again)
+and the threshold-voltage swap stage, whose hold step slowed one register
+(runs/clean1.rst). Before it, run vt5 (sign-off run so19 at 72580a6, SIGNOFF
+PASS) was route12's routed database taken through the same ECO and swap
+stage in a build folder of its own (runs/eco9.rst); vt4 (so18,
+runs/eco8.rst), vt3 (so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6
+(so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before that.
 
 Release 1.0 is not declared yet. This commit is its candidate: its design,
-flow and check files are those of e6b1815, where the clean build (clean1 to
-clean3) passed, apart from one log line of the ECO (below). Run release1 is
-`make signoff` from a clean checkout of this commit with an empty build
-folder; its figures decide the release and replace the ones below.
-Hand-off views and documents come from vt5, the best routed database, until
-then; the generated pin, macro and chain tables come from clean3's database
-(they equal route12's).
+flow and check files are those of e6b1815 apart from one log line of the
+ECO (below). Run release1 is `make signoff` from a clean checkout of this
+commit with an empty build folder; its figures are to be compared with the
+table below, and decide the release. The prose of the integration and test
+structure notes still gives vt5's figures; the generated pin, macro and
+chain tables come from clean3's database (they equal route12's).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 72580a6, run so19 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on vt5's routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; vt5, run so19 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 72580a6, run so19 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | vt5, run so19 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | vt5, run so19 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 53,731 compare points rest on 20,000 random cycles, not a full proof (so13's count) | vt5, run so19 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | vt5, run so19 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 72580a6, in vt5's checkout (and cc003c0, 892785c) | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 127,748 cells after synthesis, 2 of 2 items | vt5, run so19 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +18.7 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[4]`), no setup swap needed; vt4 +19.3 ps (so18), vt3 +17.9 ps (so17), eco6 -6.3 ps before the swap stage (so14), eco7 -26.4 ps (its own extraction), eco5 +14.0 ps (so13) | vt5, run so19 | closed |
-| hold, func and mbist | 0 | +7.1 ps at FF (lane 2's `u_fetch/value_wb[2]` to the `value_nw[2]` scan input), +10.8 ps at TT, +13.9 ps at SS (vt4 +5.9, +9.8, +12.6 ps; eco5 +7.2 ps, route12 -0.4 ps) | vt5, run so19 | closed |
-| hold, shift | 0 | +7.1 ps at FF, +10.8 ps at TT, +13.9 ps at SS; the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | vt5, run so19 | closed |
-| shift at 200 MHz, setup | WNS 0 | +513.6 ps at SS | vt5, run so19 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner: +22.6 ps at SS, +33.5 ps at TT, +41.4 ps at FF (`u_demux/spare_data_q[100]`) | vt5, run so19 | closed |
-| clock slew | 60 ps | 44.4 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over: the ECO splits the ungated leaf pad that drove 19 registers over about 120 um (vt4 47.6 ps, eco5 76.0 ps, route12 71.8 ps) | vt5, run so19 | closed |
-| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.3146 ns at SS (lane 2's reset copy `_091__far`), 0.2901 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (17 nets), and the swap stage gave the one driver left with 5 pins over its SLVT twin. vt4 3 pins at FF on a net of 89 loads under eco8's 90-load rule (the wire set the edge: 12.5 ps at the SLVT driver, 331 ps at the far pin on vt3), vt3 23, eco6 33, eco5 110 at FF; route12 824 at SS | vt5, run so19 (runs/eco9.rst) | closed; split1, which routed only the changed nets, failed in detailed routing (runs/vt3.rst) |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.0 to 78.9 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`): the swap stage gives one buffer of lane 0's and of lane 2's macro clock chain its SLVT twin (vt4 71.8 to 79.8 ps, vt3 71.5 to 79.5 ps); vt2 and eco6 61.7 to 78.7 ps, 3 outside; eco5 62.4 to 79.4 ps, 4 outside; route12 68.5 to 81.8 ps, 7 outside | vt5, run so19, 72580a6 | closed, 1.0 ps inside at lane 0's bank 1 and 1.1 ps at lane 2's bank 2; negative test fails as it must |
-| 50 ps setup margin at macros | 50 ps | 497.6 ps in, 680.5 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | vt5, run so19, 72580a6 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.22% of 132,711 cells | vt5, `make check-vt-share` | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.15% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | vt5, `make check-utilization` | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | vt5, views of run so19 (run views19), `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | vt5, views of run so19 (run views19), `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | e6b1815, run clean3 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; e6b1815, run clean3 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | e6b1815, run clean3 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | e6b1815, run clean3 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | e6b1815, run clean3 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,099 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | e6b1815, run clean3 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | e6b1815, run clean3 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | e6b1815, our own scripts beside run clean3 | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 116,150 cells counted by the check (buffers and ties aside), 127,748 after synthesis, 2 of 2 items | e6b1815, run clean3 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +16.4 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[35]`); vt5 +18.7 ps (so19), vt4 +19.3 ps (so18), eco6 -6.3 ps before the swap stage (so14), eco5 +14.0 ps (so13) | e6b1815, run clean3 | closed |
+| hold, func and mbist | 0 | +2.7 ps at FF (the input `pt_in_data[99]` to `u_passthrough/out_data[99]`), +12.0 ps at TT, +14.8 ps at SS; before the swap stage's hold step the ECO's own extraction read -2.2 ps (clean2); vt5 +7.1, +10.8, +13.9 ps (so19) | e6b1815, run clean3 | closed, with 2.7 ps to spare at FF |
+| hold, shift | 0 | +2.7 ps at FF, +12.0 ps at TT, +14.8 ps at SS (the same paths); the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | e6b1815, run clean3 | closed |
+| shift at 200 MHz, setup | WNS 0 | +512.1 ps at SS | e6b1815, run clean3 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | e6b1815, run clean3 | closed |
+| clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | e6b1815, run clean3 | closed |
+| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (19 nets on this database), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | e6b1815, run clean3 (runs/clean1.rst) | closed, at the limit on one pin |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | e6b1815, our own scripts beside run clean3 | closed, 0.2 ps inside at lane 1's bank 2 and 1.9 ps at lane 1's row buffer; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | e6b1815, our own scripts beside run clean3 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.32% of 132,498 cells | e6b1815, `make check-vt-share` beside run clean3 | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | e6b1815, `make check-utilization` beside run clean3 | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | e6b1815, views of run clean3, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | e6b1815, views of run clean3, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
 | CI time | 20 minutes | 1,041 s from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | f8919f8, ci6, `.ci/run` (`make ci`) | closed |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of vt5's routed netlist passes, and fails on chains 2 and 9 with two flops swapped | vt5, `make check-scan-flush` | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | e6b1815, `make check-scan-flush` beside run clean3 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 on vt5 | 0846d7b, ci3; vt5, run so19 | closed |
-| power, sustained workload | reported | 129.6 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | vt5, run so19 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | vt5, run so19 | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after iteration 8 (eco9; eco8 after iteration 9); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass on vt5 (vt1's GDS, written after an extraction, missed ten M2 wires: so15) | vt5, run so19, runs/eco9.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 43.9 GB on eight threads in the flow's routing step (42.9 on ten, 44.7 on twelve, and 45.4 GB in the first iteration on four, run drt4); 47.7 GB in eco9's session, which also holds both corners' timing (eco8 45.0, eco5 to eco7 45.1 to 47.7) | route12, drt4, eco5 to eco9 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; e6b1815, run clean3 | closed |
+| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | e6b1815, run clean3 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | e6b1815, run clean3 | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | e6b1815, run clean3, runs/clean1.rst | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.1 GB in the flow's routing step and 47.6 GB in the ECO's, on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
-The last whole sign-off run is so19 on vt5 at 72580a6: **SIGNOFF PASS**,
-28 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
-LVS, clocks, IR and gatesim among them), with frozen, antenna, rebuilt,
-levels, faults and record not applicable, and no sign-off item pending. Our own
-scripts pass on vt5. Run so18 on vt4 had ended in SIGNOFF OPEN on 3 slew
-pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on vt2
-failed slack only on a stale pending row; so15 on vt1 was stopped after LVS
-found ten M2 wires missing from a GDS that the swap stage had written after
-its extraction (runs/eco7.rst).
+The last whole sign-off run is clean3's at e6b1815: **SIGNOFF PASS**, 29
+checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
+LVS, clocks, IR, gatesim and record among them), with frozen, antenna,
+rebuilt, levels and faults not applicable, and no sign-off item pending.
+Our own scripts pass on its database. Run so19 on vt5 had passed 28 checks
+(record then not applicable); so18 on vt4 had ended in SIGNOFF OPEN on 3
+slew pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on
+vt2 failed slack only on a stale pending row; so15 on vt1 was stopped after
+LVS found ten M2 wires missing from a GDS that the swap stage had written
+after its extraction (runs/eco7.rst).
 
 Since route10, at the causes that its reports showed:
 
@@ -167,7 +167,7 @@ run route11 on.
 
 The design is flat, so flat timing across a hierarchy does not apply. Open
 items stand in `signoff/pending` with their figures. No sign-off item is
-open on vt5, and the file holds one row of our own, the routing memory
+open on clean3 (nor on vt5), and the file holds one row of our own, the routing memory
 (`route_memory`), which sign-off does not judge. runs/index.rst lists
 every run.
 
@@ -181,8 +181,8 @@ every run.
   of the core of the 372.06 x 186.03 um outline, close to its floor.
 
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
-  vt3 to vt5 the check passes (71.5 to 79.5, 71.8 to 79.8 and 71.0 to
-  78.9 ps) and the
+  vt3 to vt5 and clean3 the check passes (71.5 to 79.5, 71.8 to 79.8, 71.0
+  to 78.9 and 71.9 to 79.8 ps) and the
   narrowed window fails, as it must; on route10 to vt2, where pins already lay outside 70 to 80 ps,
   the negative test showed nothing beyond the check itself.
 - Until 83539fc, the macro clock lead and macro margin
@@ -212,32 +212,26 @@ every run.
   parasitics by swaps in the macro clock chains, which move each chain by
   about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
   could not be brought inside by swaps alone.
-- `make signoff` from a clean checkout has not been run to its end since
-  route12: the database that passes sign-off is route12's (a1fbc00) taken
-  through the ECO and the swap stage (eco9 and vt5, routed in their own
-  build folder from route12's database, not from a clean flow). Run clean1,
-  `make signoff` at 72580a6 from an empty build folder, reached the flow's
-  final report in 2 h 20 min, and its ECO then stopped in the incremental
-  global route after the splits (GRT-0232), a step that had passed on
-  route12's database in every ECO run. The grid script changed since
-  route12 (row buffers' straps), so a clean build places and routes anew
-  and need not match vt5. From f5e99e4 the ECO lets that congestion pass
-  and goes on to detailed routing. Run clean2 (`make signoff` again in
-  clean1's build folder at f5e99e4, flow stages kept) routed the ECO with
-  no violation, but its extraction left one hold miss of -2.2 ps, a scan
-  shift in the register file behind five RVT hold buffers. From e6b1815 the
-  swap stage slows such a path's cells and launching register by one
-  threshold-voltage step where setup allows (run vt6test: +7.3 ps). Run
-  clean3 is `make signoff` in the same folder at e6b1815, with the flow and
-  the ECO kept by their stamps: **SIGNOFF PASS** (29 checks; setup
-  +16.4 ps, hold +2.7 ps at FF, data slew 0 pins over with 0.320 ns at SS,
-  exactly the limit), and our own scripts passed on it, run beside the
-  sign-off run (runs/clean1.rst). Release 1.0 still needs `signoff run
-  --release` on a build of the release commit. The three runs together
-  are one build from an empty folder, not one uninterrupted run. On this
-  machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO about
-  1 h 35 min, swap stage and final report 15 min, views and sign-off about
-  an hour, then our own scripts).
+- No uninterrupted `make signoff` from a clean checkout has ended yet.
+  Runs clean1 to clean3 are one build from an empty folder, resumed over
+  three commits. Clean1 (`make signoff` at 72580a6) reached the flow's final
+  report in 2 h 20 min, and its ECO then stopped in the incremental global
+  route after the splits (GRT-0232), a step that had passed on route12's
+  database in every ECO run; the grid script changed after route12 (the row
+  buffers' straps), so a clean build places and routes anew. From f5e99e4
+  the ECO lets that congestion pass to detailed routing (clean2: routed with
+  no violation, one hold miss of -2.2 ps), and from e6b1815 the swap stage
+  slows a path's cells and launching register by one threshold-voltage
+  step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
+  PASS, our own scripts passing beside its sign-off run; runs/clean1.rst).
+  On this machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO
+  about 1 h 35 min, swap stage and final report 15 min, views and sign-off
+  about an hour, then our own scripts).
+- Clean3 passes with thin margins: hold +2.7 ps at FF on the input
+  `pt_in_data[99]` into the pass-through register, and data slew exactly
+  at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
+  are inside their limits as sign-off reads them, but a change of a few
+  picoseconds in routing or extraction would turn either into a miss.
 - The ECO's line "global route after the changes without congestion"
   (f5e99e4 to e6b1815) read a missing congestion report as none, but in
   incremental mode the router writes no report, so the line was wrong
@@ -254,12 +248,8 @@ every run.
 - doc/integration.rst and doc/test_structure.rst give vt5's figures (runs
   so19 and views19), and earlier runs' where a figure was not read again on
   vt5, each with its run. Their generated tables (pin map, macro places,
-  scan chains) are route12's, whose macros, pins and chains eco6 to vt5 keep
-  (every place compared with so16's layout; so17's placement survey differs
-  from so16's in two masters only, so18's from so17's in fill and the 11 new
-  drivers only, and so19's from so18's in fill, the 6 further drivers
-  and three masters of another threshold voltage only; vt5's LEF equals vt4's byte for byte). A clean build places and
-  stitches anew, so these tables must be written again from it. Power is
+  scan chains) come from clean3's database and equal those generated from
+  route12's, whose macros, pins and chains eco6 to vt5 keep. Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
