@@ -12,28 +12,34 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block passes sign-off on run vt5, though it does not yet count as signed
-off (see Open items). Vt5 is route12's routed database taken
-through the post-route ECO, which splits the load of every net of more than 80
-loads spread over more than 25 um and routes every net again (run eco9, 17
-nets), and then through the threshold-voltage swap stage, which gives three
-cells the SLVT twins of their masters and changes no wire. Two of them are
-buffers of the macro clock chains, which set the macro clock lead. The third
-is an inverter in lane 0's bank 1 collar whose net into the neighbor fetch was
-over the slew limit. Its whole sign-off run, so19, ends in SIGNOFF PASS with
-28 checks passing, slack, electrical, routing, DRC and LVS among them. Six
-checks do not apply to this block (frozen, antenna, rebuilt, levels, faults
-and record). Our own scripts pass on vt5 too, and each of their negative tests
-fails as it must. The views are those of run views19, written from vt5. Runs
-eco6 to vt5 share their placement (sign-off's placement survey of vt5 gives
-every cell the place of vt4's, apart from fill and the 6 drivers that eco9's
-lower split bound adds, and three cells differ from vt4's in threshold
-voltage only), clock tree buffers, scan chains, macros and grid.
-Every figure below names the run that made it.
+The block passes sign-off on run clean3 (commit e6b1815), though it does not
+yet count as signed off (see Open items). Clean3 is the build from an empty
+folder: the flow, then the post-route ECO, which splits the load of every net
+of more than 80 loads spread over more than 25 um (19 nets on this database)
+and routes every net again, then the threshold-voltage swap stage, which
+changes no wire. The swap stage gave three buffers of the macro clock chains
+their SLVT twins, which set the macro clock lead, and gave one register of
+the register file (``u_reg_file/resp_rdata[0]``) its RVT twin, because its
+scan path missed hold by 2.2 ps on the ECO's own extraction. The whole
+sign-off run of clean3 ends in SIGNOFF PASS with 29 checks passing, slack,
+electrical, routing, DRC and LVS among them. Five checks do not apply to this
+block (frozen, antenna, rebuilt, levels and faults). Our own scripts, run
+beside that sign-off run, pass on clean3 too, and each of their negative tests
+fails as it must. The views are those of run clean3, written from its final
+database.
+
+Clean3 was placed, stitched and routed anew, yet its placement came out close
+to that of run vt5, which was route12's placement. Sign-off's placement
+survey of clean3 gives every register, lockup latch, clock gate, macro and tap
+cell the place that it had on vt5, and the flow's scan chain report and order
+file are equal to route12's. Of clean3's 132,498 placed cells, 129,037 stand
+at vt5's place under vt5's name. The others, mostly repair and hold buffers,
+differ because the repair steps and the ECO came out differently. The wires
+are clean3's own. Every figure below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.15% by 132,711 placed cells (18,656.5 um2)
-and 17,556 um2 of macros (vt5, ``make check-utilization``). Each lane's row
+368.82 x 182.52 um is filled to 54.13% by 132,498 placed cells (18,640.5 um2)
+and 17,556 um2 of macros (clean3, ``make check-utilization``). Each lane's row
 buffer sits at the lane's east end, over the lane's last bank, on the first
 row above the macro band.
 
@@ -47,8 +53,10 @@ stage (``flow/eco_vt.tcl``, the flow variant ``eco_vt``), which runs after the
 post-route ECO. Sign-off and our own checks read the same database.
 ``make signoff`` runs the views beside the sign-off run once ``flow-eco``,
 which takes in the ECO and the swap stage, has finished. The timing views take
-one OpenROAD session for each mode and corner, about nine minutes and 2.5 GB
-each, two at a time.
+one OpenROAD session for each mode and corner, two at a time. On run clean3
+a ``func`` or ``mbist`` session took about eight minutes and a ``shift``
+session two to three. Each took about 2.5 GB on route10's views, a figure
+that was not read again on clean3.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +92,8 @@ each, two at a time.
        so the three are the flow's one extraction of the final database
 
 Two of our own checks judge the views against the database that they were
-written from, which sign-off does not do. Both ran on run views19 and vt5's
-database:
+written from, which sign-off does not do. Both ran on the views of run
+clean3 and its database, beside its sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +107,16 @@ database:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - views19: passes on 926 signal pins and 205 supply pin shapes, as on
-       views18 (vt4) and views14 (eco6). Fails on a copy with two input
+     - clean3: passes on 926 signal pins and 205 supply pin shapes, as on
+       views19 (vt5) and views14 (eco6). Fails on a copy with two input
        stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - views19: passes at SS, TT and FF, every port within 0.05 ps, as
-       views18 on vt4 and views14e on eco6 did (section Liberty model
+     - clean3: passes at SS, TT and FF, every port within 0.05 ps, as
+       views19 on vt5 and views14e on eco6 did (section Liberty model
        check). Both negative targets fail as they must
 
 Liberty model check
@@ -151,7 +159,8 @@ lumped load, which OpenSTA takes as the cell's delay at that load less its
 delay at none. Flat timing puts the same driver on the pin's routed net, and
 the wire from the pin to the first cells belongs to the block, so it stays in
 the arcs. On ``clk`` at SS the flat driver and wire take 36.5 ps (late) and
-34.9 ps (early), against 29.9 ps lumped (run views14e on eco6).
+34.9 ps (early), against 29.9 ps lumped (run views14e on eco6, not read
+again on clean3).
 
 The check puts the pair in a wrapper with the block's own ports, linked
 through the views' LEF, reads the views' port SDC for the same corner, and
@@ -225,10 +234,10 @@ less flat slack:
 
 On vt2, run views16 written by the same scripts gave the same worst
 differences as views14e in every row, except the streams' setup at FF, which
-read +0.04 ps in place of -0.04 ps. On vt5, run views19 stays within 0.05 ps
-in every row as well, as views18 did on vt4:
+read +0.04 ps in place of -0.04 ps. The views of run clean3 stay within
+0.05 ps in every row as well, as views19 did on vt5:
 
-.. list-table:: ``func`` models against flat timing on vt5's database, run views19 (ps)
+.. list-table:: ``func`` models against flat timing, views of run clean3 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -237,29 +246,29 @@ in every row as well, as views18 did on vt4:
      - TT
      - FF
    * - streams, setup
+     - -0.03
      - +0.02
-     - +0.04
-     - -0.04
+     - -0.03
    * - streams, hold
      - +0.05
-     - +0.01
-     - +0.02
-   * - pass-through, setup
-     - +0.02
      - +0.04
-     - -0.04
+     - +0.05
+   * - pass-through, setup
+     - -0.03
+     - +0.02
+     - -0.03
    * - pass-through, hold
      - +0.05
-     - +0.01
-     - +0.02
-   * - register port, setup
-     - +0.05
-     - -0.02
-     - +0.03
-   * - register port, hold
-     - +0.05
      - +0.04
+     - +0.05
+   * - register port, setup
+     - -0.02
+     - +0.01
+     - -0.01
+   * - register port, hold
      - +0.02
+     - -0.04
+     - +0.03
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -288,7 +297,8 @@ Two negative targets must fail. ``check-liberty-model-negative`` takes the
 ``s_axis_tdata`` arcs out of both SS models and fails on the ports timed on
 one side only. ``check-liberty-model-early-negative`` reads the late SS model
 as the early one too, as ``write_timing_model`` alone gives it, and fails the
-streams' hold (``m_axis_tvalid`` +270.9 ps at SS in run views19).
+streams' hold (``m_axis_tvalid`` +263.6 ps at SS on the views of run
+clean3).
 
 The check compares the models with the same flat timing that filled them, so
 its near-zero differences show that the tables, the pair, the port SDC and
@@ -297,8 +307,9 @@ clock or a wrong arrival in the port SDC would show, but the check is not a
 second opinion on the flat timing, which sign-off covers. These limits remain:
 
 * The tables are exact at the 5 fF load. Other loads follow the driving
-  cell's table, which at 5 fF was 10 ps off for the streams, so a top that
-  loads an output much more heavily should time that port on the netlist.
+  cell's table, which at 5 fF was 10 ps off for the streams (views14 on
+  eco6), so a top that loads an output much more heavily should time that
+  port on the netlist.
 * The arcs are measured with ``BUFx2_ASAP7_75t_L`` at the pins. A top with
   another driver or a clock tree of its own at ``clk`` sees the block's first
   cells with another slew.
@@ -332,9 +343,10 @@ bits sit over the 12 plane buffer banks, 23 to a bank and 0.672 um apart, and
 never over a collar channel.
 
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
-route12's database. Neither the post-route ECO nor the swap stage moves a pin,
-and every pin in the table stands at the same place in sign-off's layouts of
-eco6 and vt2 to vt5 (runs so14 and so16 to so19).
+clean3's database, and it equals the table generated from route12's. Neither
+the post-route ECO nor the swap stage moves a pin. The LEF of clean3's views,
+which ``make check-lef-pins`` holds to that database, is the same file, byte
+for byte, as the LEF of run views19 on vt5.
 
 .. include:: pin_map.inc
 
@@ -385,7 +397,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, run views19 on vt5 (ps)
+.. list-table:: Clock arrival at the reference register, views of run clean3 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -396,19 +408,19 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 395.3, 423.0
-     - 306.8, 325.6
-     - 257.6, 272.5
+     - 396.7, 423.3
+     - 307.4, 326.6
+     - 258.4, 273.2
    * - ``clk``
      - ``shift``
-     - 396.6, 420.3
-     - 315.3, 334.0
-     - 271.5, 287.7
+     - 398.2, 421.9
+     - 319.5, 332.7
+     - 272.2, 289.4
    * - ``reg_clk``
      - all
-     - 397.2, 414.0
-     - 292.4, 303.8
-     - 230.2, 238.0
+     - 398.8, 416.1
+     - 293.9, 305.5
+     - 231.9, 240.0
 
 The ``reg_clk`` arrivals follow the ``clk`` ones because of the pad chain at
 the ``reg_clk`` root (section Clocks). They match at SS and come earlier at TT
@@ -432,31 +444,37 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On vt5, as on eco6, the chain has 20
-``BUFx4f_ASAP7_75t_L`` pads, and so19 reads a mean register arrival at SS of
-408.1 ps on ``reg_clk`` and 409.8 ps on ``clk``. No pad count balances every
-corner, so the post-route ECO also repairs hold on the paths between the two
-clocks with ``scan_en`` and ``test_mode`` at 1 and the clocks related as in
-shift. It counts 50 ps of hold uncertainty between the two clocks there, and
-scan inputs that still miss take delay cells. Shift hold passes on so19 with
-+13.9 ps at SS, +10.8 ps at TT and +7.1 ps at FF. The threshold-voltage swap
-stage leaves every register and the clock trees' wires as routed, and gives
-SLVT twins only to buffers of the macro clock chains (below).
+register file's ``clk`` registers. On clean3, as on vt5 and eco6, the chain
+has 20 ``BUFx4f_ASAP7_75t_L`` pads, and clean3's sign-off run reads a mean
+register arrival at SS of 409.4 ps on ``reg_clk`` and 410.7 ps on ``clk``.
+No pad count balances every corner, so the post-route ECO also repairs hold
+on the paths between the two clocks with ``scan_en`` and ``test_mode`` at 1
+and the clocks related as in shift. It counts 50 ps of hold uncertainty
+between the two clocks there, and scan inputs that still miss take delay
+cells. Shift hold passes on clean3 with +14.8 ps at SS, +12.0 ps at TT and
++2.7 ps at FF (vt5 +13.9, +10.8 and +7.1 ps on so19). The threshold-voltage
+swap stage leaves every cell in place and the clock trees' wires as routed.
+On clean3 it gave SLVT twins to three buffers of the macro clock chains
+(below) and the RVT twin to one register, ``u_reg_file/resp_rdata[0]``,
+whose scan path into ``u_reg_file/brick_count_q[7]`` missed hold by 2.2 ps.
 
 Each lane has one clock gate. Each lane's five macros hang on chains of leaf
 buffers driven from the lane's gated clock, tuned to lead the mean register
 arrival by 70 to 80 ps at SS. The post-route ECO sets the leaves on the routed
 parasitics, and the swap stage then gives a buffer of a chain its SLVT twin
-where a pin of the chain lies outside the window, about 9.5 ps earlier at SS.
-On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window. On
-vt3 to vt5 the swap stage changed one buffer in lane 0's chain and one in
-lane 2's. On so19's SS parasitics the 18 macro clock pins of vt5 lead by 71.0
-to 78.9 ps (``make check-macro-lead``), lane 0's bank 1 1.0 ps inside the
-window (vt4 71.8 to 79.8 ps on so18's).
+where a pin of the chain lies outside the window. On clean3 that moved a
+chain 9.4 to 9.6 ps earlier at SS for a root or leaf buffer and 3.5 ps for a
+pad. On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window.
+On vt3 to vt5 the swap stage changed one buffer in lane 0's chain and one in
+lane 2's, and on clean3 one buffer in each of two of lane 0's chains and one
+in lane 2's. On the SS parasitics of clean3's sign-off run the 18 macro clock
+pins lead by 71.9 to 79.8 ps (``make check-macro-lead``), with lane 1's row
+buffer read clock 1.9 ps inside the window and bank 2 of lanes 1 and 2 0.2 ps
+inside (vt5 71.0 to 78.9 ps on so19's).
 The port registers must land within 50 ps of the mean register arrival.
-Sign-off reads +22.6 ps at SS, +33.5 ps at TT and +41.4 ps at FF on so19
-(``u_demux/spare_data_q[100]``), which passes, and the clock slew is 44.4 ps
-at TT against the 60 ps goal.
+Clean3's sign-off run reads +25.6 ps at SS (``u_passthrough/out_data[138]``),
++36.0 ps at TT and +43.8 ps at FF (``u_demux/spare_data_q[100]``), which
+passes, and the clock slew is 47.1 ps at TT against the 60 ps goal.
 
 
 Resets
@@ -504,10 +522,9 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
 sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-so19. Runs so16 (vt2) to so19 agree on every part of the table to within
-0.03 mW:
+clean3. Every line of the table lies within 0.1 mW of vt5's (run so19):
 
-.. list-table:: ``func``, TT, run so19 on vt5 (mW)
+.. list-table:: ``func``, TT, sign-off run of clean3 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -521,7 +538,7 @@ so19. Runs so16 (vt2) to so19 agree on every part of the table to within
      - 21.7
      -
    * - combinational logic
-     - 15.0
+     - 14.9
      -
    * - macros
      - 69.6
@@ -529,14 +546,14 @@ so19. Runs so16 (vt2) to so19 agree on every part of the table to within
        for each ``fakeram_256x128`` and 0.6 mW for each
        ``fakeregfile_64x64``
    * - total
-     - 129.6
+     - 129.5
      - of which leakage 2.4. Activity from a run without cell delays, so
        glitch power is left out
 
 ``mbist`` and ``shift`` have not been measured. In ``mbist`` every macro of a
 lane under test is accessed every cycle, so a test of all three lanes draws at
-least the macros' estimate above. Leakage at SS is about seven times that at
-TT.
+least the macros' estimate above. Leakage at SS was about seven times that
+at TT on route10, a ratio that was not read again on clean3.
 
 
 Supply grid and blockages
@@ -557,10 +574,10 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Run so19 drops 2.24% (15.7 mV) on ``VDD`` and 1.66%
-(11.6 mV) on ``VSS``, within the limit, as on vt4 (so18) and eco6 (so14).
-Both are worst at lane 2's row buffer, at the die's east edge, 48 um from the
-nearest VDD bump site. The row buffers' own grids take M5 straps at a 0.9 um
+against its share. Clean3's sign-off run reads a drop of 2.24% (15.7 mV) on
+``VDD`` and 1.66% (11.6 mV) on ``VSS``, within the limit, as on vt5 (so19)
+and eco6 (so14). Both are worst at lane 2's row buffer (366.09, 100.32 um),
+at the die's east edge, 48.6 um from the nearest VDD bump site. The row buffers' own grids take M5 straps at a 0.9 um
 pitch, against 2.7 um over the banks, to lower that point (run eco5). The
 figures rest on the macro power estimate.
 
@@ -571,10 +588,9 @@ Macro places
 Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
 ``doc/tables.tcl`` (``make doc-tables``) from run clean3's database, and it
-equals the table generated from route12's. The
-post-route ECO and the swap stage move no macro, so these are also the places
-of eco6 to vt5, and they agree with sign-off's placement survey of vt5
-(run so19).
+equals the table generated from route12's. The post-route ECO and the swap
+stage move no macro. The table agrees with sign-off's placement survey of
+clean3, which gives every macro the place that it had on vt5.
 
 .. include:: macro_places.inc
 
@@ -588,10 +604,10 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 497.6 ps
-into the macros and 680.5 ps out of them on vt5 (so19's SS parasitics; vt4
-494.4 and 683.2 ps on so18's), with none of the 3,618 timed pins under 50 ps
-(192 macro input pins are not timed in ``func``). The 50 ps are room for a
+``make check-macro-margin`` reads the margin on sign-off's extraction: 511.9 ps
+into the macros and 681.2 ps out of them on clean3 (the SS parasitics of its
+sign-off run; vt5 497.6 and 680.5 ps on so19's), with none of the 3,618 timed
+pins under 50 ps (192 macro input pins are not timed in ``func``). The 50 ps are room for a
 compiled macro's setup time on the paths in and its clock-to-output on the
 paths out to exceed the abstract views' figures.
 
@@ -649,9 +665,9 @@ read over the register port.
 Open items
 ==========
 
-Run so19 ends in SIGNOFF PASS on vt5, and no sign-off item is pending. One
-target of our own stays open, in ``signoff/pending`` as a row that sign-off
-does not judge and in the README's table:
+The sign-off run of clean3 ends in SIGNOFF PASS, and no sign-off item is
+pending. One target of our own stays open, in ``signoff/pending`` as a row
+that sign-off does not judge and in the README's table:
 
 .. list-table::
    :header-rows: 1
@@ -662,25 +678,31 @@ does not judge and in the README's table:
      - Figure and run
    * - detailed routing memory
      - about 40 GB
-     - 43.9 GB in route12's detailed routing on eight threads, 45.4 GB in
-       the first iteration on four (run drt4), and 47.7 GB in eco9's ECO
-       session on eight, which also holds both corners' timing (eco6
-       45.6 GB). That is above what a 48 GB machine without swap leaves,
-       whatever the thread count
+     - 47.1 GB in the flow's detailed routing of clean3's build on eight
+       threads (run clean1) and 47.6 GB at the router's peak in its ECO
+       (run clean2), against 43.9 GB in route12's detailed routing on eight
+       threads, 45.4 GB in the first iteration on four (run drt4) and
+       47.7 GB in eco9's ECO session. That is above what a 48 GB machine
+       without swap leaves, whatever the thread count
 
-Vt5 was routed from route12's database in a build folder of its own, not by
-``make signoff`` from an empty build. The block counts as signed off only when
-that clean run gives SIGNOFF PASS with our own scripts passing, and it had
-not finished when these figures were taken. It need not match vt5 exactly, because the grid
-script changed after route12 (the row buffers' straps) and a clean build
-places and routes with the new grid from the floorplan on.
+Clean3 was built from an empty folder, but not by one uninterrupted
+``make signoff``. The build began as run clean1 at 72580a6, whose ECO stopped
+in global routing, and was resumed as clean2 at f5e99e4 and as clean3 at
+e6b1815, each keeping the stages that its commit left valid (run record of
+clean1 to clean3). The block counts as signed off only when one
+``make signoff`` from a clean checkout gives SIGNOFF PASS with our own
+scripts passing.
 
-Setup at SS is met. So19 reads +18.7 ps in ``func`` and ``mbist``
-(``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to ``row_wdata[4]``), against
-+19.3 ps on vt4 (so18) and -6.3 ps on 37 endpoints on eco6 (so14). Hold is
-+7.1 ps at FF (``g_lane[2].u_lane/u_fetch/value_wb[2]`` to the
-``value_nw[2]`` scan input), +10.8 ps at TT and +13.9 ps at SS in every
-mode.
+Setup at SS is met. Clean3's sign-off run reads +16.4 ps in ``func`` and
+``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to
+``row_wdata[35]``), against +18.7 ps on vt5 (so19) and -6.3 ps on 37
+endpoints on eco6 (so14). Hold is +2.7 ps at FF, +12.0 ps at TT and +14.8 ps
+at SS in every mode (vt5 +7.1, +10.8 and +13.9 ps on so19). At TT and SS the
+worst hold path runs from ``u_merge/spare_data_q[18]`` to a scan input in
+lane 2's coded packer. At FF it runs from the input ``pt_in_data[99]`` to its
+pass-through flop, so the pass-through inputs keep only 2.7 ps beyond the
+zero minimum input delay of section Port budgets. That margin and the data
+slew below are inside their limits, but thin.
 
 The data slew, the last item pending on vt4, is closed. So18 found 3 pins
 over at FF, worst 0.3234 ns, all on lane 0's coded packer net behind
@@ -695,14 +717,18 @@ than 80 loads spread over more than 25 um a second driver for its far half
 before it routes every net again (run eco9, 17 nets, the coded packer net
 among them). Eco9's own extraction left 5 pins over the limit, all on one
 net from an inverter in lane 0's bank 1 collar into the neighbor fetch, and
-the swap stage gave that inverter its SLVT twin (runs/eco9.rst). So19 reads no
-pin over the limit at any corner, worst 0.3146 ns at SS on lane 2's reset
-copy (``g_lane[2].u_lane/_091__far/A``) and 0.2901 ns at FF.
+the swap stage gave that inverter its SLVT twin (runs/eco9.rst). On clean3
+the ECO split 19 nets, lane 2's reset net among them, and its own extraction
+left no pin over the limit, so the swap stage swapped no slew driver.
+Clean3's sign-off run reads no pin over the limit at any corner. The worst is
+0.320 ns at SS on lane 2's reset copy (``g_lane[2].u_lane/_091__far/A``),
+exactly at the limit, and 0.2718 ns at FF in lane 2's predictor (vt5 0.3146
+and 0.2901 ns on so19).
 
 Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
 and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
 so14. Vt3 closed the macro clock lead, eco8 most of the data slew, and eco9
-with vt5 the rest. The views of run views19 are built from vt5, the database
-that so19 signs off. Their timing through the macros rests on the abstract
-SRAM views and is an estimate until the compiled macros arrive (section
-Compiled SRAMs).
+with vt5 the rest. The views of run clean3 are built from clean3's final
+database, which its sign-off run signs off. Their timing through the macros
+rests on the abstract SRAM views and is an estimate until the compiled macros
+arrive (section Compiled SRAMs).
