@@ -5,14 +5,14 @@ Gazelle-FPC test structure
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. The block passes sign-off on run vt5,
-route12's routed database taken through the post-route ECO (run eco9) and
-then through the threshold-voltage swap stage, which gives three cells their
-SLVT twins and leaves every register, cell place and wire as it was. The ECO
-keeps route12's scan stitching, so the scan chains, lockup latches, clock
-gates and macros of vt5 are those of eco6. Each figure below names the run
-that made it, mostly vt5's sign-off run so19, which ends in SIGNOFF PASS, and
-our own checks beside it.
+Scan shifts at 200 MHz on both clocks. The block passes sign-off on run
+clean3 (commit e6b1815), the build from an empty folder through the flow, the
+post-route ECO and the threshold-voltage swap stage, which moves no cell or
+wire. Clean3 was placed and stitched anew, and its scan chain report and
+order file came out equal to route12's. Sign-off's placement survey of clean3
+gives every flop, lockup latch, clock gate and macro the place that it had on
+run vt5. Each figure below names the run that made it, mostly clean3's
+sign-off run, which ends in SIGNOFF PASS, and our own checks beside it.
 
 
 Test ports
@@ -244,8 +244,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of vt5 in sign-off's netlist
-simulation (run so19), where every lane reads ``1418_0003``.
+and the same run passes on the routed netlist of clean3 in sign-off's netlist
+simulation, where every lane reads ``1418_0003``.
 
 What a fail reports
 -------------------
@@ -288,14 +288,16 @@ Scan
 ====
 
 Sixteen chains cover every flop, the pass-through stage and the
-synchronizers included. Every flop is ``SDFHx1_ASAP7_75t_L``, swapped in after
+synchronizers included. Every flop is swapped to ``SDFHx1_ASAP7_75t_L`` after
 the floorplan, and the chains are stitched by location after global
-placement. Runs eco6 to vt5 keep route12's stitching: 16,978 scan flops on
-16 chains of 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and
-four lockup latches.
+placement. Repair and the swap stage later change a few of them, all within
+the same scan flop family: on clean3, 14 flops are ``SDFHx2`` or ``SDFHx4``,
+20 are SLVT and one is RVT. Clean3's stitching report gives 16,978 scan flops on 16 chains of
+1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and four lockup
+latches, as route12's did.
 
-``SDFHx1`` has only a QN output, and each flop's QN drives the next flop's
-scan input, so a chain inverts at every flop. A bit shifted in at
+Every ``SDFH`` flop has only a QN output, and each flop's QN drives the next
+flop's scan input, so a chain inverts at every flop. A bit shifted in at
 ``scan_in[i]`` leaves ``scan_out[i]`` after ``N`` shifts, where ``N`` is the
 chain's length, inverted ``N`` times. It comes out inverted from a chain of odd
 length. Lockup latches and the port buffers do not invert. The stitcher's
@@ -305,13 +307,10 @@ flop's position, from which its polarity follows.
 Chains
 ------
 
-The table is generated from run clean3's database and stitching report; it
-equals the one generated from route12's, whose chains eco6 to vt5 keep. Every first and last flop stands at the
-place that sign-off's placement survey of vt2 gives (run so16), and the
-surveys of vt3 to vt5 (so17 to so19) give every cell the same place, apart
-from fill and the drivers that the ECO's split adds (11 on vt4 and 6 more on
-vt5). The scan ports are
-on the west edge, so the first and last flops of a chain lie wherever
+The table is generated from run clean3's database and stitching report, and
+it equals the one generated from route12's. Every first and last flop stands
+at the place that sign-off's placement survey of clean3 gives. The scan ports
+are on the west edge, so the first and last flops of a chain lie wherever
 stitching by location began and ended it.
 
 .. include:: scan_chains.inc
@@ -325,7 +324,7 @@ clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
 margin. It takes no shift position. There are four, at the places of
-sign-off's placement surveys of vt2 to vt5 (runs so16 to so19):
+sign-off's placement survey of clean3, the same places as on vt5:
 
 .. list-table::
    :header-rows: 1
@@ -367,16 +366,21 @@ ECO therefore repairs hold on the crossings with ``scan_en`` and ``test_mode``
 at 1 and the two clocks related as in shift, and scan inputs that still miss
 take delay cells.
 
-On vt5, as on eco6, the chain has 20 pads, and so19 reads a mean register
-arrival at SS of 409.8 ps on ``clk`` and 408.1 ps on ``reg_clk``. The ECO
-repairs the crossings with 50 ps of hold uncertainty between the two clocks,
-against 8 ps elsewhere, because on eco5 the routed ``reg_clk`` pin at the
-register bridge came about 40 ps later than the ECO had seen it before
-routing. On eco9 the crossings' worst hold is +60.7 ps on the ECO's own
-extraction after routing (eco6 +60.8 ps). The swap stage leaves every
-register and the clock trees' wires as they were, and sign-off's shift hold
-passes on vt5 with +13.9 ps at SS, +10.8 ps at TT and +7.1 ps at FF (so19),
-against +12.6, +9.8 and +5.9 ps on vt4 (so18).
+On clean3, as on vt5 and eco6, the chain has 20 pads, and clean3's sign-off
+run reads a mean register arrival at SS of 410.7 ps on ``clk`` and 409.4 ps on
+``reg_clk``. The ECO repairs the crossings with 50 ps of hold uncertainty
+between the two clocks, against 8 ps elsewhere, because on eco5 the routed
+``reg_clk`` pin at the register bridge came about 40 ps later than the ECO
+had seen it before routing. On clean3 the crossings' worst hold is +59.6 ps
+on the ECO's own extraction after routing (vt5's ECO, run eco9, +60.7 ps).
+The swap stage moves no cell or wire. On clean3 its hold step gave
+``u_reg_file/resp_rdata[0]`` its RVT twin, because the shift path from it to
+the scan input of ``u_reg_file/brick_count_q[7]`` missed hold by 2.2 ps on
+the ECO's extraction. Sign-off's shift hold then passes on clean3 with
++14.8 ps at SS, +12.0 ps at TT and +2.7 ps at FF, against +13.9, +10.8 and
++7.1 ps on vt5 (so19). At FF the worst path is the input ``pt_in_data[99]``
+into its pass-through flop, and at SS and TT a scan input in lane 2's coded
+packer fed from ``u_merge/spare_data_q[18]``.
 
 Clock gates in test
 -------------------
@@ -386,8 +390,8 @@ most of a lane's flops are behind it. Its test enable is ``scan_en``, so in
 shift every gate passes every edge. In capture (``scan_en`` at 0) a gate
 passes the edge only if its functional enable is high. That enable is made by
 flops on the free clock, which are on the chains, so a pattern controls it.
-The places are those of sign-off's placement surveys of vt2 to vt5 (runs so16
-to so19).
+The places are those of sign-off's placement survey of clean3, the same places
+as on vt5.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +438,8 @@ bit shifted into that register.
 
 Only shift is a signed-off mode. Capture uses the functional paths, which are
 timed at 1.0 GHz in function, so a 200 MHz capture has about 4 ns more setup
-margin than function. At 1.0 GHz, so19 meets setup on vt5 with +18.7 ps at
-SS.
+margin than function. At 1.0 GHz, clean3's sign-off run meets setup with
++16.4 ps at SS.
 Capture hold between ``clk`` and ``reg_clk`` is timed in no mode, because the
 functional modes treat the two clocks as asynchronous and the shift mode holds
 ``scan_en`` at 1. Patterns should therefore treat as unknown after capture:
@@ -451,8 +455,8 @@ different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
 a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of vt5 all 16 chains pass, with 1,127 or 1,128 bits compared in each
-(our own scripts beside run so19).
+netlist of clean3 all 16 chains pass, with 1,127 or 1,128 bits compared in
+each (our own scripts beside clean3's sign-off run).
 Its negative target swaps two flops between chains 2 and 9 and fails exactly
 those two chains. The flush shows that every chain is connected, has the
 length and polarity of the stitching report, and shifts through its lockup
