@@ -468,9 +468,10 @@ pad. On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window.
 On vt3 to vt5 the swap stage changed one buffer in lane 0's chain and one in
 lane 2's, and on clean3 one buffer in each of two of lane 0's chains and one
 in lane 2's. On the SS parasitics of clean3's sign-off run the 18 macro clock
-pins lead by 71.9 to 79.8 ps (``make check-macro-lead``), with lane 1's row
-buffer read clock 1.9 ps inside the window and bank 2 of lanes 1 and 2 0.2 ps
-inside (vt5 71.0 to 78.9 ps on so19's).
+pins lead by 71.9 to 79.8 ps (``make check-macro-lead``). Lane 1's row
+buffer read clock is 1.9 ps inside the lower edge, and the bank 2 clocks of
+lanes 1 and 2 are 0.2 ps inside the upper edge (vt5 71.0 to 78.9 ps on
+so19's).
 The port registers must land within 50 ps of the mean register arrival.
 Clean3's sign-off run reads +25.6 ps at SS (``u_passthrough/out_data[138]``),
 +36.0 ps at TT and +43.8 ps at FF (``u_demux/spare_data_q[100]``), which
