@@ -578,9 +578,10 @@ and the 2.5% must be split between the two levels and the block judged again
 against its share. Clean3's sign-off run reads a drop of 2.24% (15.7 mV) on
 ``VDD`` and 1.66% (11.6 mV) on ``VSS``, within the limit, as on vt5 (so19)
 and eco6 (so14). Both are worst at lane 2's row buffer (366.09, 100.32 um),
-at the die's east edge, 48.6 um from the nearest VDD bump site. The row buffers' own grids take M5 straps at a 0.9 um
-pitch, against 2.7 um over the banks, to lower that point (run eco5). The
-figures rest on the macro power estimate.
+at the die's east edge, 48.6 um from the nearest VDD bump site. The row
+buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over the
+banks, to lower that point (run eco5). The figures rest on the macro power
+estimate.
 
 
 Macro places
@@ -608,9 +609,9 @@ inside the period with ``set_max_delay 950`` in its own constraints, and
 ``make check-macro-margin`` reads the margin on sign-off's extraction: 511.9 ps
 into the macros and 681.2 ps out of them on clean3 (the SS parasitics of its
 sign-off run; vt5 497.6 and 680.5 ps on so19's), with none of the 3,618 timed
-pins under 50 ps (192 macro input pins are not timed in ``func``). The 50 ps are room for a
-compiled macro's setup time on the paths in and its clock-to-output on the
-paths out to exceed the abstract views' figures.
+pins under 50 ps (192 macro input pins are not timed in ``func``). The
+50 ps are room for a compiled macro's setup time on the paths in and its
+clock-to-output on the paths out to exceed the abstract views' figures.
 
 When the compiled macros arrive, the chip must replace the empty macro cells
 in the GDS, re-run the flow with the compiled LEF and Liberty, and rebuild the

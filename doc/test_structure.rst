@@ -290,11 +290,11 @@ Scan
 Sixteen chains cover every flop, the pass-through stage and the
 synchronizers included. Every flop is swapped to ``SDFHx1_ASAP7_75t_L`` after
 the floorplan, and the chains are stitched by location after global
-placement. Repair and the swap stage later change a few of them, all within
-the same scan flop family: on clean3, 14 flops are ``SDFHx2`` or ``SDFHx4``,
-20 are SLVT and one is RVT. Clean3's stitching report gives 16,978 scan flops on 16 chains of
+placement. Clean3's stitching report gives 16,978 scan flops on 16 chains of
 1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and four lockup
-latches, as route12's did.
+latches, as route12's did. Repair and the swap stage later change a few of
+the flops within the same scan flop family. On clean3, 14 flops are
+``SDFHx2`` or ``SDFHx4``, 20 are SLVT and one is RVT.
 
 Every ``SDFH`` flop has only a QN output, and each flop's QN drives the next
 flop's scan input, so a chain inverts at every flop. A bit shifted in at
