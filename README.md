@@ -33,9 +33,9 @@ Release 1.0 is not declared yet. This commit is its candidate: its design,
 flow and check files are those of e6b1815 apart from one log line of the
 ECO (below). Run release1 is `make signoff` from a clean checkout of this
 commit with an empty build folder; its figures are to be compared with the
-table below, and decide the release. The prose of the integration and test
-structure notes still gives vt5's figures; the generated pin, macro and
-chain tables come from clean3's database (they equal route12's).
+table below, and decide the release. The integration and test structure
+notes give clean3's figures, and their generated pin, macro and chain
+tables come from clean3's database (they equal route12's).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ chain tables come from clean3's database (they equal route12's).
 | port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | e6b1815, run clean3 | closed |
 | clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | e6b1815, run clean3 | closed |
 | data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (19 nets on this database), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | e6b1815, run clean3 (runs/clean1.rst) | closed, at the limit on one pin |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | e6b1815, our own scripts beside run clean3 | closed, 0.2 ps inside at lane 1's bank 2 and 1.9 ps at lane 1's row buffer; negative test fails as it must |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | e6b1815, our own scripts beside run clean3 | closed, 0.2 ps inside at lane 1's and lane 2's bank 2 (79.8 ps) and 1.9 ps at lane 1's row buffer; negative test fails as it must |
 | 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | e6b1815, our own scripts beside run clean3 | closed; negative test fails as it must |
 | SLVT share | at most 35% of cells | 23.32% of 132,498 cells | e6b1815, `make check-vt-share` beside run clean3 | closed; negative test fails as it must |
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | e6b1815, `make check-utilization` beside run clean3 | closed; negative test fails as it must |
@@ -137,10 +137,11 @@ Since route10, at the causes that its reports showed:
   gone; the macro clock lead is read on extracted parasitics
   (`make check-macro-lead`); CI stops after global placement.
 
-Detailed routing peaks at about 43 GB in its first iteration whatever the
+Detailed routing peaks at 43 GB or more in its first iteration whatever the
 thread count (44.7 GB on twelve threads in route10, 42.9 GB on ten in
 route11, 43.9 GB on eight in route12, 45.4 GB on four in drt4, 47.7 GB in
-eco9's session): the router
+eco9's session; in the build from an empty folder 47.1 GB in the flow's
+routing step and 47.6 GB in the ECO's, both on eight threads): the router
 holds a whole batch of workers at once (runs/route12.rst, runs/vt3.rst). That is above the 40 GB that a fresh
 machine of this size leaves without swap; 40 GB of swap was added by hand
 here, and the flow does not set it up.
@@ -245,11 +246,10 @@ every run.
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give vt5's figures (runs
-  so19 and views19), and earlier runs' where a figure was not read again on
-  vt5, each with its run. Their generated tables (pin map, macro places,
-  scan chains) come from clean3's database and equal those generated from
-  route12's, whose macros, pins and chains eco6 to vt5 keep. Power is
+- doc/integration.rst and doc/test_structure.rst give clean3's figures,
+  and earlier runs' where a figure was not read again on clean3, each with
+  its run. Their generated tables (pin map, macro places, scan chains) come
+  from clean3's database and equal those generated from route12's. Power is
   measured at TT only, and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
