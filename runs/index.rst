@@ -827,14 +827,14 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - 
-     - release1.rst (when it ends)
+     - release1.rst
    * - rel1c
      - 84d1848's checkout on clean3's build (``signoff run --release``)
-     - running
+     - SIGNOFF PASS with the release bars (29 checks)
+     - +16.4 (sign-off, func SS)
+     - 0
+     - +2.7 (sign-off, FF)
      - 
      - 
      - 
-     - 
-     - 
-     - 
-     - release1.rst (when it ends)
+     - release1.rst

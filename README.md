@@ -33,7 +33,9 @@ Release 1.0 is not declared yet. This commit is its candidate: its design,
 flow and check files are those of e6b1815 apart from one log line of the
 ECO (below). Run release1 is `make signoff` from a clean checkout of this
 commit with an empty build folder; its figures are to be compared with the
-table below, and decide the release. The integration and test structure
+table below, and decide the release. Run rel1c, `signoff run --release` on
+clean3's build in a checkout of that commit, ended in SIGNOFF PASS with the
+release bars (runs/release1.rst). The integration and test structure
 notes give clean3's figures, and their generated pin, macro and chain
 tables come from clean3's database (they equal route12's).
 
