@@ -63,7 +63,7 @@ tables come from clean3's database (they equal route12's).
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | e6b1815, `make check-utilization` beside run clean3 | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | e6b1815, views of run clean3, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | e6b1815, views of run clean3, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
-| CI time | 20 minutes | 1,041 s from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | f8919f8, ci6, `.ci/run` (`make ci`) | closed |
+| CI time | 20 minutes | 902 s on the CI service for e0c45ca (840 s for the landing before it); 1,041 s here from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | e0c45ca, CI service; f8919f8, ci6, `.ci/run` (`make ci`) | closed |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | e6b1815, `make check-scan-flush` beside run clean3 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; e6b1815, run clean3 | closed |
