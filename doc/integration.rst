@@ -12,8 +12,11 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-The block passes sign-off on run clean3 (commit e6b1815), though it does not
-yet count as signed off (see Open items). Clean3 is the build from an empty
+This is release 1.0 of the block, commit 84d1848. Its one uninterrupted
+``make signoff`` from a clean checkout (run release1) ends in SIGNOFF PASS,
+our own scripts pass on its build, and its final database equals that of run
+clean3 (commit e6b1815) byte for byte, so the figures below, read on clean3,
+are release1's too (run record of release1). Clean3 is the build from an empty
 folder: the flow, then the post-route ECO, which splits the load of every net
 of more than 80 loads spread over more than 25 um (19 nets on this database)
 and routes every net again, then the threshold-voltage swap stage, which
@@ -691,9 +694,9 @@ Clean3 was built from an empty folder, but not by one uninterrupted
 ``make signoff``. The build began as run clean1 at 72580a6, whose ECO stopped
 in global routing, and was resumed as clean2 at f5e99e4 and as clean3 at
 e6b1815, each keeping the stages that its commit left valid (run record of
-clean1 to clean3). The block counts as signed off only when one
-``make signoff`` from a clean checkout gives SIGNOFF PASS with our own
-scripts passing.
+clean1 to clean3). Run release1 is one uninterrupted ``make signoff`` from a
+clean checkout of 84d1848, with SIGNOFF PASS and our own scripts passing, and
+the same databases (run record of release1).
 
 Setup at SS is met. Clean3's sign-off run reads +16.4 ps in ``func`` and
 ``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to

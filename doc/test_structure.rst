@@ -5,8 +5,9 @@ Gazelle-FPC test structure
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
 and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. The block passes sign-off on run
-clean3 (commit e6b1815), the build from an empty folder through the flow, the
+Scan shifts at 200 MHz on both clocks. Release 1.0 (commit 84d1848, run
+release1) passes sign-off with the same databases as run clean3 (commit
+e6b1815), the build from an empty folder through the flow, the
 post-route ECO and the threshold-voltage swap stage, which moves no cell or
 wire. Clean3 was placed and stitched anew, and its scan chain report and
 order file came out equal to route12's. Sign-off's placement survey of clean3

@@ -819,14 +819,14 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - clean1.rst
    * - release1
-     - 84d1848 (``make signoff SIGNOFF_CORES=12`` from a clean checkout, empty build folder, started 01:53)
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 84d1848 (``make signoff SIGNOFF_CORES=12`` from a clean checkout, empty build folder, started 01:53, not resumed)
+     - SIGNOFF PASS (29 checks); our own scripts pass; databases equal clean1's to clean3's
+     - +16.4 (sign-off, func SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0 in the flow; the ECO's incremental route left congestion to detailed routing (GRT-0115)
+     - 0 (router); sign-off DRC passes
+     - 36,196.5 (18,640.5 in 132,498 cells, 17,556 macros)
      - release1.rst
    * - rel1c
      - 84d1848's checkout on clean3's build (``signoff run --release``)

@@ -13,70 +13,76 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![routed layout, run clean3 (the final report's routing view, scaled down): the build from an empty folder after the post-route ECO and the swap stage, every net routed again with no violation left](runs/routed.png)
 
-The design is **not signed off** yet. The build from an empty folder at
-e6b1815 (runs clean1 to clean3, resumed over three commits) ended in
-**SIGNOFF PASS**, and our own scripts passed on it, but it was not one
-uninterrupted `make signoff`, and the routing memory target is open. The
-table below gives each target with the figure measured, the commit and the
-run that gave it: clean3's figures, from its sign-off run and from our own
-scripts run beside it (runs/clean1.rst). Clean3's database is the flow from
-an empty folder, the post-route ECO (which splits the load of every net of
-more than 80 loads spread over more than 25 um and routes every net again)
-and the threshold-voltage swap stage, whose hold step slowed one register
-(runs/clean1.rst). Before it, run vt5 (sign-off run so19 at 72580a6, SIGNOFF
-PASS) was route12's routed database taken through the same ECO and swap
-stage in a build folder of its own (runs/eco9.rst); vt4 (so18,
-runs/eco8.rst), vt3 (so17, runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6
-(so14, runs/eco6.rst) and eco5 (so13, runs/eco5.rst) came before that.
+Release 1.0 is commit 84d1848. Run release1, `make signoff SIGNOFF_CORES=12`
+from a clean checkout of that commit with an empty build folder, ended in
+**SIGNOFF PASS** (29 checks, no sign-off item pending), and our own scripts
+passed on its build, so the block is signed off as the requirements define
+it. Its final database equals clean3's byte for byte, its GDS differs from
+clean3's only in the date records, and `signoff run --release` at 84d1848
+on clean3's build passed too (run rel1c;
+runs/release1.rst). One item stays open and listed in `signoff/pending`:
+routing memory. `make signoff` peaks at 47.7 GB in the ECO's detailed
+routing (release1), above the 40 GB that a
+48 GB machine leaves without swap, so it needs the swap file that this
+machine has. Commits after 84d1848 change only the README, the run
+records, the documents and the text of that row.
 
-Release 1.0 is not declared yet. This commit is its candidate: its design,
-flow and check files are those of e6b1815 apart from one log line of the
-ECO (below). Run release1 is `make signoff` from a clean checkout of this
-commit with an empty build folder; its figures are to be compared with the
-table below, and decide the release. Run rel1c, `signoff run --release` on
-clean3's build in a checkout of that commit, ended in SIGNOFF PASS with the
-release bars (runs/release1.rst). The integration and test structure
-notes give clean3's figures, and their generated pin, macro and chain
-tables come from clean3's database (they equal route12's).
+The table gives each target with the figure measured, the commit and the
+run that gave it. Release1's database is the flow from an empty folder,
+the post-route ECO (which splits the load of every net of more than 80
+loads spread over more than 25 um and routes every net again) and the
+threshold-voltage swap stage, whose hold step slowed one register
+(runs/clean1.rst, runs/release1.rst). Before it, the same build resumed
+over three commits (runs clean1 to clean3, e6b1815) passed with the same
+figures, and run vt5 (sign-off run so19 at 72580a6, SIGNOFF PASS) was
+route12's routed database taken through the ECO and swap stage in a build
+folder of its own (runs/eco9.rst); vt4 (so18, runs/eco8.rst), vt3 (so17,
+runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst) and
+eco5 (so13, runs/eco5.rst) came before that. The hand-off views are
+release1's (`make views` in its build). The integration and test
+structure notes give clean3's figures, which release1 repeats, and their
+generated pin, macro and chain tables come from clean3's database (they
+equal route12's).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | e6b1815, run clean3 (bench) | closed |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; e6b1815, run clean3 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | e6b1815, run clean3 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | e6b1815, run clean3 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | e6b1815, run clean3 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,099 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | e6b1815, run clean3 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | e6b1815, run clean3 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | e6b1815, our own scripts beside run clean3 | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 116,150 cells counted by the check (buffers and ties aside), 127,748 after synthesis, 2 of 2 items | e6b1815, run clean3 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +16.4 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[35]`); vt5 +18.7 ps (so19), vt4 +19.3 ps (so18), eco6 -6.3 ps before the swap stage (so14), eco5 +14.0 ps (so13) | e6b1815, run clean3 | closed |
-| hold, func and mbist | 0 | +2.7 ps at FF (the input `pt_in_data[99]` to `u_passthrough/out_data[99]`), +12.0 ps at TT, +14.8 ps at SS; before the swap stage's hold step the ECO's own extraction read -2.2 ps (clean2); vt5 +7.1, +10.8, +13.9 ps (so19) | e6b1815, run clean3 | closed, with 2.7 ps to spare at FF |
-| hold, shift | 0 | +2.7 ps at FF, +12.0 ps at TT, +14.8 ps at SS (the same paths); the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | e6b1815, run clean3 | closed |
-| shift at 200 MHz, setup | WNS 0 | +512.1 ps at SS | e6b1815, run clean3 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | e6b1815, run clean3 | closed |
-| clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | e6b1815, run clean3 | closed |
-| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (19 nets on this database), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | e6b1815, run clean3 (runs/clean1.rst) | closed, at the limit on one pin |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | e6b1815, our own scripts beside run clean3 | closed, 0.2 ps inside at lane 1's and lane 2's bank 2 (79.8 ps) and 1.9 ps at lane 1's row buffer; negative test fails as it must |
-| 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | e6b1815, our own scripts beside run clean3 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.32% of 132,498 cells | e6b1815, `make check-vt-share` beside run clean3 | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | e6b1815, `make check-utilization` beside run clean3 | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | e6b1815, views of run clean3, `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | e6b1815, views of run clean3, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 84d1848, run release1 (bench) | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; 84d1848, run release1 (gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 84d1848, run release1 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | 84d1848, run release1 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | 84d1848, run release1 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,099 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | 84d1848, run release1 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | 84d1848, run release1 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 84d1848, our own scripts in run release1 | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 116,150 cells counted by the check (buffers and ties aside), 127,748 after synthesis, 2 of 2 items | 84d1848, run release1 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +16.4 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[35]`); vt5 +18.7 ps (so19), vt4 +19.3 ps (so18), eco6 -6.3 ps before the swap stage (so14), eco5 +14.0 ps (so13) | 84d1848, run release1 | closed |
+| hold, func and mbist | 0 | +2.7 ps at FF (the input `pt_in_data[99]` to `u_passthrough/out_data[99]`), +12.0 ps at TT, +14.8 ps at SS; before the swap stage's hold step the ECO's own extraction read -2.2 ps (clean2); vt5 +7.1, +10.8, +13.9 ps (so19) | 84d1848, run release1 | closed, with 2.7 ps to spare at FF |
+| hold, shift | 0 | +2.7 ps at FF, +12.0 ps at TT, +14.8 ps at SS (the same paths); the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | 84d1848, run release1 | closed |
+| shift at 200 MHz, setup | WNS 0 | +512.1 ps at SS | 84d1848, run release1 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | 84d1848, run release1 | closed |
+| clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | 84d1848, run release1 | closed |
+| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (19 nets on this database), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | 84d1848, run release1 (runs/clean1.rst) | closed, at the limit on one pin |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | 84d1848, our own scripts in run release1 | closed, 0.2 ps inside at lane 1's and lane 2's bank 2 (79.8 ps) and 1.9 ps at lane 1's row buffer; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | 84d1848, our own scripts in run release1 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.32% of 132,498 cells | 84d1848, `make check-vt-share` in run release1 | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | 84d1848, `make check-utilization` in run release1 | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | 84d1848, views of run release1, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | 84d1848, views of run release1, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
 | CI time | 20 minutes | 902 s on the CI service for e0c45ca (840 s for the landing before it); 1,041 s here from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | e0c45ca, CI service; f8919f8, ci6, `.ci/run` (`make ci`) | closed |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | e6b1815, `make check-scan-flush` beside run clean3 | closed |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 84d1848, `make check-scan-flush` in run release1 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; e6b1815, run clean3 | closed |
-| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | e6b1815, run clean3 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | e6b1815, run clean3 | closed |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | e6b1815, run clean3, runs/clean1.rst | closed |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; 84d1848, run release1 | closed |
+| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | 84d1848, run release1 | measured; the same workload drives the IR check |
+| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | 84d1848, run release1 | closed |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 84d1848, run release1, runs/clean1.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.1 GB in the flow's routing step and 47.6 GB in the ECO's, on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
-The last whole sign-off run is clean3's at e6b1815: **SIGNOFF PASS**, 29
-checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
+The last whole sign-off run is release1's at 84d1848: **SIGNOFF PASS**,
+29 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
 LVS, clocks, IR, gatesim and record among them), with frozen, antenna,
 rebuilt, levels and faults not applicable, and no sign-off item pending.
-Our own scripts pass on its database. Run so19 on vt5 had passed 28 checks
+Our own scripts pass on its database. Clean3 at e6b1815 had given the same
+verdict and figures. Run so19 on vt5 had passed 28 checks
 (record then not applicable); so18 on vt4 had ended in SIGNOFF OPEN on 3
 slew pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on
 vt2 failed slack only on a stale pending row; so15 on vt1 was stopped after
@@ -215,22 +221,19 @@ every run.
   parasitics by swaps in the macro clock chains, which move each chain by
   about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
   could not be brought inside by swaps alone.
-- No uninterrupted `make signoff` from a clean checkout has ended yet.
-  Runs clean1 to clean3 are one build from an empty folder, resumed over
-  three commits. Clean1 (`make signoff` at 72580a6) reached the flow's final
-  report in 2 h 20 min, and its ECO then stopped in the incremental global
-  route after the splits (GRT-0232), a step that had passed on route12's
-  database in every ECO run; the grid script changed after route12 (the row
-  buffers' straps), so a clean build places and routes anew. From f5e99e4
-  the ECO lets that congestion pass to detailed routing (clean2: routed with
-  no violation, one hold miss of -2.2 ps), and from e6b1815 the swap stage
+- Run release1 is the one uninterrupted `make signoff` from a clean
+  checkout. Before it, runs clean1 to clean3 were one build from an empty
+  folder resumed over three commits. Clean1 (`make signoff` at 72580a6)
+  reached the flow's final report in 2 h 20 min, and its ECO then stopped
+  in the incremental global route after the splits (GRT-0232), a step that
+  had passed on route12's database in every ECO run. From f5e99e4 the ECO
+  lets that congestion pass to detailed routing (clean2: routed with no
+  violation, one hold miss of -2.2 ps), and from e6b1815 the swap stage
   slows a path's cells and launching register by one threshold-voltage
   step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
-  PASS, our own scripts passing beside its sign-off run; runs/clean1.rst).
-  On this machine a whole run takes about 5 h 30 min (flow 2 h 20 min, ECO
-  about 1 h 35 min, swap stage and final report 15 min, views and sign-off
-  about an hour, then our own scripts).
-- Clean3 passes with thin margins: hold +2.7 ps at FF on the input
+  PASS; runs/clean1.rst). On this machine a whole run takes about
+  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min).
+- Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
   are inside their limits as sign-off reads them, but a change of a few
@@ -239,7 +242,7 @@ every run.
   (f5e99e4 to e6b1815) read a missing congestion report as none, but in
   incremental mode the router writes no report, so the line was wrong
   wherever the router's GRT-0115 warning stood above it, as in clean2 and
-  clean3. From this commit the ECO no longer asks for the report or prints
+  clean3. From 84d1848 the ECO no longer asks for the report or prints
   the line; the GRT-0115 warning in its log is the sign of congestion left
   to detailed routing.
 - The Liberty models are filled from the same flat timing that their check
