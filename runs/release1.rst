@@ -138,8 +138,9 @@ and the GDS (its date records) differ from clean3's.
 Our own scripts ran twice on release1's build: once beside the sign-off run
 (``make -k own-checks`` with a checks folder of its own, started at 06:45
 once sign-off's extraction and the views were written), and once inside
-``make signoff`` after the sign-off run. The first pass passed every
-check, and every negative test failed as it must::
+``make signoff`` after the sign-off run. Both passes passed every check,
+and every negative test failed as it must. ``make signoff`` ended with exit
+status 0 at 07:43, 5 h 50 min after it began. Lines of the second pass::
 
     scan_flush: PASS          (16 chains, 1,127 or 1,128 bits compared in each)
     FOUR-STATE PASS
