@@ -3,7 +3,8 @@
 // goes back to a lane comes from flops. The granted word passes into a two-entry
 // output buffer whose head drives m_axis_* directly and whose free spare entry
 // is the registered condition for the next transfer. Source i is substream i % 2
-// of lane i / 2, which is also its TID.
+// of lane i / 2, which is also its TID. A head whose TID left the port in the
+// cycle before waits one cycle, so no TID transfers on two consecutive edges.
 module gazelle_stream_merge #(
   parameter int NUM_LANES = 4
 ) (
@@ -54,6 +55,9 @@ module gazelle_stream_merge #(
   logic               pop;
   logic               head_free;
   logic               spare_valid_next;
+  logic               head_valid_next;
+  logic               repeat_id;
+  logic               out_valid_q;
 
   // Transfer from the granted source
   assign src_ready = grant_q & {SOURCES{take_q}};
@@ -95,7 +99,7 @@ module gazelle_stream_merge #(
   end
 
   // Output buffer
-  assign m_axis_tvalid = head_valid_q & rst_n;
+  assign m_axis_tvalid = out_valid_q & rst_n;
   assign m_axis_tdata = head_data_q;
   assign m_axis_tkeep = head_keep_q;
   assign m_axis_tid = head_id_q;
@@ -104,18 +108,24 @@ module gazelle_stream_merge #(
   assign pop = m_axis_tvalid & m_axis_tready;
   assign head_free = ~head_valid_q | pop;
   assign spare_valid_next = head_free ? (spare_valid_q & transfer) : (spare_valid_q | transfer);
+  assign head_valid_next = head_free ? (spare_valid_q | transfer) : 1'b1;
+
+  // The word behind a popped head has the same TID
+  assign repeat_id = pop & (spare_valid_q ? (spare_id_q == head_id_q) : (word_id == head_id_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_q <= 1'b1;
       head_valid_q <= 1'b0;
+      out_valid_q <= 1'b0;
       head_keep_q <= '0;
       head_id_q <= '0;
       head_last_q <= 1'b0;
       spare_valid_q <= 1'b0;
     end else begin
       take_q <= ~spare_valid_next;
-      head_valid_q <= head_free ? (spare_valid_q | transfer) : 1'b1;
+      head_valid_q <= head_valid_next;
+      out_valid_q <= head_valid_next & ~repeat_id;
       if (head_free & spare_valid_q) begin
         head_keep_q <= spare_keep_q;
         head_id_q <= spare_id_q;

@@ -2,6 +2,8 @@
 // A field is shifted to the fill position and ORed into the open word; bits past
 // bit 127 start the next word. At brick end the open word goes out with TLAST and
 // the keep of its used bytes, or a single pad byte when the brick had no tail bits.
+// A word filled to exactly 128 bits is held until a later field with bits, or the
+// brick's end, shows whether it is the brick's last word.
 
 module gazelle_tail_packer (
   input  logic         clk,
@@ -26,6 +28,7 @@ module gazelle_tail_packer (
   logic [127:0] word_q;
   logic [6:0]   fill_q;
   logic         has_bits_q;
+  logic         full_q;
   logic         final_pending_q;
 
   logic [31:0]  field;
@@ -37,6 +40,7 @@ module gazelle_tail_packer (
   logic [127:0] push_data;
   logic [15:0]  push_keep;
   logic         push_last;
+  logic         exact;
   logic [15:0]  total_keep;
   logic [15:0]  fill_keep;
 
@@ -55,6 +59,7 @@ module gazelle_tail_packer (
   assign shifted = {127'd0, field} << fill_q;
   assign merged = word_q | shifted[127:0];
   assign total = {1'b0, fill_q} + {2'b00, tail_k};
+  assign exact = (total == 8'd128);
 
   // Used bytes of a closing word
   always_comb begin
@@ -76,9 +81,13 @@ module gazelle_tail_packer (
       push_keep = fill_keep;
       push_last = 1'b1;
     end else if (accept) begin
-      if (total[7]) begin
-        push = 1'b1;
-        push_last = tail_last && (total == 8'd128);
+      if (full_q) begin
+        push = (tail_k != 6'd0) || tail_last;
+        push_data = word_q;
+        push_last = tail_last && (tail_k == 6'd0);
+      end else if (total[7]) begin
+        push = !exact || tail_last;
+        push_last = tail_last && exact;
       end else if (tail_last) begin
         push = 1'b1;
         push_last = 1'b1;
@@ -97,6 +106,7 @@ module gazelle_tail_packer (
       word_q <= 128'd0;
       fill_q <= 7'd0;
       has_bits_q <= 1'b0;
+      full_q <= 1'b0;
       final_pending_q <= 1'b0;
     end else if (final_pending_q) begin
       if (push) begin
@@ -110,7 +120,21 @@ module gazelle_tail_packer (
       end else if (tail_k != 6'd0) begin
         has_bits_q <= 1'b1;
       end
-      if (total[7]) begin
+      if (full_q) begin
+        if (tail_k != 6'd0) begin
+          word_q <= shifted[127:0];
+          fill_q <= total[6:0];
+          full_q <= 1'b0;
+          final_pending_q <= tail_last;
+        end else if (tail_last) begin
+          word_q <= 128'd0;
+          full_q <= 1'b0;
+        end
+      end else if (exact && !tail_last) begin
+        word_q <= merged;
+        fill_q <= 7'd0;
+        full_q <= 1'b1;
+      end else if (total[7]) begin
         word_q <= {97'd0, shifted[158:128]};
         fill_q <= total[6:0];
         final_pending_q <= tail_last && (total[6:0] != 7'd0);
@@ -158,6 +182,6 @@ module gazelle_tail_packer (
     end
   end
 
-  assign busy = (fill_q != 7'd0) || has_bits_q || final_pending_q || (count_q != 2'd0);
+  assign busy = (fill_q != 7'd0) || has_bits_q || full_q || final_pending_q || (count_q != 2'd0);
 
 endmodule

@@ -15,8 +15,10 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The SRAM views carry no power, so each instance adds the specification's estimate
+# The SRAM views carry no power, so each instance adds the specification's estimate.
+# Power and static IR drop at SS, where the requirements set every target
 [power]
+corner = "SS"
 macro_mw = { fakeram_256x128 = 1.5, fakeregfile_64x64 = 0.6 }
 
 # Crossings between clk and reg_clk, and the asynchronous resets
