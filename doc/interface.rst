@@ -64,7 +64,8 @@ Ports
      - in
      - 2
      - clk
-     - Lane, 0 to 2. Beats with 3 are dropped
+     - Lane, 0 to ``NUM_LANES`` - 1. Beats with a higher value name no lane
+       and are dropped
    * - ``s_axis_tlast``
      - in
      - 1
@@ -226,8 +227,8 @@ the one lane that the source keeps sending to, and that lane takes a beat every
 8 cycles. Nothing is lost in any order.
 
 Beats that no lane takes are accepted and dropped, so the port never hangs.
-Every beat whose ``s_axis_tdest`` is 3 names no lane and is dropped on its
-own, counted in ``DROP_COUNT`` and flagged in ``ERROR[0]``. A brick that
+Every beat whose ``s_axis_tdest`` is ``NUM_LANES`` or more names no lane and
+is dropped on its own, counted in ``DROP_COUNT`` and flagged in ``ERROR[0]``. A brick that
 starts while its lane has a BIST pending or running is dropped whole, through
 its TLAST, with every beat counted in ``DROP_COUNT`` and flagged in
 ``ERROR[1]``. A dropped brick gives no output and does not count in
@@ -251,8 +252,10 @@ hold ``m_axis_tready`` low for any time, and nothing is lost.
 
 The merge sends at most one word every two cycles from any one substream (a
 source), so the port carries a word every cycle only while two or more
-substreams have words ready. A lane needs at most 24 bits a cycle, so this
-never limits the lane rate.
+substreams have words ready. A lane needs at most 24 bits a cycle. With three
+lanes this never limits the lane rate. With four, bricks of one beat of
+incompressible data need more than one word a cycle, because each substream
+starts a word of its own.
 
 .. list-table:: Output framing
    :header-rows: 1
@@ -334,8 +337,10 @@ Addresses are word addresses on ``reg_addr``. ``L`` is a lane number.
      - ``STATUS``
      - RO
      - ``0000_0000``
-     - ``[3:0]`` lane busy (brick in progress or data in flight), ``[7:4]``
-       BIST running, ``[11:8]`` BIST pending
+     - ``[3:0]`` lane busy, from the lane taking a brick's first beat until
+       its last word has passed to the merge. A BIST run, a dropped brick and
+       words waiting in the merge do not set it. ``[7:4]`` BIST running,
+       ``[11:8]`` BIST pending
    * - ``03``
      - ``ERROR``
      - W1C
@@ -385,8 +390,8 @@ has been empty for eight cycles. When it finishes, the controller sets
 gates ``BIST_RESULT_L`` with done, so it reads 0 while the test is pending or
 running. The cycle count runs from the cycle in which the test starts to the
 cycle in which it finishes and is 5,144 for every lane (``+test=mbist``).
-``BRICK_COUNT_L`` counts a brick when both of its substreams have sent their
-TLAST word.
+``BRICK_COUNT_L`` counts a brick when the lane has passed both TLAST words to
+the merge. They can still wait there for ``m_axis_tready``.
 
 
 Pass-through bus
@@ -498,7 +503,7 @@ Requests that meet
        test is pending or running is dropped whole, even if the test ends
        before its TLAST. Each beat is
        counted in ``DROP_COUNT`` and sets ``ERROR[1]``. The other lanes go on
-   * - A beat for no lane (``s_axis_tdest`` 3)
+   * - A beat for no lane (``s_axis_tdest`` ``NUM_LANES`` or more)
      - Dropped, counted in ``DROP_COUNT``, sets ``ERROR[0]``. The other lanes
        go on
    * - TLAST not at a plane end

@@ -43,8 +43,9 @@ controller per lane tests that lane's five macros through collars.
 ``NUM_LANES`` sets the lane count. Four lanes were planned, with three allowed
 if trial synthesis landed nearer 49,000 cells with three. It did, so
 ``NUM_LANES`` is 3 (section Size plan). ``s_axis_tdest`` keeps two bits, and a
-beat with ``s_axis_tdest`` 3 names no lane. Such beats are dropped and counted
-(``ERROR[0]`` and ``DROP_COUNT`` in the interface document).
+beat with ``s_axis_tdest`` of ``NUM_LANES`` or more names no lane. Such beats
+are dropped and counted (``ERROR[0]`` and ``DROP_COUNT`` in the interface
+document).
 
 
 Units and lane schedule
@@ -396,7 +397,10 @@ a cycle for three lanes, against 128 on the port.
 At the end of a brick each packer pads its last partial byte with zero bits
 and sends the word that holds the last byte with TLAST. On that word
 ``m_axis_tkeep`` marks the valid bytes, which are the low bytes and at least
-one. If a brick wrote no tail bit at all (every value in class 0, such as a
+one. A tail word that a field fills to exactly 128 bits is held until a later
+field with bits, or the brick's end, shows whether it is the last. Every chunk
+of the coded packer carries at least one byte, so its staging word always
+meets more bytes or the brick's end after it fills. If a brick wrote no tail bit at all (every value in class 0, such as a
 buffer of ``FFFF_FFFF``), the tail packer writes one pad byte ``00`` so that
 the substream still closes. A decoder can then pair substreams by brick. The
 coded substream always has at least the trailer, so it needs no pad.
@@ -408,12 +412,23 @@ Merge
 The merge takes words from the six substream FIFOs and sends them on
 ``m_axis`` with ``m_axis_tid = {lane, substream}``. A round-robin arbiter
 registers its grant a cycle ahead, so the ready that goes back to a lane comes
-from a flop. It leaves the source that has just sent out of the next pick, so
-one source gets at most one word every two cycles, and the port carries a word
-every cycle only while two or more sources have words ready. The order between
-substreams is free, and each substream's own words keep their order. One
-source alone still gets 64 bits a cycle, and all three lanes need at most 72
-bits a cycle of the port's 128, so the merge does not limit the lane rate.
+from a flop. It leaves the source that has just sent out of the next pick.
+Words wait in a two-entry output buffer, so after a stall of ``m_axis_tready``
+the buffer can hold two words of one source. ``m_axis_tvalid`` comes from a
+register of its own, which stays low for one cycle when the head's TID equals
+that of the word that left the port in the cycle before. One source therefore
+gets at most one word every two cycles at the port, and the port carries a
+word every cycle only while two or more sources have words ready. The order
+between substreams is free, and each substream's own words keep their order.
+
+One source alone still gets 64 bits a cycle, and three lanes need at most 72
+bits a cycle of the port's 128, so with three lanes the merge does not limit
+the lane rate. Each brick closes both substreams in words of their own, so a
+brick of one beat of incompressible data costs about 2.07 words (1.07 coded,
+1.00 tail). With four lanes and such bricks the lanes need more than one word
+a cycle, and the slice falls below 2.0 values a cycle (1.92 with the source
+interleaving the lanes beat by beat). Bricks of two beats or more keep 0.5
+values a cycle a lane.
 
 
 Memory BIST
@@ -967,10 +982,11 @@ on its west edge at x = 45.684 um) has its nearest straps ending at
 route overflow map checks the track budget, and it is not yet measured on
 this grid.
 
-IR drop is judged with current sources at bump sites on the M9 straps, not at
-every strap. The sites sit on a 50 um grid for each rail, the VSS grid offset
-by half a pitch, which gives 21 sites for VDD and 18 for VSS on the current
-outline (``flow/bump_sources.tcl``). The block is judged from the bump sites
+IR drop is judged at SS (0.63 V, 100 C), the corner of every target, with
+current sources at bump sites on the M9 straps, not at every strap. The sites
+sit on a 50 um grid for each rail, the VSS grid offset by half a pitch
+(``flow/bump_sources.tcl``; the integration notes, section Supply grid and
+blockages, give their count). The block is judged from the bump sites
 themselves, so its figure is the whole drop from bump to cell, and it takes the
 full limit of 2.5% per rail. That holds only while the chip lands its bumps on
 the block's M9 straps at this pitch or finer (Gazelle-FPC integration notes).
