@@ -207,6 +207,17 @@ def split_bits(total, parts, rnd):
     return classes
 
 
+def plan_brick(plan, rnd):
+    """Brick whose value i has class plan[i], with random signs and tails."""
+    def choose(i, p):
+        k = plan[i]
+        sign = 1 if k == gm.TOP_CLASS else rnd.getrandbits(1)
+        tail = rnd.getrandbits(k - 1) if 1 < k < gm.TOP_CLASS else 0
+        return gm.unmap_float((p + gm.residual_of(k, sign, tail)) & gm.MASK32)
+
+    return gm.values_to_beats(gm.build_values(len(plan), choose))
+
+
 def closing_bricks(seed):
     """Short bricks whose tail substream ends at every bit count from 0 to 159. One-beat
     bricks end at 0 to 128 bits. Two-beat bricks end at 129 to 159 bits, with the last field
@@ -217,16 +228,49 @@ def closing_bricks(seed):
         last = rnd.randint(total - 127, gm.TOP_CLASS)
         plans.append(split_bits(total - last, 7, rnd) + [last])
     rnd.shuffle(plans)
-    bricks = []
-    for plan in plans:
-        def choose(i, p):
-            k = plan[i]
-            sign = 1 if k == gm.TOP_CLASS else rnd.getrandbits(1)
-            tail = rnd.getrandbits(k - 1) if 1 < k < gm.TOP_CLASS else 0
-            return gm.unmap_float((p + gm.residual_of(k, sign, tail)) & gm.MASK32)
+    return [plan_brick(plan, rnd) for plan in plans]
 
-        bricks.append(gm.values_to_beats(gm.build_values(len(plan), choose)))
-    return bricks
+
+# output port bricks
+
+def alternating_row():
+    """Row 0 of plane 0 alternating 0000_0000 and FFFF_FFFF. Every residual is -2^31, so every
+    value adds a 32-bit field and the tail substream is 16 full words."""
+    return gm.values_to_beats([0 if i % 2 == 0 else gm.MASK32 for i in range(gm.ROW_VALUES)])
+
+
+def first_word_brick():
+    """Values 0 to 3 alternate 0000_0000 and FFFF_FFFF and fill the first tail word with four
+    class 32 fields. The twelve FFFF_FFFF values after them are class 0."""
+    return gm.values_to_beats([0, gm.MASK32, 0, gm.MASK32]) + [(1 << 128) - 1] * 3
+
+
+def word_end_brick(words, last_field, value_count, rnd):
+    """Tail fields that fill exactly the given number of tail words, the last field at value
+    last_field, followed by class 0 values up to a brick of value_count values."""
+    last = rnd.randint(1, gm.TOP_CLASS)
+    plan = split_bits(gm.WORD_BYTES * 8 * words - last, last_field, rnd) + [last]
+    return plan_brick(plan + [0] * (value_count - last_field - 1), rnd)
+
+
+def tail_word_end(beats):
+    """Index of the value whose field ends the tail on a word boundary while class 0 values
+    follow it to the brick's end, else None."""
+    symbols = gm.BrickEncoder(beats, trace=True).symbols
+    fields = [i for i, symbol in enumerate(symbols) if symbol.k]
+    if not fields or fields[-1] == len(symbols) - 1:
+        return None
+    bits = sum(symbol.k for symbol in symbols)
+    return fields[-1] if bits % (gm.WORD_BYTES * 8) == 0 else None
+
+
+def coded_boundary_brick(residue, rnd):
+    """Random floats whose coded substream is residue bytes long modulo 16. With 11 the flush
+    starts a word, with 6 the trailer starts a word, and with 0 the last word is full."""
+    while True:
+        beats = [rnd.getrandbits(128) for _ in range(rnd.randint(1, 8))]
+        if len(gm.encode_brick(beats)[0]) % gm.WORD_BYTES == residue:
+            return beats
 
 
 # stream order
@@ -370,6 +414,30 @@ def short_bricks():
     return lane_bricks
 
 
+# Lane 0's alternating row comes first and alone. Long pending runs follow on every lane, of
+# different lengths, so that each lane releases its run as a burst of coded words at its own time.
+def stall_spacing_bricks(lanes=LANES):
+    lane_bricks = [[long_run_brick(600 + lane, 160 - 32 * lane)] for lane in range(lanes)]
+    lane_bricks[0].insert(0, alternating_row())
+    return lane_bricks
+
+
+# Tail word ends after the first beat, at a middle value, inside a beat, at a row's end and right
+# before the last value, then coded substreams whose flush, trailer and end meet a word boundary
+def tail_boundary_bricks(lanes=LANES):
+    lane_bricks = []
+    for lane in range(lanes):
+        rnd = random.Random(500 + lane)
+        bricks = [first_word_brick(),
+                  word_end_brick(2, 31, 64, rnd),
+                  word_end_brick(2, 9, 12, rnd),
+                  word_end_brick(4, 63, 96, rnd),
+                  word_end_brick(1, 6, 8, rnd)]
+        bricks += [coded_boundary_brick(residue, rnd) for residue in (11, 6, 0)]
+        lane_bricks.append(bricks)
+    return lane_bricks
+
+
 def main(lanes=LANES):
     cases = [
         ("workload", workload_bricks(lanes), interleave,
@@ -384,6 +452,13 @@ def main(lanes=LANES):
         ("short", short_bricks(), interleave,
          "four short bricks for each TDEST code with partial planes, interleaved; code 3 names "
          "no lane when NUM_LANES is 3"),
+        ("stall_spacing", stall_spacing_bricks(lanes), interleave,
+         "lane 0's row 0 of plane 0 alternating 0000_0000 and FFFF_FFFF, whose 64 class 32 "
+         "fields make 16 tail words, then long pending runs of different lengths on every lane"),
+        ("tail_boundary", tail_boundary_bricks(lanes), interleave,
+         "tail substreams ending on a word boundary before the last value (after the first beat, "
+         "at a middle value, inside a beat, at a row's end, right before the last value), then "
+         "coded substreams whose flush, trailer and end start or end a word, on every lane"),
     ]
     for name, lane_bricks, order, description in cases:
         write_case(name, lane_bricks, order(lane_bricks), description)

@@ -302,7 +302,8 @@ def unseen_neighbor_patterns(bricks):
 class CaseFileTest(unittest.TestCase):
     def test_cases_round_trip(self):
         names = sorted(os.listdir(gen_cases.CASES))
-        self.assertEqual(set(names), {"workload", "specials", "serial", "short"})
+        self.assertEqual(set(names), {"workload", "specials", "serial", "short", "stall_spacing",
+                                      "tail_boundary"})
         for name in names:
             folder = os.path.join(gen_cases.CASES, name)
             with self.subTest(case=name):
@@ -373,6 +374,24 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(unseen_neighbor_patterns(bricks), [])
         smooth = case_lane_bricks("workload")[0]
         self.assertNotEqual(unseen_neighbor_patterns(smooth), [])
+
+    def test_output_port_cases(self):
+        row = case_lane_bricks("stall_spacing")[0][0]
+        encoder = gm.BrickEncoder(row, trace=True)
+        self.assertEqual(len(row), 16)
+        self.assertEqual({(symbol.k, symbol.sign) for symbol in encoder.symbols}, {(32, 1)})
+        self.assertEqual(len(encoder.tail), 16 * gm.WORD_BYTES)
+        self.assertEqual(len(encoder.coded), 11)
+
+        for lane, bricks in sorted(case_lane_bricks("tail_boundary").items()):
+            with self.subTest(lane=lane):
+                ends = [gen_cases.tail_word_end(brick) for brick in bricks]
+                self.assertEqual(ends, [3, 31, 9, 63, 6, None, None, None])
+                first_tail = gm.encode_brick(bricks[0])[1]
+                self.assertEqual([(keep, last) for keep, last, _ in gm.words(first_tail)],
+                                 [(0xFFFF, 1)])
+                residues = [len(gm.encode_brick(brick)[0]) % gm.WORD_BYTES for brick in bricks[5:]]
+                self.assertEqual(residues, [11, 6, 0])
 
     def test_case_sizes(self):
         serial = gen_cases.serial_bricks()
