@@ -67,7 +67,7 @@
    "+test=bist_traffic",
    "+test=bist_wait",
    "+test=resets",
-   "+test=backpressure",
+   "+test=backpressure,stall_spacing,tail_boundary",
    "+test=serial",
    "+test=registers",
    "+test=specials",

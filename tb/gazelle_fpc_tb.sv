@@ -124,8 +124,10 @@ module gazelle_fpc_tb;
   logic [31:0] config_value = 32'h0001_0004;
   int tid_count = TIDS;
 
-  // Run settings
+  // Run settings. test_name is the test now running and run_tests the whole list of the run.
   string test_name;
+  string run_tests;
+  string test_queue [$];
   string cases_dir;
   string stuck_path;
   int seed;
@@ -134,6 +136,7 @@ module gazelle_fpc_tb;
   longint cycle;
   longint watchdog_cycles = 0;
   int error_count = 0;
+  int test_error_count = 0;
   bit checks_on = 1'b0;
   bit random_inputs = 1'b0;
   bit finished = 1'b0;
@@ -157,12 +160,13 @@ module gazelle_fpc_tb;
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Error reporting
+  // Error reporting. Each test of a run prints its own first errors.
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= PRINT_LIMIT)
+    test_error_count++;
+    if (test_error_count <= PRINT_LIMIT)
       $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
-    else if (error_count == PRINT_LIMIT + 1)
+    else if (test_error_count == PRINT_LIMIT + 1)
       $display("ERROR limit of %0d printed errors reached, counting the rest", PRINT_LIMIT);
   endfunction
 
@@ -179,7 +183,7 @@ module gazelle_fpc_tb;
     wait (finish_requested);
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
-    $display("RUN test=%s simulated %0d clk cycles, %0.1f ns, %0d errors", test_name, cycle,
+    $display("RUN test=%s simulated %0d clk cycles, %0.1f ns, %0d errors", run_tests, cycle,
              $realtime, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -217,6 +221,9 @@ module gazelle_fpc_tb;
     int handle;
     int open_brick [LANES];
     int open_segment [TIDS];
+    int errors_before;
+
+    errors_before = error_count;
 
     for (int i = 0; i < MAX_BEATS; i++)
       beat_memory[i] = '1;
@@ -322,7 +329,7 @@ module gazelle_fpc_tb;
     end
     if (beat_total == 0 || word_total == 0)
       fail($sformatf("case %s is empty", name));
-    if (error_count != 0)
+    if (error_count != errors_before)
       finish_run();
     $display("CASE %s: %0d beats, %0d bricks, %0d expected words", name, beat_total, brick_total,
              word_total);
@@ -474,6 +481,39 @@ module gazelle_fpc_tb;
   bit offered_at_rise;
   int exit_transfers [READY_BY_EDGE + 1];
 
+  // Output port rules, in every test. A TID never transfers on two consecutive edges, and only a
+  // TLAST word may have invalid bytes, which are then the high bytes. tight_pairs counts the
+  // words of a TID that transferred two edges after the one before, the closest allowed.
+  longint tid_edge [TIDS];
+  int tid_transfers [TIDS];
+  int tight_pairs [TIDS];
+
+  function automatic void clear_spacing();
+    for (int tid = 0; tid < TIDS; tid++) begin
+      tid_edge[tid] = -8;
+      tid_transfers[tid] = 0;
+      tight_pairs[tid] = 0;
+    end
+  endfunction
+
+  function automatic void check_port_word(int tid, logic [15:0] keep, logic last);
+    longint edge_number;
+    edge_number = cycle + 1;
+    if (tid_edge[tid] == edge_number - 1)
+      fail($sformatf("m_axis tid %0d transferred on consecutive clk edges %0d and %0d", tid,
+                     edge_number - 1, edge_number));
+    else if (tid_edge[tid] == edge_number - 2)
+      tight_pairs[tid]++;
+    tid_edge[tid] = edge_number;
+    tid_transfers[tid]++;
+
+    if (last && (keep == 16'h0000 || (keep & 16'(keep + 16'h0001)) != 16'h0000))
+      fail($sformatf("m_axis tid %0d TLAST word with tkeep %h: valid bytes must be the low bytes, contiguous and at least one",
+                     tid, keep));
+    if (!last && keep != 16'hFFFF)
+      fail($sformatf("m_axis tid %0d word without TLAST has tkeep %h, not all ones", tid, keep));
+  endfunction
+
   // Output monitor state
   logic stall_valid;
   logic [127:0] stall_data;
@@ -490,6 +530,9 @@ module gazelle_fpc_tb;
   int ready_level;
   int ready_override = -2;
   int gap_override = -1;
+
+  // Set above 0, m_axis_tready drops for single cycles with this chance and is otherwise high
+  int single_drop_percent;
 
   // +sweep_nudge=N moves trials of each sweep by a cycle, those aimed at phase N of each lane's idle
   // wait and the TLAST trials at skew N, so that the negative test sees the sweep checks fail
@@ -618,6 +661,7 @@ module gazelle_fpc_tb;
       end
 
       if (m_axis_tvalid && m_axis_tready && !main_in_reset()) begin
+        check_port_word(int'(m_axis_tid), m_axis_tkeep, m_axis_tlast);
         if (!rst_n)
           words_into_reset++;
         if (m_axis_tlast && int'(m_axis_tid) < tid_count)
@@ -713,6 +757,8 @@ module gazelle_fpc_tb;
       endcase
     if (random_inputs)
       m_axis_tready = 1'($urandom);
+    else if (single_drop_percent > 0)
+      m_axis_tready = !m_axis_tready || ($urandom % 100) >= single_drop_percent;
     else if (ready_percent < 0)
       m_axis_tready = ($urandom % 100) < ready_level;
     else if (ready_percent >= 100)
@@ -2305,10 +2351,122 @@ module gazelle_fpc_tb;
     check_idle_registers("after the sweeps", 32'h0, 32'h0);
   endtask
 
+  // Output port tests. Each begins with a main reset of its own, so that it can follow another
+  // test in one run.
+  task automatic begin_port_test(string name);
+    load_case(name);
+    if (checks_on) begin
+      main_reset(MAIN_RESET_CYCLES);
+      wait_cycles(8);
+    end else begin
+      initial_reset();
+    end
+    clear_rates();
+    clear_spacing();
+    ready_percent = 100;
+    single_drop_percent = 0;
+    gap_percent = 0;
+  endtask
+
+  function automatic void report_spacing(string what, int tid, bit must_be_tight);
+    $display("%s: tid %0d sent %0d words, %0d of them two edges after the one before", what, tid,
+             tid_transfers[tid], tight_pairs[tid]);
+    if (must_be_tight && tight_pairs[tid] == 0)
+      fail($sformatf("%s: tid %0d never sent two words two edges apart, so it never had several words waiting",
+                     what, tid));
+  endfunction
+
+  // m_axis_tready rises this long after lane 0's first beat, when the lane and the merge are full
+  localparam int STALL_RELEASE_CYCLES = 300;
+  localparam int SINGLE_DROP_PERCENT = 25;
+
+  // Lane 0's alternating row makes 16 tail words, which pile up while m_axis_tready is low from
+  // before the first beat and must still leave a cycle between them once it rises. Then every
+  // lane sends while m_axis_tready drops for single cycles. Each lane releases a long pending run
+  // as a burst of coded words, which must show words two edges apart and none closer.
+  task automatic test_stall_spacing();
+    string what;
+
+    begin_port_test("stall_spacing");
+
+    // Row held back from its first beat
+    what = "stall_spacing, m_axis_tready low from before the first beat";
+    ready_percent = 0;
+    queue_brick(lane_bricks[0][0], 1'b0, 1'b1);
+    wait (accepted_beats[0] != 0);
+    wait (cycle >= first_accept[0] + STALL_RELEASE_CYCLES);
+    ready_percent = 100;
+    wait_source_empty(what);
+    wait_drain(what);
+    report_spacing(what, 0, 1'b0);
+    report_spacing(what, 1, 1'b1);
+    check_idle_registers(what, 32'h0, 32'h0);
+
+    // Single-cycle drops on every lane
+    what = "stall_spacing, single-cycle drops of m_axis_tready";
+    clear_spacing();
+    single_drop_percent = SINGLE_DROP_PERCENT;
+    for (int lane = 0; lane < lane_count; lane++)
+      foreach (lane_bricks[lane][k])
+        if (lane != 0 || k != 0)
+          queue_brick(lane_bricks[lane][k], 1'b0, 1'b1);
+    wait_source_empty(what);
+    wait_drain(what);
+    single_drop_percent = 0;
+    for (int tid = 0; tid < 2 * lane_count; tid++)
+      report_spacing(what, tid, tid % 2 == 0);
+    check_idle_registers(what, 32'h0, 32'h0);
+  endtask
+
+  // Tail and coded substreams that meet a word boundary before their end, with m_axis_tready high
+  // and then high half the time
+  task automatic test_tail_boundary();
+    begin_port_test("tail_boundary");
+    void'(queue_whole_case(1'b0));
+    wait_source_empty("tail_boundary");
+    wait_drain("tail_boundary");
+    check_idle_registers("tail_boundary", 32'h0, 32'h0);
+
+    ready_percent = 50;
+    void'(queue_whole_case(1'b0));
+    wait_source_empty("tail_boundary with m_axis_tready high half the time");
+    wait_drain("tail_boundary with m_axis_tready high half the time");
+    ready_percent = 100;
+    check_idle_registers("tail_boundary with m_axis_tready high half the time", 32'h0, 32'h0);
+  endtask
+
   bit started = 1'b0;
   bit test_known = 1'b0;
-  string test_names [11] = '{"workload", "mbist", "mbist_stuck", "bist_traffic", "bist_wait", "resets",
-                             "backpressure", "serial", "registers", "specials", "short"};
+  string test_names [13] = '{"workload", "mbist", "mbist_stuck", "bist_traffic", "bist_wait", "resets",
+                             "backpressure", "serial", "registers", "specials", "short",
+                             "stall_spacing", "tail_boundary"};
+
+  function automatic bit port_test(string name);
+    return name == "stall_spacing" || name == "tail_boundary";
+  endfunction
+
+  // A run may list tests with commas, because sign-off takes twelve runs at most. Only the output
+  // port tests, which reset the design first, may follow another.
+  function automatic void split_tests(string list);
+    int start;
+    test_queue.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_queue.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  bit port_turn = 1'b0;
+
+  task automatic end_test();
+    if (test_queue.size() == 0)
+      finish_run();
+    test_name = test_queue.pop_front();
+    port_turn = port_test(test_name);
+    test_error_count = 0;
+  endtask
 
   // Watchdog
   initial begin
@@ -2331,6 +2489,7 @@ module gazelle_fpc_tb;
     watchdog_cycles = 0;
     ready_percent = 100;
     ready_level = 50;
+    single_drop_percent = 0;
     gap_percent = 0;
     next_lane = 0;
     offered_entry = -1;
@@ -2357,6 +2516,7 @@ module gazelle_fpc_tb;
     end
     clear_scoreboard();
     clear_rates();
+    clear_spacing();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -2377,8 +2537,9 @@ module gazelle_fpc_tb;
 
     clk_period = 1.0;
     void'($value$plusargs("period_ns=%f", clk_period));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_tests))
+      run_tests = "workload";
+    split_tests(run_tests);
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
     void'($value$plusargs("ready=%d", ready_override));
@@ -2393,16 +2554,24 @@ module gazelle_fpc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $display("RUN test=%s seed=%0d clk %0.3f ns reg_clk %0.3f ns", test_name, seed, clk_period, 5.0);
+    $display("RUN test=%s seed=%0d clk %0.3f ns reg_clk %0.3f ns", run_tests, seed, clk_period, 5.0);
 
-    test_known = 1'b0;
-    foreach (test_names[k])
-      if (test_name == test_names[k])
-        test_known = 1'b1;
-    if (!test_known) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    foreach (test_queue[k]) begin
+      test_known = 1'b0;
+      foreach (test_names[n])
+        if (test_queue[k] == test_names[n])
+          test_known = 1'b1;
+      if (!test_known) begin
+        fail($sformatf("unknown test %s", test_queue[k]));
+        finish_run();
+      end
+      if (k > 0 && !port_test(test_queue[k])) begin
+        fail($sformatf("test %s cannot follow another in one run", test_queue[k]));
+        finish_run();
+      end
     end
+    test_name = test_queue.pop_front();
+    port_turn = port_test(test_name);
     started = 1'b1;
   end
 
@@ -2412,7 +2581,7 @@ module gazelle_fpc_tb;
     if (test_name == "workload") begin
       watchdog_cycles = 200000;
       test_workload();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2421,7 +2590,7 @@ module gazelle_fpc_tb;
     if (test_name == "mbist" || test_name == "mbist_stuck") begin
       watchdog_cycles = 100000;
       test_mbist(test_name == "mbist_stuck");
-      finish_run();
+      end_test();
     end
   end
 
@@ -2438,7 +2607,7 @@ module gazelle_fpc_tb;
       run_case(test_name == "short" ? "short" : "specials", test_name, 1'b1);
       if (test_name == "specials")
         test_held_close();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2449,7 +2618,7 @@ module gazelle_fpc_tb;
       test_bist_traffic();
       test_bist_start_sweep();
       test_bist_start_at_tlast();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2458,7 +2627,7 @@ module gazelle_fpc_tb;
     if (test_name == "bist_wait") begin
       watchdog_cycles = 600000;
       test_bist_wait_sweep();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2467,7 +2636,7 @@ module gazelle_fpc_tb;
     if (test_name == "resets") begin
       watchdog_cycles = 400000;
       test_resets();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2476,7 +2645,7 @@ module gazelle_fpc_tb;
     if (test_name == "serial") begin
       watchdog_cycles = 200000;
       test_serial();
-      finish_run();
+      end_test();
     end
   end
 
@@ -2485,9 +2654,22 @@ module gazelle_fpc_tb;
     if (test_name == "registers") begin
       watchdog_cycles = 200000;
       test_registers();
-      finish_run();
+      end_test();
     end
   end
 
+  // Output port tests, alone or after another test
+  initial begin
+    wait (started);
+    forever begin
+      wait (port_turn);
+      watchdog_cycles = cycle + 100000;
+      if (test_name == "stall_spacing")
+        test_stall_spacing();
+      else
+        test_tail_boundary();
+      end_test();
+    end
+  end
 
 endmodule
