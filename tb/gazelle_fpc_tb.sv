@@ -1171,7 +1171,7 @@ module gazelle_fpc_tb;
       fail($sformatf("brick-serial order gives the slice %0.5f values per cycle, below 0.5", rate));
   endtask
 
-  // A brick counts once both of its substreams have sent their TLAST word. The merge holds two
+  // A brick counts once the lane has passed both TLAST words to the merge. The merge holds two
   // words, so a brick on another lane fills it first while m_axis_tready is low. A one-beat brick
   // on the lane under test then keeps its TLAST words in the lane, offered but not taken, for
   // longer than the lane's brick bookkeeping can count.
