@@ -21,10 +21,13 @@
 # which leaves about 2,120 tracks a lane for the 1,150 wires, 54%.
 #
 # M8 and M9 carry no signal, so they are as dense as the kit allows: pairs of
-# 1.6 um straps 1.1 um apart every 5.4 um (the rule table wants 1.0 um beside
-# straps over 1 um wide, and MAXWIDTH is 2.0 um). With the sources at bump
-# sites 50 um apart, the spread from each bump through the mesh was most of
-# the drop while the pairs stood every 21.6 um.
+# 1.7 um straps 1.0 um apart every 5.4 um, the widest that the rule table's
+# 1.0 um beside straps over 1 um wide leaves at this pitch (MAXWIDTH is
+# 2.0 um). With the sources at bump sites 50 um apart, the spread from each
+# bump through the mesh was most of the drop while the pairs stood every
+# 21.6 um, and at SS 1.6 um straps left 2.69% on VDD at the east edge
+# (runs/mend1.rst). TOP_STRAP_WIDTH and TOP_STRAP_SPACING set them for
+# trials.
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -111,8 +114,10 @@ foreach x $m7_straps {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 \
     -offset [expr {$x - $core_x0}] -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+set top_width [expr {[info exists ::env(TOP_STRAP_WIDTH)] ? $::env(TOP_STRAP_WIDTH) : 1.7}]
+set top_spacing [expr {[info exists ::env(TOP_STRAP_SPACING)] ? $::env(TOP_STRAP_SPACING) : 1.0}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -139,8 +144,12 @@ puts [format "pdn: %d M5 and %d M7 strap pairs in the core, %.1f um clear of %d 
 # on route12's routed database and solved as sign-off's IR check solves them
 # (runs/eco5.rst), read 18.8 mV at 2.7 um, 16.6 at 1.35, 16.0 at 1.08 and
 # 15.7 mV (2.24%) at 0.9 um; M7 straps at a plain 10.8 um pitch instead (34
-# pairs for 40, none moved beside the strips) read 31.2 mV.
+# pairs for 40, none moved beside the strips) read 31.2 mV. At SS a row
+# buffer draws 5.4 mW, and its straps are 0.216 um wide (the next width of
+# the M5 rule table after 0.12), which doubles the cuts to its M4 pin
+# stripes and to M6 (ROW_BUFFER_STRAP_WIDTH sets it for trials).
 set row_buffer_pitch 0.9
+set row_buffer_width [expr {[info exists ::env(ROW_BUFFER_STRAP_WIDTH)] ? $::env(ROW_BUFFER_STRAP_WIDTH) : 0.216}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -148,8 +157,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] / double($dbu)}]
   set x1 [expr {[$box xMax] / double($dbu)}]
-  set pitch [expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $row_buffer_pitch : 2.7}]
-  set straps [::strap_positions $x0 $x1 $pitch 0.6 0.12 0.312 $strips \
+  set pitch 2.7
+  set width 0.12
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set pitch $row_buffer_pitch
+    set width $row_buffer_width
+  }
+  set straps [::strap_positions $x0 $x1 $pitch 0.6 $width [expr {2 * $width + 0.072}] $strips \
     [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   # -instances takes a regular expression, unanchored, and the name holds
   # escaped brackets; the tie cells beside a macro share its name as a prefix
@@ -158,7 +172,7 @@ foreach inst [$block getInsts] {
   define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
     -halo {0.5 0 0.5 0}
   foreach x $straps {
-    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+    add_pdn_stripe -grid $grid -layer M5 -width $width -spacing 0.072 -pitch $pitch \
       -offset [expr {$x - $x0}] -number_of_straps 1
   }
   add_pdn_connect -grid $grid -layers {M4 M5}
