@@ -524,11 +524,13 @@ of the cycle outside the block (section Port budgets).
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. Sign-off measured power on the
-sustained workload (``+test=workload``, 24,951 ns) in ``func`` at TT on run
-clean3. Every line of the table lies within 0.1 mW of vt5's (run so19):
+The block has one supply, ``VDD`` and ``VSS``. Sign-off measures power at SS
+(0.63 V, 100 C), the corner of the requirements' targets, on the sustained
+workload (``+test=workload``, 24,951 ns) in ``func``. The table is run
+irpre1, sign-off's power check on run mend1's routed database before its
+post-route ECO, whose repair buffers are not in it:
 
-.. list-table:: ``func``, TT, sign-off run of clean3 (mW)
+.. list-table:: ``func``, SS, run irpre1 on mend1's database (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -536,41 +538,40 @@ clean3. Every line of the table lies within 0.1 mW of vt5's (run so19):
      - Power
      - Note
    * - clock network
-     - 23.3
+     - 19.2
      -
    * - registers
-     - 21.7
+     - 18.1
      -
    * - combinational logic
-     - 14.9
+     - 14.8
      -
    * - macros
      - 69.6
      - estimate: only what the abstract views' Liberty states, plus 1.5 mW
        for each ``fakeram_256x128`` and 0.6 mW for each
-       ``fakeregfile_64x64``
+       ``fakeregfile_64x64``. A row buffer draws 5.4 mW, a bank 2.8 mW
    * - total
-     - 129.5
-     - of which leakage 2.4. Activity from a run without cell delays, so
+     - 121.8
+     - of which leakage 4.8. Activity from a run without cell delays, so
        glitch power is left out
 
 ``mbist`` and ``shift`` have not been measured. In ``mbist`` every macro of a
 lane under test is accessed every cycle, so a test of all three lanes draws at
-least the macros' estimate above. Leakage at SS was about seven times that
-at TT on route10, a ratio that was not read again on clean3.
+least the macros' estimate above.
 
 
 Supply grid and blockages
 =========================
 
-M8 and M9 carry only power, as a mesh of 1.6 um straps, ``VDD`` and ``VSS`` in
+M8 and M9 carry only power, as a mesh of 1.7 um straps, ``VDD`` and ``VSS`` in
 pairs (M9 vertical, M8 horizontal), every 5.4 um. Every M8 and M9 strap is a
 pin of the LEF, so the chip's mesh may land on either layer wherever it
 overlaps a strap of its own net. The chip must not route signals over the
 block on M8 or M9, and M1 to M7 are obstructed over the whole outline.
 
-Static IR drop is judged with current sources at bump sites on the block's M9
-straps, on a 50 um grid for each rail (``make power-sources`` writes them to
+Static IR drop is judged at SS (0.63 V, 100 C) with current sources at bump
+sites on the block's M9 straps, on a 50 um grid for each rail (``make power-sources`` writes them to
 ``signoff/power_sources.toml``, 28 sites for each rail on the
 372.06 x 186.03 um die). The limit is 2.5% per rail, and the block takes the
 whole of it because it is judged from the bumps themselves, with no chip grid
@@ -578,13 +579,16 @@ level between a bump and the block. The chip must therefore land its bumps on
 the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
 the block through straps of its own instead, their drop adds to the block's,
 and the 2.5% must be split between the two levels and the block judged again
-against its share. Clean3's sign-off run reads a drop of 2.24% (15.7 mV) on
-``VDD`` and 1.66% (11.6 mV) on ``VSS``, within the limit, as on vt5 (so19)
-and eco6 (so14). Both are worst at lane 2's row buffer (366.09, 100.32 um),
-at the die's east edge, 48.6 um from the nearest VDD bump site. The row
-buffers' own grids take M5 straps at a 0.9 um pitch, against 2.7 um over the
-banks, to lower that point (run eco5). The figures rest on the macro power
-estimate.
+against its share. Both rails are worst at lane 2's row buffer
+(366.09, 100.32 um), at the die's east edge, 48.6 um from the nearest VDD
+bump site. On run mend1's routed database, before its post-route ECO,
+sign-off's ir check at SS reads 2.34% (14.8 mV) on ``VDD`` and 1.89% (11.9 mV) on ``VSS`` with this grid built on it
+(trial irsd), and 2.69% (17.0 mV) on ``VDD`` and 2.00% on ``VSS`` with
+the grid before it, which had 1.6 um M8 and M9 straps and 0.12 um straps
+over the row buffers (run irpre1; runs/mend1.rst). No layout with this grid
+has been run yet. The row buffers' own grids take M5 straps of 0.216 um at
+a 0.9 um pitch, against 0.12 um at 2.7 um over the banks, to lower that
+point. The figures rest on the macro power estimate.
 
 
 Macro places

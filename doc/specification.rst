@@ -968,9 +968,9 @@ Signals need about 47% of the 2,438 tracks, so the straps are kept to at most
 a quarter of them, which leaves the router about 30% of the tracks. As built
 (``flow/pdn.tcl``), M5 has a strap pair every 5.4 um over the core and every
 2.7 um over the macros, M6 a pair every 5.4 um, M7 a pair of 0.544 um straps
-every 10.8 um, and M8 and M9 a pair of 1.6 um straps every 5.4 um. Over the
-banks the straps take 11% of the M5 tracks and 15% of the M7 tracks
-(``make check-straps``).
+every 10.8 um, and M8 and M9 a pair of 1.7 um straps every 5.4 um. Over the
+banks the straps take 11.0% of the M5 tracks and 12.8% of the M7 tracks
+(``make check-straps`` on run mend1's database with this grid built on it).
 
 The M5 and M7 straps are placed from the macros' pin edges, which the grid
 script finds in the database. No strap comes within 3.5 um of a pin edge on
@@ -990,10 +990,20 @@ blockages, give their count). The block is judged from the bump sites
 themselves, so its figure is the whole drop from bump to cell, and it takes the
 full limit of 2.5% per rail. That holds only while the chip lands its bumps on
 the block's M9 straps at this pitch or finer (Gazelle-FPC integration notes).
-The SRAM views carry no power, so macro power is the requirements' estimate of
-1.5 mW per ``fakeram_256x128`` and 0.6 mW per ``fakeregfile_64x64``, all
-active, which is 19.8 mW for the 15 macros. Standard cell power comes from the
-workload run and is not yet measured, nor is the drop.
+Macro power is what the macros' Liberty states plus the requirements'
+estimate of 1.5 mW per ``fakeram_256x128`` and 0.6 mW per
+``fakeregfile_64x64``. At SS that is 69.6 mW of the 121.8 mW that the
+workload draws (run irpre1), with 5.4 mW in each row buffer.
+
+The worst point is lane 2's row buffer at the die's east edge, 48 um from the
+nearest VDD bump site, where a background that rises towards the edge meets
+the row buffer's own step. The M8 and M9 straps are therefore the widest that
+their pitch allows, and the row buffers' M5 straps stand every 0.9 um at
+0.216 um, which gives two cuts at each crossing with the macro's M4 supply
+stripes and with M6. On run mend1's database, sign-off's ir check reads VDD
+2.69% with the grid before these two changes (1.6 um and 0.12 um straps) and
+2.34% (14.8 mV) on VDD and 1.89% on VSS with this grid built on it (runs/mend1.rst). A layout with this grid
+has not been run yet.
 
 
 Timing budgets

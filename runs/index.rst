@@ -838,3 +838,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - release1.rst
+   * - mend1
+     - 61f5c53, checkout moved to 134467e during placement (bench and documents only)
+     - post-route ECO's detailed routing, stopped there by the landing
+     - not read (the ECO's repair forecasts the 25 ps margin)
+     - 
+     - +9.5 (global route, the flow's view)
+     - 0
+     - 0 after detailed routing's iteration 8
+     - 36,422 (18,866 in standard cells with taps, 17,556 macros), before the ECO
+     - mend1.rst
+   * - irpre1
+     - 134467e, mend1's final database before the ECO
+     - sign-off ``--only power,ir`` at SS: ir fails on VDD (2.69%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend1.rst
+   * - irsa to irsd, irse
+     - mend1's database with the grid rebuilt (``flow/ir_trial.tcl``)
+     - sign-off ``--only power,ir`` at SS: VDD 2.33% to 2.47%, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend1.rst

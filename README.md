@@ -13,22 +13,44 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![routed layout, run clean3 (the final report's routing view, scaled down): the build from an empty folder after the post-route ECO and the swap stage, every net routed again with no violation left](runs/routed.png)
 
+**This commit is not signed off.** It mends two faults at `m_axis` that
+release 1.0 has, and the static IR drop is now judged at SS, where
+release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). No layout with
+the mends has been through a whole `make signoff` yet: run mend1 laid
+them out with release 1.0's grid and was stopped in the post-route ECO, and
+the grid of this commit, which widens the M8 and M9 straps and the row
+buffers' M5 straps, has been judged only by sign-off's `power` and `ir`
+checks on mend1's database with the grid rebuilt (runs/mend1.rst). The
+next `make signoff` from an empty build lays out this commit, and its
+figures replace release1's in the table below.
+
+- The merge sent two words of one TID on consecutive edges after a stall
+  of `m_axis_tready` (interface document, section Output stream).
+  `m_axis_tvalid` now comes from a register that holds the head back for
+  one cycle after a word of its TID left (61f5c53).
+- The tail packer closed a brick whose tail bits filled a word before its
+  last value with an empty TLAST word (keep 0000). A full word now waits
+  for a later field or the brick's end (61f5c53).
+- The bench checks both rules at the port in every test, with
+  `+test=stall_spacing` and `+test=tail_boundary`, which fail on the RTL
+  before the mends (runs/mend1.rst).
+
 Release 1.0 is commit 84d1848. Run release1, `make signoff SIGNOFF_CORES=12`
 from a clean checkout of that commit with an empty build folder, ended in
-**SIGNOFF PASS** (29 checks, no sign-off item pending), and our own scripts
-passed on its build, so the block is signed off as the requirements define
-it. Its final database equals clean3's byte for byte, its GDS differs from
-clean3's only in the date records, and `signoff run --release` at 84d1848
-on clean3's build passed too (run rel1c;
-runs/release1.rst). One item stays open and listed in `signoff/pending`:
-routing memory. `make signoff` peaks at 47.7 GB in the ECO's detailed
-routing (release1), above the 40 GB that a
-48 GB machine leaves without swap, so it needs the swap file that this
-machine has. Commits after 84d1848 change only the README, the run
-records, the documents and the text of that row.
+**SIGNOFF PASS** (29 checks, no sign-off item pending) with power and IR
+judged at TT, and our own scripts passed on its build. Its final database
+equals clean3's byte for byte, its GDS differs from clean3's only in the
+date records, and `signoff run --release` at 84d1848 on clean3's build
+passed too (run rel1c; runs/release1.rst). Release 1.0 has the two faults
+above, and its drop at SS was not measured on its own layout.
+`make signoff` peaks at 47.7 GB in the ECO's detailed routing (release1),
+above the 40 GB that a 48 GB machine leaves without swap, so it needs the
+swap file that this machine has (`route_memory` in `signoff/pending`).
 
 The table gives each target with the figure measured, the commit and the
-run that gave it. Release1's database is the flow from an empty folder,
+run that gave it. Rows that name 84d1848 were measured on release 1.0, whose
+RTL lacks the mends and whose grid is the one before the IR change; none of
+them has been measured on this commit's layout. Release1's database is the flow from an empty folder,
 the post-route ECO (which splits the load of every net of more than 80
 loads spread over more than 25 um and routes every net again) and the
 threshold-voltage swap stage, whose hold step slowed one register
@@ -46,9 +68,9 @@ equal route12's).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane) | 84d1848, run release1 (bench) | closed |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane); brick-serial 0.50266 | 6e47b4f, `make function` (run function1); 84d1848, run release1 | closed on RTL |
 | March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; 84d1848, run release1 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items, coverage 6 of 6, mutants 2 of 2 (100% of mutants and 95% of control mutants killed; mutant 110 survives) | 84d1848, run release1 (bench with the idle wait sweep on every lane; first in run wait2) | closed on RTL; survivor 110 is equivalent by our reading, not by a proof |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items in 12 runs, with the port checks in every test and `+test=stall_spacing,tail_boundary` beside `backpressure`; coverage 6 of 6, mutants 2 of 2 (control mutant 109 survives) | 6e47b4f, `make function` (run function1); the two new tests fail on the RTL of 84d1848 | closed on RTL; survivor 109 is equivalent by our reading, not by a proof |
 | bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | 84d1848, run release1 | closed |
 | netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | 84d1848, run release1 | closed |
 | netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,099 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | 84d1848, run release1 | closed by the check |
@@ -72,8 +94,8 @@ equal route12's).
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 84d1848, `make check-scan-flush` in run release1 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; 84d1848, run release1 | closed |
-| power, sustained workload | reported | 129.5 mW at 1.0 GHz in func on the bench's workload, leakage 2.4 mW (sign-off's power check at TT; activity without cell delays, so no glitch power; macro power only as their views state) | 84d1848, run release1 | measured; the same workload drives the IR check |
-| static IR drop | 2.5% a rail | VDD 2.24% (15.7 mV) at lane 2's row buffer, VSS 1.66%, bump-site sources (so12: 2.69% and 2.01%) | 84d1848, run release1 | closed |
+| power, sustained workload | reported | 121.8 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, leakage 4.8 mW, macros 69.6 mW, on mend1's routed database before its ECO (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views and the estimate state). Release1 read 129.5 mW at TT | 134467e, run irpre1 on mend1's database; 84d1848, run release1 (TT) | measured at SS; not yet on a layout that has been through the ECO |
+| static IR drop | 2.5% a rail at SS | VDD 2.34% (14.8 mV) and VSS 1.89% (11.9 mV) at lane 2's row buffer, at SS with bump-site sources, this commit's grid built on mend1's routed database (trial irsd); release 1.0's grid on the same database: VDD 2.69% (17.0 mV), VSS 2.00% (run irpre1); release1 read 2.24% and 1.66% at TT | this commit's `flow/pdn.tcl` on mend1's database (134467e), trial irsd; 134467e, run irpre1 | passes in the trial; open until a layout with this grid has been through `make signoff` |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 84d1848, run release1, runs/clean1.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.1 GB in the flow's routing step and 47.6 GB in the ECO's, on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
@@ -140,7 +162,12 @@ Since route10, at the causes that its reports showed:
   (runs/eco8.rst). From 132305d the bound is 80 loads: run eco9 split 17
   nets, and vt5 leaves no pin over the limit (runs/eco9.rst).
 - The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
-  2.69% -> 2.24% (runs/eco5.rst).
+  2.69% -> 2.24% at TT (runs/eco5.rst).
+- With the drop judged at SS, the M8 and M9 straps are 1.7 um wide (1.6
+  before), the widest that their 5.4 um pitch allows, and the row buffers'
+  M5 straps 0.216 um (0.12 before): VDD 2.69% -> 2.34% at SS in sign-off's
+  ir check on mend1's database with the grid rebuilt by `flow/ir_trial.tcl`
+  (runs/mend1.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
   gone; the macro clock lead is read on extracted parasitics
   (`make check-macro-lead`); CI stops after global placement.
@@ -156,10 +183,15 @@ here, and the flow does not set it up.
 
 ## RTL freeze
 
-The RTL is frozen from 99d4fc0 (rtl/ of dfe22b9). One change has been made
-since, for a report: each lane takes a registered copy of the synchronised
-main reset (f8f944d), because route10's worst setup path ran from the
-reset synchroniser to lane 2's coded packer. From here on CI also runs coverage
+The RTL is frozen from 99d4fc0 (rtl/ of dfe22b9). Three changes have been
+made since. Each lane takes a registered copy of the synchronised main
+reset (f8f944d), because route10's worst setup path ran from the reset
+synchroniser to lane 2's coded packer. The merge's `m_axis_tvalid` comes
+from a register that holds a head back for one cycle after a word of its
+TID left, and the tail packer holds a word filled to exactly 128 bits until
+a later field or the brick's end decides its TLAST (61f5c53), because the
+bench's port checks (`+test=stall_spacing`, `+test=tail_boundary`) showed
+one TID on consecutive edges after a stall and an empty TLAST word. From here on CI also runs coverage
 (`make function`: `signoff run --only lock,design,bench,coverage,mutants`),
 and an RTL change needs a reason from a report, a review or a failing test.
 Size, the one item that called for RTL work at the freeze, passes against
@@ -182,6 +214,16 @@ every run.
 
 ## Known weaknesses of the checks
 
+- The bench's port checks hold every test to the framing table's keep rule
+  and to one word at most every two cycles for each TID, but not to the
+  rule that bytes outside `m_axis_tkeep` are zero: the word comparison masks
+  data with keep. The check that a word without TLAST has a full keep has
+  not been seen to fail, since no fault of the RTL breaks it.
+- The merge holds a head back for a cycle after a word of its TID left even
+  when another source has a word ready, so the port can idle for that
+  cycle. The lane rate stays 0.5 (bench), and the specification allows it.
+  A tail word filled to exactly 128 bits can wait through a run of class-0
+  values until the brick's end, and the lane shows busy meanwhile.
 - CI's floorplan check reads the database before legalisation. It counts
   a collar cell that global placement leaves over its own lane's banks as
   inside (3,188 of them in runs ci1 and ci2), and it cannot see a cell that
@@ -254,8 +296,9 @@ every run.
 - doc/integration.rst and doc/test_structure.rst give clean3's figures,
   and earlier runs' where a figure was not read again on clean3, each with
   its run. Their generated tables (pin map, macro places, scan chains) come
-  from clean3's database and equal those generated from route12's. Power is
-  measured at TT only, and `mbist` and `shift` power are not measured.
+  from clean3's database and equal those generated from route12's. Their
+  power table and drop are at SS, on mend1's database before its ECO (run
+  irpre1, trial irsd), and `mbist` and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
   failing in every lane in the first six cycles of the power-up phase,
@@ -287,7 +330,8 @@ every run.
   earliest time for a busy lane to empty. Controllers that wait only four
   cycles after a busy lane empties pass all twelve runs. The seven warm-up
   phases of the demux sweep move nothing that the ports show.
-- Mutant 110 survives and is equivalent by our reading of the RTL (table
+- Mutant 109 (110 before the merge and tail packer changes moved the
+  numbering) survives and is equivalent by our reading of the RTL (table
   above), with no proof: the extra row-buffer reads in a brick's first plane
   load only the read register, and every later use of it follows a fresh
   read. Mutant 14, the range register's reset value, is now proved
