@@ -274,7 +274,9 @@ every run.
   slows a path's cells and launching register by one threshold-voltage
   step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
   PASS; runs/clean1.rst). On this machine a whole run takes about
-  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min).
+  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min). On the machine of run mend1 the flow took 3 h 46 min to its final report,
+  detailed routing 2 h 12 min of it, so a whole run there would take about
+  7.5 h, more than a six-hour landing window leaves.
 - Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
