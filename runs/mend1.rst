@@ -175,7 +175,12 @@ pairs every 5.4 um, and 0.216 um M5 straps every 0.9 um over the row
 buffers (irsd). ``make power-sources`` built the floorplan with it and
 wrote the bump sites again (each VDD and VSS site 0.05 um from its old
 place), and ``checks/check_straps.tcl`` passes on that floorplan (M5 11.0%
-and M7 12.8% of the tracks over the banks). No layout has been run with
+and M7 12.8% of the tracks over the banks). CI's checks of the placed
+database pass on the global placement of this grid in the main build:
+``check-floorplan`` (its negative fails on macro orientation),
+``check-straps`` (its negative fails on an M5 strap 0.94 um from lane 0's
+bank 0) and ``early`` (placement, sdc 33 of 33, exceptions 3 of 3,
+constrained 26 of 26). No layout has been run with
 this grid: the next ``make signoff`` from an empty build lays it out, and
 sign-off judges its drop there. Three attempts in the sense of the
 requirements have not been needed: the first change (the wider straps at
