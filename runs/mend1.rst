@@ -68,7 +68,9 @@ every net again: 2 clock drivers over 55 ps (63.6 ps worst) mended by an
 upsize and two splits (41.1 ps after), 623 slew pins repaired with 751
 buffers, 28 setup endpoints repaired to the 25 ps margin, 321 hold
 buffers, and 9 nets of more than 80 loads split. These are forecasts. Its
-routing had not finished when the run was stopped.
+detailed routing counted 49,307 violations after its first pass and 8,174
+after its second (release1's ECO: 48,812 after the first) and was in its
+third pass when the run was stopped.
 
 Static IR drop at SS
 --------------------
