@@ -7,13 +7,15 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/gazelle_fpc/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/base
 # Thread counts are pinned, since a run repeats exactly only at the same count:
 # seven for the stages up to the clock tree, so that two placements can run
-# side by side on the 15 cores, global routing included, and eight for
-# detailed routing and the final stage. Detailed routing's first iteration
-# peaked at 44.7 GB on twelve threads (route10) and 42.9 GB on ten (route11),
-# against about 40 GB that a 48 GB machine without swap leaves; run route12
-# measures eight (runs/route12.rst).
+# side by side on the 15 cores, global routing included, and twelve for
+# detailed routing, the ECO and the final stage. The detailed router's peak
+# follows its batches of workers, not its threads: 44.7 GB on twelve threads
+# (route10), 43.7 GB on eight and 45.4 GB on four (drt4), 46.4 GB on eight
+# (mend1). Eight threads made a whole run longer than a working session on
+# this machine (runs/mend1.rst); the peak needs the swap file that the README
+# names beside the 48 GB.
 NUM_CORES ?= 7
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 PYTHON_EXE ?= python3
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
