@@ -868,3 +868,23 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - mend1.rst
+   * - mend2
+     - 2676030
+     - final report and GDS after the swap stage (swap stage: setup +5.5, hold +5.7, 52 slew pins), stopped there by the landing; no sign-off run
+     - -14.1 (the ECO's own extraction, before the swap stage)
+     - -99.4
+     - +6.6 (the ECO's own extraction)
+     - 0
+     - 0 after the flow's detailed routing (iteration 10) and after the ECO's (its eighth pass)
+     - not read
+     - mend2.rst
+   * - irm2
+     - 2676030, mend2's routed ECO database before the swap stage
+     - sign-off ``--only power,ir`` at SS: power 121.9 mW, ir passes (VDD 2.34%, VSS 1.89%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend2.rst

@@ -15,14 +15,19 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 **This commit is not signed off.** It mends two faults at `m_axis` that
 release 1.0 has, and the static IR drop is now judged at SS, where
-release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). No layout with
-the mends has been through a whole `make signoff` yet: run mend1 laid
-them out with release 1.0's grid and was stopped in the post-route ECO, and
-the grid of this commit, which widens the M8 and M9 straps and the row
-buffers' M5 straps, has been judged only by sign-off's `power` and `ir`
-checks on mend1's database with the grid rebuilt (runs/mend1.rst). The
-next `make signoff` from an empty build lays out this commit, and its
-figures replace release1's in the table below.
+release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). Run mend2,
+`make signoff` at 2676030, laid out the mends with this commit's grid
+(M8 and M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um). Its
+flow and its post-route ECO routed with no violation, but the ECO's own
+extraction reads setup 14.1 ps short at SS with 53 pins over the slew limit
+before the threshold-voltage swap stage, and the landing stopped the run
+in the final report and GDS after the swap stage, before the sign-off run (runs/mend2.rst). Sign-off's power and ir checks on the ECO's routed
+database (run irm2) pass at SS: VDD 2.34% (14.8 mV) and VSS 1.89% at lane
+2's row buffer, 121.9 mW. The swap stage's own extraction reads setup
++5.5 ps and hold +5.7 ps, but 52 pins in `u_demux` over the slew limit
+(worst 349.5 ps against 320 ps), which is the next work. Until a
+sign-off run reads mend2's final database, the table below gives
+release1's figures, each naming its run.
 
 - The merge sent two words of one TID on consecutive edges after a stall
   of `m_axis_tready` (interface document, section Output stream).
@@ -94,8 +99,8 @@ equal route12's).
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 84d1848, `make check-scan-flush` in run release1 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; 84d1848, run release1 | closed |
-| power, sustained workload | reported | 121.8 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, leakage 4.8 mW, macros 69.6 mW, on mend1's routed database before its ECO (sign-off's power check; activity without cell delays, so no glitch power; macro power only as their views and the estimate state). Release1 read 129.5 mW at TT | 134467e, run irpre1 on mend1's database; 84d1848, run release1 (TT) | measured at SS; not yet on a layout that has been through the ECO |
-| static IR drop | 2.5% a rail at SS | VDD 2.34% (14.8 mV) and VSS 1.89% (11.9 mV) at lane 2's row buffer, at SS with bump-site sources, this commit's grid built on mend1's routed database (trial irsd); release 1.0's grid on the same database: VDD 2.69% (17.0 mV), VSS 2.00% (run irpre1); release1 read 2.24% and 1.66% at TT | this commit's `flow/pdn.tcl` on mend1's database (134467e), trial irsd; 134467e, run irpre1 | passes in the trial; open until a layout with this grid has been through `make signoff` |
+| power, sustained workload | reported | 121.9 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, on mend2's routed database after its ECO and before the swap stage's 16 SLVT swaps (sign-off's power check, run irm2; activity without cell delays, so no glitch power; macro power only as their views and the estimate state). Mend1's database before its ECO read 121.8 mW (irpre1); release1 read 129.5 mW at TT | 2676030, run irm2 on mend2's ECO database; 84d1848, run release1 (TT) | measured at SS on this commit's layout, before the swap stage |
+| static IR drop | 2.5% a rail at SS | VDD 2.3448% (14.8 mV) and VSS 1.894% (11.9 mV) at lane 2's row buffer, at SS with bump-site sources, on mend2's routed database after its ECO (this commit's grid, built again by the ECO); release 1.0's grid on mend1's database read VDD 2.69% (17.0 mV, run irpre1), and the trial irsd of this grid 2.34%; release1 read 2.24% and 1.66% at TT | 2676030, run irm2 on mend2's ECO database | closed on this commit's layout by sign-off's ir check (0.95 mV to spare); the whole sign-off run has not judged it |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 84d1848, run release1, runs/clean1.rst | closed |
 | detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.1 GB in the flow's routing step and 47.6 GB in the ECO's, on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
@@ -167,7 +172,8 @@ Since route10, at the causes that its reports showed:
   before), the widest that their 5.4 um pitch allows, and the row buffers'
   M5 straps 0.216 um (0.12 before): VDD 2.69% -> 2.34% at SS in sign-off's
   ir check on mend1's database with the grid rebuilt by `flow/ir_trial.tcl`
-  (runs/mend1.rst).
+  (runs/mend1.rst), and 2.34% on mend2's routed database after its ECO
+  (run irm2, runs/mend2.rst).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
   gone; the macro clock lead is read on extracted parasitics
   (`make check-macro-lead`); CI stops after global placement.
@@ -274,9 +280,14 @@ every run.
   slows a path's cells and launching register by one threshold-voltage
   step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
   PASS; runs/clean1.rst). On this machine a whole run takes about
-  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min). On the machine of run mend1 the flow took 3 h 46 min to its final report,
-  detailed routing 2 h 12 min of it, so a whole run there would take about
-  7.5 h, more than a six-hour landing window leaves.
+  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min). On the machine of runs mend1 and mend2 the flow took 3 h 46 min to its final report
+  on eight threads (mend1, detailed routing 2 h 12 min of it). On twelve
+  threads mend2 took 2 h 50 min from detailed placement to the final report
+  (detailed routing 1 h 37 min) and the ECO 2 h 30 min (its routing 2 h 0
+  min), so a whole run from an empty folder there would take about 8 h (an
+  estimate: the swap stage, the views and sign-off were not timed there),
+  more than a six-hour landing window leaves. Mend2 found synthesis to
+  global placement already built.
 - Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
@@ -429,6 +440,8 @@ on eight threads, fill, final report and GDS 7), the ECO 1 h 59 min (eco5:
 its detailed routing 1 h 32 min), and the sign-off run 43 minutes alone at
 ten jobs (so12; so13 took 72 minutes beside another run). It runs outside
 CI; detailed routing needs about 44 GB, the ECO's session 48 GB.
+Detailed routing, the ECO and the final stage run on twelve threads
+(`ROUTE_CORES`) from 2676030, eight before.
 `make signoff SIGNOFF_RECORD=1` (or `make signoff-record` for the sign-off
 run alone) adds `--record`, which writes the run's main figures to
 runs/signoff.csv for the record check.
