@@ -783,16 +783,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Wide high-fanout nets
-# A net with more than 80 loads spread over more than 25 um takes a copy of
-# its driver, on the same inputs, for the half of its loads on the far side
-# of the median across the longer side. On vt2 two such nets made by the
-# repair above (94 loads over about 31 x 39 and 30 x 18 um) read 331 ps at
-# their far pins at FF against a 12.5 ps edge at their SLVT drivers: once
-# routed, the wire sets the edge, so the load is split before routing. With
-# 90 loads as the bound (run eco8), a net of 89 loads over 28.7 x 31.1 um
-# still read 323 ps.
-proc ::eco_split_wide_net {net} {
+# High-fanout nets
+# A net with more than 80 loads takes a copy of its driver, on the same
+# inputs, for the half of its loads on the far side of the median across the
+# longer side. On vt2 two such nets made by the repair above (94 loads over
+# about 31 x 39 and 30 x 18 um) read 331 ps at their far pins at FF against a
+# 12.5 ps edge at their SLVT drivers: once routed, the wire sets the edge, so
+# the load is split before routing. With 90 loads as the bound (run eco8), a
+# net of 89 loads over 28.7 x 31.1 um still read 323 ps. The loads' spread is
+# no condition: on mend2 a net of 118 loads packed in 9.0 x 18.9 um (under
+# the 25 um that was a condition up to then) read 349.5 ps at its pins at SS
+# after the swap stage, against a 21.9 ps edge at its BUFx24 SLVT driver,
+# since its routed tree, one branch a pin, took 100 ps of wire delay.
+proc ::eco_split_fanout_net {net} {
   set block [ord::get_db_block]
   set driver ""
   set loads {}
@@ -811,9 +814,6 @@ proc ::eco_split_wide_net {net} {
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= 25 * [$block getDbUnitsPerMicron]} {
-    return 0
-  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
@@ -851,17 +851,17 @@ proc ::eco_split_wide_net {net} {
     [expr {double($height) / [$block getDbUnitsPerMicron]}] [llength $far] [$copy getName]]
   return 1
 }
-set wide_nets {}
+set signal_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-    lappend wide_nets $net
+    lappend signal_nets $net
   }
 }
 set split_count 0
-foreach net $wide_nets {
-  incr split_count [eco_split_wide_net $net]
+foreach net $signal_nets {
+  incr split_count [eco_split_fanout_net $net]
 }
-puts "eco: $split_count wide nets of more than 80 loads split"
+puts "eco: $split_count nets of more than 80 loads split"
 
 # Legalisation of new and resized cells alone
 set changed_insts {}
