@@ -32,7 +32,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco-vt flow-eco flow-placed-timing flow-image
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-eco-db flow-eco-vt flow-eco flow-placed-timing flow-image flow-routed-image
 FLOW_MODES = func mbist shift
 .PHONY: check-floorplan check-floorplan-negative check-straps check-straps-negative
 
@@ -130,6 +130,12 @@ flow-image:
 	cd $(PROJECT_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) BOXES=$(FLOW_BUILD)/placed_boxes.txt \
 	  openroad -exit -no_init flow/placed_image.tcl
 	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/placed_image.py $(FLOW_BUILD)/placed_boxes.txt $(FLOW_BUILD)/placed.png
+
+# The README's routed picture: the final report's routing view of the swap
+# stage's database, scaled down with ImageMagick
+VT_REPORTS = $(FLOW_BUILD)/reports/asap7/gazelle_fpc/eco_vt
+flow-routed-image:
+	convert $(VT_REPORTS)/final_routing.webp.png -resize 1050x550 -colors 256 $(PROJECT_ROOT)/runs/routed.png
 
 # Floorplan and scan rules on the globally placed database
 FLOOR_ODB ?= $(GP_ODB)
