@@ -722,9 +722,10 @@ a faster driver cannot help, and the load must be split before routing. A
 stage that split such nets and routed only the changed nets over the kept
 wires (run split1) failed in detailed routing, which counted millions of
 markers on kept wires (runs/vt3.rst). The ECO now gives every net of more
-than 80 loads spread over more than 25 um a second driver for its far half
-before it routes every net again (run eco9, 17 nets, the coded packer net
-among them). Eco9's own extraction left 5 pins over the limit, all on one
+than 80 loads a second driver for its far half before it routes every net
+again, whatever the loads' spread (up to 24cdfac only nets spread over
+more than 25 um; run eco9 split 17 such nets, the coded packer net among
+them). Eco9's own extraction left 5 pins over the limit, all on one
 net from an inverter in lane 0's bank 1 collar into the neighbor fetch, and
 the swap stage gave that inverter its SLVT twin (runs/eco9.rst). On clean3
 the ECO split 19 nets, lane 2's reset net among them, and its own extraction

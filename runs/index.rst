@@ -888,3 +888,33 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - mend2.rst
+   * - mend3
+     - 24cdfac, on mend2's routed flow database (``ECO_SOURCE`` set, the flow's stages kept by their dates)
+     - final report and GDS after the swap stage (swap stage: setup +13.6, hold +5.0, 0 slew pins, worst 300.9 ps); stopped there when the machine was shut down; no sign-off run
+     - -6.9 (the ECO's own extraction, before the swap stage)
+     - -26.9
+     - +7.1 (the ECO's own extraction)
+     - the ECO's incremental route left congestion to detailed routing (GRT-0115)
+     - 0 after the ECO's ninth pass
+     - not read
+     - mend3.rst
+   * - floor3
+     - 24cdfac, mend2's globally placed database (``make check-floorplan check-floorplan-negative``)
+     - floorplan check: all 18 rules pass (utilisation 50.4% at global placement, 16,982 scan flops on 16 chains of 1,061 to 1,062); the negative test fails on the macro orientation rule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend3.rst
+   * - early3
+     - 24cdfac, mend2's globally placed database (``signoff run --early``, three jobs)
+     - SIGNOFF PARTIAL as an early run is: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend3.rst

@@ -1,11 +1,12 @@
-Run mend2: the mends and the SS grid laid out and signed off
-============================================================
+Run mend2: the mends and the SS grid laid out, stopped before sign-off
+======================================================================
 
 Run mend2 lays out the RTL with both ``m_axis`` mends (61f5c53) and the grid
 of 0fe2961, whose M8 and M9 straps are 1.7 um wide and whose row buffers
-carry 0.216 um M5 straps, and takes it through sign-off with power and IR
-judged at SS (runs/mend1.rst gives the faults, the tests and the trial
-grids).
+carry 0.216 um M5 straps, through the flow, the post-route ECO and the
+swap stage (runs/mend1.rst gives the faults, the tests and the trial
+grids). The landing stopped it before the sign-off run; only sign-off's
+power and ir checks, at SS, read its ECO's database (run irm2).
 
 It is ``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=1`` in the main
 checkout at 2676030, started at 23:29. 2676030 raises the thread count of

@@ -17,17 +17,21 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 release 1.0 has, and the static IR drop is now judged at SS, where
 release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). Run mend2,
 `make signoff` at 2676030, laid out the mends with this commit's grid
-(M8 and M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um). Its
-flow and its post-route ECO routed with no violation, but the ECO's own
-extraction reads setup 14.1 ps short at SS with 53 pins over the slew limit
-before the threshold-voltage swap stage, and the landing stopped the run
-in the final report and GDS after the swap stage, before the sign-off run (runs/mend2.rst). Sign-off's power and ir checks on the ECO's routed
-database (run irm2) pass at SS: VDD 2.34% (14.8 mV) and VSS 1.89% at lane
-2's row buffer, 121.9 mW. The swap stage's own extraction reads setup
-+5.5 ps and hold +5.7 ps, but 52 pins in `u_demux` over the slew limit
-(worst 349.5 ps against 320 ps), which is the next work. Until a
-sign-off run reads mend2's final database, the table below gives
-release1's figures, each naming its run.
+(M8 and M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um), and
+its flow and post-route ECO routed with no violation (runs/mend2.rst).
+Sign-off's power and ir checks on its ECO's routed database (run irm2)
+pass at SS: VDD 2.34% (14.8 mV) and VSS 1.89% at lane 2's row buffer,
+121.9 mW. After its swap stage, 52 pins of one `u_demux` net of 118 loads
+stood over the slew limit (worst 349.5 ps against 320 ps), a net that the
+ECO's split passed by because its loads spread over less than 25 um. From
+24cdfac the ECO splits every net of more than 80 loads. Run mend3 took
+mend2's routed flow database through that ECO and the swap stage: no pin
+over the slew limit (worst 300.9 ps), setup +13.6 ps and hold +5.0 ps in
+the swap stage's own extraction, macro clock leads 70.2 to 78.5 ps. The
+machine that held its build folder was shut down in its final report, so
+no sign-off run read it (runs/mend3.rst). Until a sign-off run reads a
+layout of this commit, the table below gives release1's figures, each
+naming its run.
 
 - The merge sent two words of one TID on consecutive edges after a stall
   of `m_axis_tready` (interface document, section Output stream).
@@ -88,7 +92,7 @@ equal route12's).
 | shift at 200 MHz, setup | WNS 0 | +512.1 ps at SS | 84d1848, run release1 | closed |
 | port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | 84d1848, run release1 | closed |
 | clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | 84d1848, run release1 | closed |
-| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. The ECO splits every net of more than 80 loads over more than 25 um (19 nets on this database), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | 84d1848, run release1 (runs/clean1.rst) | closed, at the limit on one pin |
+| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. Release1's ECO split every net of more than 80 loads over more than 25 um (19 nets), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | 84d1848, run release1 (runs/clean1.rst) | closed, at the limit on one pin |
 | macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | 84d1848, our own scripts in run release1 | closed, 0.2 ps inside at lane 1's and lane 2's bank 2 (79.8 ps) and 1.9 ps at lane 1's row buffer; negative test fails as it must |
 | 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | 84d1848, our own scripts in run release1 | closed; negative test fails as it must |
 | SLVT share | at most 35% of cells | 23.32% of 132,498 cells | 84d1848, `make check-vt-share` in run release1 | closed; negative test fails as it must |
@@ -165,7 +169,10 @@ Since route10, at the causes that its reports showed:
   were set by their wires (vt3: 12.5 ps at the driver, 331 ps at the far
   pin at FF). Run eco8 split 11 nets and vt4 left 3 slew pins of 23
   (runs/eco8.rst). From 132305d the bound is 80 loads: run eco9 split 17
-  nets, and vt5 leaves no pin over the limit (runs/eco9.rst).
+  nets, and vt5 leaves no pin over the limit (runs/eco9.rst). From 24cdfac
+  the loads' spread is no condition: mend2 left 52 slew pins on a net of
+  118 loads within 9.0 x 18.9 um, and mend3 split 13 nets and left none
+  (runs/mend3.rst).
 - The row buffers' M5 straps stand at 0.9 um (2.7 um before): VDD drop
   2.69% -> 2.24% at TT (runs/eco5.rst).
 - With the drop judged at SS, the M8 and M9 straps are 1.7 um wide (1.6
