@@ -8,7 +8,7 @@ include flow/flow.mk
 include checks/checks.mk
 include tb/bench.mk
 
-.PHONY: all ci model docs doc-tables function early signoff signoff-run signoff-record own-checks power-sources
+.PHONY: all ci model docs doc-tables function early signoff signoff-run signoff-record own-checks own-checks-beside power-sources
 
 all: ci
 
@@ -48,21 +48,30 @@ power-sources: flow-floorplan
 	  openroad -exit -no_init flow/bump_sources.tcl
 
 # Whole sign-off from a clean checkout: flow to GDS and the post-route ECO,
-# then the views and the command side by side (both read the ECO's final
-# database only), then our own scripts, which read the command's extraction.
-# Our own scripts run whatever the command's verdict, and make fails if
-# either does.
+# then the views, the command and our own scripts side by side. Our own
+# scripts read the views and the command's extraction at SS, so they start
+# once the views are written and the command has printed its parasitics
+# line (own-checks-beside); they run whatever the command's verdict, and
+# make fails if either does.
 signoff: flow-eco
-	status=0; \
-	$(MAKE) --no-print-directory -j 2 -k views signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j 3 -k views signoff-run own-checks-beside
+
+# The command's printed lines, kept beside its output folder (which each run
+# empties)
+SIGNOFF_LOG = $(SIGNOFF_OUT)/gazelle_fpc.log
+own-checks-beside: views
+	until grep -Eq '^[A-Z/]+ +parasitics ' $(SIGNOFF_LOG) 2>/dev/null || grep -q '^SIGNOFF ' $(SIGNOFF_LOG) 2>/dev/null; do \
+	  sleep 20; done
+	grep -E '^[A-Z/]+ +parasitics |^SIGNOFF ' $(SIGNOFF_LOG)
+	$(MAKE) --no-print-directory -k own-checks
 
 # SIGNOFF_RECORD=1 adds --record, which writes the run's main figures to
 # runs/signoff.csv for the record check
 SIGNOFF_RECORD ?=
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/gazelle_fpc
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_LOG)
+	set -o pipefail; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) \
+	  --out $(SIGNOFF_OUT)/gazelle_fpc 2>&1 | tee $(SIGNOFF_LOG)
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_RECORD=1

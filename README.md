@@ -438,9 +438,10 @@ minutes.
 
 `make signoff` is the one command that rebuilds and signs off from a clean
 checkout: the flow to GDS (`make flow-final`), the post-route ECO
-(`make flow-eco`), then the hand-off views (`make views`) and the whole
-sign-off run side by side, then our own scripts (`make own-checks`), which
-run whatever the command's verdict. On this machine the flow took 3 h 15 min
+(`make flow-eco`), then the hand-off views (`make views`), the whole
+sign-off run and our own scripts (`make own-checks`) side by side; our own
+scripts wait for the views and for the command's extraction at SS (its
+parasitics line), and run whatever the command's verdict. On this machine the flow took 3 h 15 min
 from an empty build folder (route12: synthesis 4 min, floorplan and
 placement 24 min, clock tree 17, global route 32, detailed route 1 h 49 min
 on eight threads, fill, final report and GDS 7), the ECO 1 h 59 min (eco5:
