@@ -63,16 +63,18 @@ ROUTE_ENV = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_deca
 flow-grt:
 	$(ORFS) 5_1_grt
 
-# The flow's detailed routing stops after its first pass
-# (FLOW_ROUTE_PASSES). The post-route ECO destroys every signal wire and
-# routes every net again from its guides, so the flow's wires serve only the
-# ECO's extraction, and after the first pass every net has its wires. On
-# run mend4 at twelve threads the pin access and the first pass took 38 min
-# and the second 32 min, and mend2 needed eleven passes (1 h 37 min).
-FLOW_ROUTE_PASSES ?= 1
+# The flow's detailed routing stops after its first pass: the router's last
+# iteration, counted from 0, is FLOW_ROUTE_END_ITERATION. The post-route ECO
+# destroys every signal wire and routes every net again from its guides, so
+# the flow's wires serve only the ECO's extraction, and after the first pass
+# every net has its wires (the stock step's own check that the design is
+# routed passes). On run mend4 at twelve threads the pin access and the
+# first pass took 37 min and the second 32 min, and mend2 needed eleven
+# passes (1 h 37 min).
+FLOW_ROUTE_END_ITERATION ?= 0
 flow-route: flow-grt
 	test -f $(JEMALLOC) || { echo "flow-route: $(JEMALLOC) missing (package libjemalloc2)"; exit 1; }
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_PASSES) route
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_END_ITERATION) route
 
 # Fill, final report and GDS
 flow-final: flow-route
