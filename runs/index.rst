@@ -918,3 +918,43 @@ taps and repair buffers, without fill and decap, plus macros.
      - 
      - 
      - mend3.rst
+   * - mend4
+     - 8101f75 (``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=1`` from a clean checkout, empty build folder, started 09:03)
+     - the flow's detailed routing, third pass; stopped by hand at 11:45, since a whole run would have taken about 7.8 h
+     - +24.5 of the global route's 25 ps margin (the flow's view)
+     - 
+     - 
+     - 0 (global route)
+     - 50,346 after the first pass, 9,033 after the second
+     - not read
+     - mend4.rst
+   * - floor4
+     - 8101f75, mend4's globally placed database (``make check-floorplan check-floorplan-negative``)
+     - floorplan check: all 18 rules pass (utilisation 50.4%, 16,982 scan flops on 16 chains of 1,061 to 1,062); the negative test fails on the macro orientation rule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend4.rst
+   * - early4
+     - 8101f75, mend4's globally placed database (``signoff run --early``, three jobs)
+     - SIGNOFF PARTIAL as an early run is: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend4.rst
+   * - mend5
+     - f6f905c on mend4's build (synthesis to global route from mend4; ``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=1``, started 12:29)
+     - post-route ECO's detailed routing when this record was written; the flow's routing ended after its first pass (50,346 violations, 33 min)
+     - -8.6 (the ECO's own extraction of the one-pass routing, before its changes)
+     - -56.3
+     - -10.8 (the same)
+     - 0 (global route)
+     - the ECO's routing not ended
+     - not read
+     - mend5.rst

@@ -15,23 +15,39 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 **This commit is not signed off.** It mends two faults at `m_axis` that
 release 1.0 has, and the static IR drop is now judged at SS, where
-release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). Run mend2,
-`make signoff` at 2676030, laid out the mends with this commit's grid
-(M8 and M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um), and
-its flow and post-route ECO routed with no violation (runs/mend2.rst).
-Sign-off's power and ir checks on its ECO's routed database (run irm2)
-pass at SS: VDD 2.34% (14.8 mV) and VSS 1.89% at lane 2's row buffer,
-121.9 mW. After its swap stage, 52 pins of one `u_demux` net of 118 loads
-stood over the slew limit (worst 349.5 ps against 320 ps), a net that the
-ECO's split passed by because its loads spread over less than 25 um. From
-24cdfac the ECO splits every net of more than 80 loads. Run mend3 took
-mend2's routed flow database through that ECO and the swap stage: no pin
-over the slew limit (worst 300.9 ps), setup +13.6 ps and hold +5.0 ps in
-the swap stage's own extraction, macro clock leads 70.2 to 78.5 ps. The
-machine that held its build folder was shut down in its final report, so
-no sign-off run read it (runs/mend3.rst). Until a sign-off run reads a
-layout of this commit, the table below gives release1's figures, each
-naming its run.
+release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). No whole
+`make signoff` has run at this commit or at any commit with the mends, so
+the table below still gives release1's figures, each naming its run, where
+no later run measured the target. What the runs since the mends showed:
+
+- Run mend2 (2676030) laid out the mends with this commit's grid (M8 and
+  M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um). Sign-off's
+  power and ir checks on its ECO's routed database (run irm2) pass at SS:
+  VDD 2.34% (14.8 mV) and VSS 1.89% at lane 2's row buffer, 121.9 mW. Its
+  swap stage left 52 pins of one `u_demux` net of 118 loads over the slew
+  limit (worst 349.5 ps), a net that the ECO's split passed by because its
+  loads spread over less than 25 um (runs/mend2.rst).
+- From 24cdfac the ECO splits every net of more than 80 loads. Run mend3
+  took mend2's routed flow database through that ECO and the swap stage:
+  no pin over the slew limit (worst 300.9 ps), setup +13.6 ps and hold
+  +5.0 ps in the swap stage's own extraction, macro clock leads 70.2 to
+  78.5 ps. The machine that held its build was shut down in its final
+  report, so no sign-off run read it (runs/mend3.rst).
+- Run mend4, `make signoff` from an empty build folder at 8101f75, was
+  stopped in the flow's detailed routing once its stage times showed that
+  a whole run on this machine would take about 7.8 h, more than a working
+  session (runs/mend4.rst). From f6f905c the flow's detailed routing ends
+  after its first pass, since the ECO routes every net again and needs the
+  flow's wires only for its extraction, and from 3747343 our own scripts
+  run beside the sign-off run; with both, a whole run is estimated at
+  about 6.1 h here. Run mend5 took mend4's build on at f6f905c: the flow's
+  one-pass routing took 33 min, and the ECO's own extraction of it read
+  setup -8.6 ps, hold -10.8 ps and 960 slew pins before its changes, where
+  on mend2's fully routed flow it had read -3.3 ps, -14.9 ps and 809 pins
+  (run mend3), and it split 13 nets, as mend3 did. Its routed result was
+  not ready when this commit was made (runs/mend5.rst).
+
+The mends and the bench's new checks:
 
 - The merge sent two words of one TID on consecutive edges after a stall
   of `m_axis_tready` (interface document, section Output stream).
@@ -99,14 +115,14 @@ equal route12's).
 | utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | 84d1848, `make check-utilization` in run release1 | closed; negative test fails as it must |
 | LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | 84d1848, views of run release1, `make check-lef-pins` | closed |
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | 84d1848, views of run release1, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
-| CI time | 20 minutes | 902 s on the CI service for e0c45ca (840 s for the landing before it); 1,041 s here from an empty build and an empty home folder, every part passing, with a routing run of eight threads beside it (run ci6); the scan stitching now takes 8 s (ci3 318 s); ci4 took 1,435 s before the change, and ci5 stopped on a mutants bench that could not start ("Text file busy") | e0c45ca, CI service; f8919f8, ci6, `.ci/run` (`make ci`) | closed |
+| CI time | 20 minutes | 2,098 s on the CI service for 0401b2b, which changed nothing that CI runs but documents, against 1,066 s for the landing before it and 840 s and 902 s earlier; 1,041 s here from an empty build and an empty home folder with a routing run of eight threads beside it (run ci6, f8919f8). Why the service took twice as long was not read: its log is not kept for a run that passed | 0401b2b, CI service; f8919f8, ci6, `.ci/run` (`make ci`) | open |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 84d1848, `make check-scan-flush` in run release1 | closed |
 | floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
 | constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; 84d1848, run release1 | closed |
 | power, sustained workload | reported | 121.9 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, on mend2's routed database after its ECO and before the swap stage's 16 SLVT swaps (sign-off's power check, run irm2; activity without cell delays, so no glitch power; macro power only as their views and the estimate state). Mend1's database before its ECO read 121.8 mW (irpre1); release1 read 129.5 mW at TT | 2676030, run irm2 on mend2's ECO database; 84d1848, run release1 (TT) | measured at SS on this commit's layout, before the swap stage |
 | static IR drop | 2.5% a rail at SS | VDD 2.3448% (14.8 mV) and VSS 1.894% (11.9 mV) at lane 2's row buffer, at SS with bump-site sources, on mend2's routed database after its ECO (this commit's grid, built again by the ECO); release 1.0's grid on mend1's database read VDD 2.69% (17.0 mV, run irpre1), and the trial irsd of this grid 2.34%; release1 read 2.24% and 1.66% at TT | 2676030, run irm2 on mend2's ECO database | closed on this commit's layout by sign-off's ir check (0.95 mV to spare); the whole sign-off run has not judged it |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 84d1848, run release1, runs/clean1.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.1 GB in the flow's routing step and 47.6 GB in the ECO's, on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.7 GB at the router's peak in the first pass of mend4's flow routing on twelve threads, and 46.7 GB in mend3's ECO on twelve; 47.1 GB in the flow's routing step and 47.6 GB in the ECO's on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 8101f75, mend4; 24cdfac, mend3; 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
 The last whole sign-off run is release1's at 84d1848: **SIGNOFF PASS**,
 29 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
@@ -288,13 +304,14 @@ every run.
   step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
   PASS; runs/clean1.rst). On this machine a whole run takes about
   5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min). On the machine of runs mend1 and mend2 the flow took 3 h 46 min to its final report
-  on eight threads (mend1, detailed routing 2 h 12 min of it). On twelve
-  threads mend2 took 2 h 50 min from detailed placement to the final report
-  (detailed routing 1 h 37 min) and the ECO 2 h 30 min (its routing 2 h 0
-  min), so a whole run from an empty folder there would take about 8 h (an
-  estimate: the swap stage, the views and sign-off were not timed there),
-  more than a six-hour landing window leaves. Mend2 found synthesis to
-  global placement already built.
+  on eight threads (mend1, detailed routing 2 h 12 min of it). On this
+  machine mend4's flow steps ran about 1.4 times slower than release1's,
+  and its stage times with mend2's and mend3's put a whole run at about
+  7.8 h, more than a working session (runs/mend4.rst). From f6f905c the
+  flow's detailed routing stops after its first pass, and from 3747343
+  our own scripts run beside the sign-off run, which brings the estimate
+  to about 6.1 h, still over the six hours that a session leaves for a
+  run and its landing. No whole run has yet been made with them.
 - Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
@@ -441,15 +458,16 @@ checkout: the flow to GDS (`make flow-final`), the post-route ECO
 (`make flow-eco`), then the hand-off views (`make views`), the whole
 sign-off run and our own scripts (`make own-checks`) side by side; our own
 scripts wait for the views and for the command's extraction at SS (its
-parasitics line), and run whatever the command's verdict. On this machine the flow took 3 h 15 min
-from an empty build folder (route12: synthesis 4 min, floorplan and
-placement 24 min, clock tree 17, global route 32, detailed route 1 h 49 min
-on eight threads, fill, final report and GDS 7), the ECO 1 h 59 min (eco5:
-its detailed routing 1 h 32 min), and the sign-off run 43 minutes alone at
-ten jobs (so12; so13 took 72 minutes beside another run). It runs outside
-CI; detailed routing needs about 44 GB, the ECO's session 48 GB.
-Detailed routing, the ECO and the final stage run on twelve threads
-(`ROUTE_CORES`) from 2676030, eight before.
+parasitics line), and run whatever the command's verdict. On this machine, from an empty build
+folder, the flow took 90 min to its global route (run mend4: synthesis 5
+min, floorplan 2, global placement and stitching 13, detailed placement
+13, clock tree 22, global route and repair 34). Detailed routing, the ECO
+and the final stage run on twelve threads (`ROUTE_CORES`); the flow's
+detailed routing ends after its first pass (`FLOW_ROUTE_END_ITERATION`, 37
+min on mend4 with the pin access), and the ECO took 2 h 14 min on the
+machine before (mend3, its routing 1 h 41 min). A whole run is estimated
+at about 6.1 h here; none has run whole since these changes. It runs
+outside CI; detailed routing needs about 47 GB.
 `make signoff SIGNOFF_RECORD=1` (or `make signoff-record` for the sign-off
 run alone) adds `--record`, which writes the run's main figures to
 runs/signoff.csv for the record check.
