@@ -312,6 +312,14 @@ every run.
   our own scripts run beside the sign-off run, which brings the estimate
   to about 6.1 h, still over the six hours that a session leaves for a
   run and its landing. No whole run has yet been made with them.
+- From f6f905c the flow's detailed routing ends after its first pass, so
+  the ECO decides its changes on the extraction of a routing that still
+  has about 50,000 violations, whose later passes would move some wires.
+  The ECO then routes every net again, and the swap stage and sign-off
+  read that routing, so the finished layout is judged as before; but the
+  ECO's view before routing is rougher. On run mend5 it read setup -8.6 ps
+  and 960 slew pins against -3.3 ps and 809 on mend2's finished routing;
+  how the ECO's routed result compares was not read before this landing.
 - Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
