@@ -950,11 +950,11 @@ taps and repair buffers, without fill and decap, plus macros.
      - mend4.rst
    * - mend5
      - f6f905c on mend4's build (synthesis to global route from mend4; ``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=1``, started 12:29)
-     - post-route ECO's detailed routing when this record was written; the flow's routing ended after its first pass (50,346 violations, 33 min)
-     - -8.6 (the ECO's own extraction of the one-pass routing, before its changes)
-     - -56.3
-     - -10.8 (the same)
-     - 0 (global route)
-     - the ECO's routing not ended
+     - final report after the swap stage (swap stage: setup -0.9 on 2 endpoints, hold +2.5, 0 slew pins, one macro clock pin at 80.6 ps), stopped there by the landing; the flow's routing ended after its first pass (50,346 violations, 33 min)
+     - -19.7 (the ECO's own extraction after its routing; -8.6 before its changes)
+     - -223.6
+     - +3.2 (the ECO's own extraction)
+     - 0 (global route); the ECO's incremental route left congestion to detailed routing (GRT-0115)
+     - 0 after the ECO's ninth pass
      - not read
      - mend5.rst

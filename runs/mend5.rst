@@ -51,6 +51,49 @@ them ``u_demux``'s net of 118 loads over 9.0 x 18.9 um, lane 1's
 one-pass routing thus shows the ECO a picture of the same size and kind
 as a routing finished in eleven passes; the two flow databases also differ
 by their placement and tree, mend2's being an earlier build of the same
-inputs. Whether the ECO's routed result and the swap stage then meet
-their targets as mend3's did is not known yet: the ECO's own routing was
-in its passes when this record was written.
+inputs.
+
+The ECO's routing took 1 h 20 min on twelve threads: 48,086, 8,047, 6,211,
+459, 92, 17, 2 and 2 violations after its first eight passes and none after
+the ninth (mend3: 48,305 after the first, none after the ninth), router
+peak 47.7 GB, with the incremental global route's GRT-0115 warning. Its own
+extraction after routing::
+
+    eco after: setup -19.7 ps (TNS -223.6 ps, 19 endpoints), hold 3.2 ps (0 endpoints)
+    eco after: 2 pins over the slew limit, worst 323.9 ps against 320.0 ps
+    eco after: port registers at slow: worst -29.5 ps at u_passthrough/out_data[253]$_DFF_P_, 0 of 835 beyond 50 ps
+    eco after: port registers at fast: worst +42.8 ps at u_demux/spare_data_q[91]$_DFFE_PP_, 0 of 835 beyond 50 ps
+
+The swap stage
+--------------
+
+The swap stage ran from about 14:52 to 14:57 (303 s)::
+
+    eco_vt: macro clock leads 70.7 to 80.6 ps, 1 outside 70 to 80 ps (mean register arrival 439.5 ps, 439.4 ps before)
+    eco_vt: setup round 1, 19 endpoints under 2.0 ps, 15 cells swapped, worst now -0.9 ps
+    eco_vt: setup round 2, 2 endpoints under 2.0 ps, 0 cells swapped, worst now -0.9 ps
+    eco_vt: 2 pins over the slew limit, 1 drivers swapped
+    eco_vt after: setup -0.9 ps (TNS -1.1 ps, 2 endpoints), hold 2.5 ps (0 endpoints)
+    eco_vt after: 0 pins over the slew limit, worst 302.9 ps against 320.0 ps
+
+The chain ``macro_clock_root_1_0`` kept a pin at 80.6 ps, 0.6 ps over the
+window, because a swap would move it by about 9.5 ps and put its other pin
+below 70 ps.
+
+Mend5 misses where mend3 met: setup is 0.9 ps short on 2 endpoints in the
+stage's own extraction (mend3 +13.6 ps), hold keeps 2.5 ps (mend3 5.0 ps),
+and one macro clock pin lies outside the lead window (mend3 none). The ECO's
+routed result was 12.8 ps further from setup than mend3's (-19.7 against
+-6.9 ps). Two things differ between the runs: the ECO's view before its
+changes (one pass here, eleven there) and the flow's placement and tree
+(mend4's against mend2's build). Which of them cost the 12.8 ps was not
+read; the failing paths were not read either. So the one-pass routing is
+not shown to serve the ECO as well as the finished routing, and a whole
+run with it may miss setup by about a picosecond as mend5 did.
+
+What was not run
+----------------
+
+The landing ended mend5 in the final report and GDS of the swap stage's
+database, so no view, sign-off run or own script read it, and every figure
+above is the ECO's or the swap stage's own extraction.

@@ -44,8 +44,12 @@ no later run measured the target. What the runs since the mends showed:
   one-pass routing took 33 min, and the ECO's own extraction of it read
   setup -8.6 ps, hold -10.8 ps and 960 slew pins before its changes, where
   on mend2's fully routed flow it had read -3.3 ps, -14.9 ps and 809 pins
-  (run mend3), and it split 13 nets, as mend3 did. Its routed result was
-  not ready when this commit was made (runs/mend5.rst).
+  (run mend3), and it split 13 nets, as mend3 did. After its routing and
+  the swap stage its own extraction reads setup -0.9 ps on 2 endpoints,
+  hold +2.5 ps, no slew pin and one macro clock pin at 80.6 ps, where
+  mend3 read +13.6 ps, +5.0 ps and none outside the window; whether the
+  one-pass view or mend4's placement cost the difference was not read
+  (runs/mend5.rst).
 
 The mends and the bench's new checks:
 
@@ -318,8 +322,10 @@ every run.
   The ECO then routes every net again, and the swap stage and sign-off
   read that routing, so the finished layout is judged as before; but the
   ECO's view before routing is rougher. On run mend5 it read setup -8.6 ps
-  and 960 slew pins against -3.3 ps and 809 on mend2's finished routing;
-  how the ECO's routed result compares was not read before this landing.
+  and 960 slew pins against -3.3 ps and 809 on mend2's finished routing,
+  and after the ECO's routing and the swap stage setup stood at -0.9 ps
+  (mend3: +13.6 ps). The cause of that difference was not read, so a
+  whole run at this commit may miss setup.
 - Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
   `pt_in_data[99]` into the pass-through register, and data slew exactly
   at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
