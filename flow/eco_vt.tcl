@@ -57,7 +57,39 @@ proc ::vt_twin {inst} {
   return $found
 }
 
+# Every threshold-voltage flavour of a standard cell with its footprint, by
+# suffix (R, L, SL), its own included; nothing for a macro
+proc ::vt_flavours {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+    return {}
+  }
+  set flavours {}
+  foreach suffix {R L SL} {
+    set found [[ord::get_db] findMaster $stem$suffix]
+    if {$found ne "NULL" && [$found getWidth] == [$master getWidth] && [$found getHeight] == [$master getHeight]} {
+      dict set flavours $suffix $found
+    }
+  }
+  return $flavours
+}
+
 set ::vt_swapped {}
+# Swap to a named master, kept in the list of swaps with its first master
+proc ::vt_swap_to {inst master reason} {
+  if {$master eq [$inst getMaster]} {
+    return 0
+  }
+  set name [$inst getName]
+  set first [expr {[dict exists $::vt_swapped $name] ? [lindex [dict get $::vt_swapped $name] 0] : [[$inst getMaster] getName]}]
+  if {$first eq [$master getName]} {
+    dict unset ::vt_swapped $name
+  } else {
+    dict set ::vt_swapped $name [list $first [$master getName] $reason]
+  }
+  $inst swapMaster $master
+  return 1
+}
 proc ::vt_swap {inst reason} {
   set twin [vt_twin $inst]
   if {$twin eq ""} {
@@ -72,9 +104,14 @@ proc ::vt_swap {inst reason} {
 # The buffers between a lane's clock gate and its macros clock nothing else,
 # so their threshold voltage moves the macro clock pins alone. Where a pin
 # of such a chain leads the mean clk register arrival by less than 70 ps or
-# more than 80 ps at SS (the specification's window), the chain takes the
-# set of SLVT swaps that brings its worst pin nearest 75 ps. On run vt2
-# three of the 18 pins led by 61.7 to 66.6 ps.
+# more than 80 ps at SS (the specification's window), each cell of the
+# chain may take any flavour of its footprint (RVT, LVT or SLVT), and the
+# set that leaves the fewest pins outside the window, and then brings the
+# worst pin nearest 75 ps, is kept. On run vt2 three of the 18 pins led by
+# 61.7 to 66.6 ps. On mend5 one chain's two pins led by 80.6 and 74.4 ps:
+# with its three cells' SLVT twins alone (which only lead more) the set was
+# empty and 80.6 ps stayed; a slower cell before a faster one shifts both
+# pins by less than one swap's 9.5 ps.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The mean is taken as checks/macro_lead.tcl takes it, written again here so
@@ -183,51 +220,71 @@ proc ::vt_distance {leads} {
   return $worst
 }
 
+proc ::vt_outside {leads} {
+  llength [lmap lead $leads {expr {$lead < 70.0 || $lead > 80.0 ? $lead : [continue]}}]
+}
+
 set mean [vt_register_mean]
 dict for {top pins} $chains {
   set leads [vt_leads $pins $mean]
-  set names [lmap pin $pins {get_full_name $pin}]
   if {[vt_distance $leads] <= 5.0} {
     continue
   }
-  set cells [lmap cell [dict values [dict get $chain_cells $top]] {expr {[vt_twin $cell] eq "" ? [continue] : $cell}}]
-  set best_mask 0
-  set best [vt_distance $leads]
-  for {set mask 1} {$mask < (1 << [llength $cells])} {incr mask} {
-    set masters {}
-    set bit 0
-    foreach cell $cells {
-      if {$mask & (1 << $bit)} {
-        lappend masters $cell [$cell getMaster]
-        $cell swapMaster [vt_twin $cell]
+  # Each cell with its flavours; every combination is timed
+  set cells {}
+  set options {}
+  foreach cell [dict values [dict get $chain_cells $top]] {
+    set flavours [vt_flavours $cell]
+    if {[dict size $flavours] > 1} {
+      lappend cells $cell
+      lappend options [list [$cell getMaster] {*}[lmap master [dict values $flavours] {expr {$master eq [$cell getMaster] ? [continue] : $master}}]]
+    }
+  }
+  set originals [lmap cell $cells {$cell getMaster}]
+  set best_choice [lrepeat [llength $cells] 0]
+  set best [list [vt_outside $leads] [vt_distance $leads]]
+  set choice [lrepeat [llength $cells] 0]
+  while 1 {
+    # Next combination, the first cell counting fastest
+    set position 0
+    while {$position < [llength $cells]} {
+      set digit [expr {[lindex $choice $position] + 1}]
+      if {$digit < [llength [lindex $options $position]]} {
+        lset choice $position $digit
+        break
       }
-      incr bit
+      lset choice $position 0
+      incr position
     }
-    set distance [vt_distance [vt_leads $pins $mean]]
-    foreach {cell master} $masters {
-      $cell swapMaster $master
+    if {$position == [llength $cells]} {
+      break
     }
-    if {$distance < $best - 0.05} {
-      set best $distance
-      set best_mask $mask
+    foreach cell $cells option $options digit $choice {
+      $cell swapMaster [lindex $option $digit]
+    }
+    set now [vt_leads $pins $mean]
+    set score [list [vt_outside $now] [vt_distance $now]]
+    if {[lindex $score 0] < [lindex $best 0]
+        || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1] - 0.05)} {
+      set best $score
+      set best_choice $choice
     }
   }
   set swapped {}
-  set bit 0
-  foreach cell $cells {
-    if {$best_mask & (1 << $bit)} {
-      vt_swap $cell macro_lead
-      lappend swapped [$cell getName]
+  foreach cell $cells original $originals option $options digit $best_choice {
+    $cell swapMaster $original
+    if {$digit} {
+      vt_swap_to $cell [lindex $option $digit] macro_lead
+      lappend swapped "[$cell getName] to [[$cell getMaster] getName]"
     }
-    incr bit
   }
-  puts [format "eco_vt: macro chain %s, leads %s ps; %s swapped, leads now %s ps" $top \
-    [join [lmap lead $leads {format %.1f $lead}] /] [expr {[llength $swapped] ? [join $swapped {, }] : "nothing"}] \
+  puts [format "eco_vt: macro chain %s, leads %s ps; %s, leads now %s ps" $top \
+    [join [lmap lead $leads {format %.1f $lead}] /] [expr {[llength $swapped] ? [join $swapped {, }] : "nothing swapped"}] \
     [join [lmap lead [vt_leads $pins $mean] {format %.1f $lead}] /]]
 }
 set mean_after [vt_register_mean]
 set all_leads [vt_leads [vt_macro_clock_pins] $mean_after]
-set outside [llength [lmap lead $all_leads {expr {$lead < 70.0 || $lead > 80.0 ? $lead : [continue]}}]]
+set outside [vt_outside $all_leads]
 puts [format "eco_vt: macro clock leads %.1f to %.1f ps, %d outside 70 to 80 ps (mean register arrival %.1f ps, %.1f ps before)" \
   [tcl::mathfunc::min {*}$all_leads] [tcl::mathfunc::max {*}$all_leads] $outside $mean_after $mean]
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -237,10 +294,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # the endpoint, takes its SLVT twin. The clock tree and the registers keep
 # theirs, so that skew and the macro lead stay as routed. Hold buffers on
 # such a path are swapped too, and hold is read again below.
+# Targets are in the session's time unit, ps: find_timing_paths reads
+# -slack_max in that unit, so the 2e-12 that this stage gave it up to mend5
+# held every round to paths under 0 ps.
 set target 2.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max [expr {$target * 1e-12}] -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
   if {![llength $ends]} {
     break
   }
@@ -268,7 +328,106 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# Registers of the paths left
+# Where every data cell is swapped already and a path still misses the
+# target, its capturing register takes its SLVT twin, for a shorter setup
+# time, and its launching register too, for a shorter clock-to-output. A
+# register's twin has the same clock pin, so the clock tree's timing moves
+# by no more than that pin's capacitance. On mend5 two endpoints stayed at
+# -0.9 and -0.2 ps with every data cell SLVT: their capturing registers
+# were LVT SDFHx1 with 20.9 ps of setup time. Hold is read again below,
+# and a register on a path that then misses hold is restored with the
+# data cells.
+# The path's pins run from its endpoint back through the launching
+# register's clock pin and the clock tree to the clock port: the register
+# is the first with a pin CLK, and the clock leaf the cell of the pin after.
+proc ::vt_launch {end} {
+  set pins [[$end path] pins]
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    if {[lindex [split [get_full_name $pin] /] end] eq "CLK"} {
+      set launch [sta::sta_to_db_inst [$pin instance]]
+      set leaf ""
+      if {$index + 1 < [llength $pins]} {
+        set leaf [sta::sta_to_db_inst [[lindex $pins [expr {$index + 1}]] instance]]
+      }
+      return [list $launch $leaf]
+    }
+  }
+  return {"" ""}
+}
+set ends [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
+set count 0
+foreach end $ends {
+  set capture [sta::sta_to_db_inst [[$end pin] instance]]
+  lassign [vt_launch $end] launch leaf
+  foreach inst [list $capture $launch] {
+    if {$inst ne "" && $inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      incr count [vt_swap $inst setup_register]
+    }
+  }
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco_vt: registers, %d endpoints under %.1f ps, %d registers swapped, worst now %.1f ps" \
+  [llength $ends] $target $count $worst]
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Launching clock leaves of the paths left
+# Where a path still misses the target, the clock buffer that drives its
+# launching register takes its SLVT twin, which clocks that leaf's
+# registers earlier. Paths into the leaf lose what paths out of it gain, so
+# the swap is kept only if func setup over the whole block gets better and
+# hold stays at 1 ps or more at both corners. On mend5 the two endpoints
+# left at -0.9 and -0.2 ps were launched 68 ps after their capture, from
+# another leaf of lane 1's gated tree.
+proc ::vt_worst {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  return [list $setup $hold]
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set ends [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 -endpoint_path_count 1]
+set leaves {}
+puts "eco_vt: launching leaves, [llength $ends] endpoints under [format %.1f $target] ps"
+foreach end $ends {
+  lassign [vt_launch $end] launch leaf
+  if {$leaf eq "" || $leaf eq "NULL"} {
+    puts "eco_vt: [get_full_name [$end pin]] has no clock leaf on its path"
+    continue
+  }
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    dict set leaves [$leaf getName] $leaf
+  } else {
+    puts "eco_vt: [get_full_name [$end pin]] is launched from [$launch getName] behind [$leaf getName] ([[$leaf getMaster] getName]), not a buffer"
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set kept 0
+dict for {name leaf} $leaves {
+  lassign [vt_worst] setup_before hold_before
+  set old [$leaf getMaster]
+  set twin [vt_twin $leaf]
+  if {$twin eq ""} {
+    puts "eco_vt: launching leaf $name ([$old getName]) has no SLVT twin"
+    continue
+  }
+  $leaf swapMaster $twin
+  lassign [vt_worst] setup_after hold_after
+  if {$setup_after > $setup_before && $hold_after >= 1.0} {
+    $leaf swapMaster $old
+    vt_swap $leaf launch_leaf
+    incr kept
+    set verdict kept
+  } else {
+    $leaf swapMaster $old
+    set verdict undone
+  }
+  puts [format "eco_vt: launching leaf %s to %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s" \
+    $name [$twin getName] $setup_before $setup_after $hold_before $hold_after $verdict]
+}
 
 # Slew
 # The driver of every pin over the limit takes its SLVT twin, which drives
@@ -353,7 +512,7 @@ proc ::vt_setup_through {inst} {
 set hold_target 1.0
 set slowed 0
 for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1]
   if {![llength $ends]} {
     break
   }
