@@ -958,3 +958,13 @@ taps and repair buffers, without fill and decap, plus macros.
      - 0 after the ECO's ninth pass
      - not read
      - mend5.rst
+   * - mend6
+     - 3492d65 on the build of mend4 and mend5 (``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=1``, ``ECO_SOURCE`` naming the base results; the ECO's database kept by its stamp; started 16:03)
+     - SIGNOFF PASS (28 checks; our own scripts pass): swap stage (setup +3.3, hold +2.5, 0 slew pins, macro clock leads 70.7 to 79.2 ps), final report, GDS, views, sign-off, own scripts in 1 h 08 min
+     - +3.3 (sign-off, func SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0 (global route, mend4)
+     - 0 (the ECO's routing, mend5; sign-off's routing, DRC and LVS pass)
+     - 36,299.3 (18,743.3 in 133,079 cells, 17,556 macros)
+     - mend6.rst
