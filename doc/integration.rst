@@ -12,37 +12,29 @@ starts the memory BIST and reads status. The ports and registers are specified
 in the Gazelle-FPC interface document, and BIST and scan in the Gazelle-FPC
 test structure document.
 
-This is release 1.0 of the block, commit 84d1848. Its one uninterrupted
-``make signoff`` from a clean checkout (run release1) ends in SIGNOFF PASS,
-our own scripts pass on its build, and its final database equals that of run
-clean3 (commit e6b1815) byte for byte, so the figures below, read on clean3,
-are release1's too (run record of release1). Clean3 is the build from an empty
-folder: the flow, then the post-route ECO, which splits the load of every net
-of more than 80 loads spread over more than 25 um (19 nets on this database)
-and routes every net again, then the threshold-voltage swap stage, which
-changes no wire. The swap stage gave three buffers of the macro clock chains
-their SLVT twins, which set the macro clock lead, and gave one register of
-the register file (``u_reg_file/resp_rdata[0]``) its RVT twin, because its
-scan path missed hold by 2.2 ps on the ECO's own extraction. The whole
-sign-off run of clean3 ends in SIGNOFF PASS with 29 checks passing, slack,
-electrical, routing, DRC and LVS among them. Five checks do not apply to this
-block (frozen, antenna, rebuilt, levels and faults). Our own scripts, run
-beside that sign-off run, pass on clean3 too, and each of their negative tests
-fails as it must. The views are those of run clean3, written from its final
-database.
-
-Clean3 was placed, stitched and routed anew, yet its placement came out close
-to that of run vt5, which was route12's placement. Sign-off's placement
-survey of clean3 gives every register, lockup latch, clock gate, macro and tap
-cell the place that it had on vt5, and the flow's scan chain report and order
-file are equal to route12's. Of clean3's 132,498 placed cells, 129,037 stand
-at vt5's place under vt5's name. The others, mostly repair and hold buffers,
-differ because the repair steps and the ECO came out differently. The wires
-are clean3's own. Every figure below names the run that made it.
+This is the layout of commit 3492d65, run mend6: ``make signoff`` in the build
+folder of runs mend4 and mend5, which had made the flow's stages from the same
+inputs (synthesis to global routing from an empty folder at 8101f75, detailed
+routing, the final report and the post-route ECO at f6f905c). Make kept the
+ECO's routed database, whose inputs' content was unchanged, and ran the swap
+stage, the final report and GDS, the views, the sign-off run and our own
+scripts at 3492d65 (run record of mend6). Its sign-off run ends in
+**SIGNOFF PASS** (28 checks passing; record not applicable, since the run
+wrote its figures to ``runs/signoff.csv``), and our own scripts pass beside
+it, each of their negative tests failing as it must. The
+build is the flow, then the post-route ECO, which splits every net of more
+than 80 loads (13 nets on this database) and routes every net again, then the
+threshold-voltage swap stage, which changes no wire. The swap stage changed 25
+cells' threshold voltage: five buffers of four macro clock chains (four to
+SLVT, one to RVT), 15 data cells and four registers of paths under 2 ps of
+setup, and one slew driver (``6_0_vt_swaps.txt``). Five checks of sign-off do
+not apply to this block (frozen, antenna, rebuilt, levels and faults). The
+views are those of run mend6, written from its final database. Every figure
+below names the run that made it.
 
 The die is the 372.06 x 186.03 um outline fixed at RTL freeze, and its core of
-368.82 x 182.52 um is filled to 54.13% by 132,498 placed cells (18,640.5 um2)
-and 17,556 um2 of macros (clean3, ``make check-utilization``). Each lane's row
+368.82 x 182.52 um is filled to 54.28% by 133,079 placed cells (18,743.3 um2)
+and 17,556 um2 of macros (mend6, ``make check-utilization``). Each lane's row
 buffer sits at the lane's east end, over the lane's last bank, on the first
 row above the macro band.
 
@@ -56,10 +48,7 @@ stage (``flow/eco_vt.tcl``, the flow variant ``eco_vt``), which runs after the
 post-route ECO. Sign-off and our own checks read the same database.
 ``make signoff`` runs the views beside the sign-off run once ``flow-eco``,
 which takes in the ECO and the swap stage, has finished. The timing views take
-one OpenROAD session for each mode and corner, two at a time. On run clean3
-a ``func`` or ``mbist`` session took about eight minutes and a ``shift``
-session two to three. Each took about 2.5 GB on route10's views, a figure
-that was not read again on clean3.
+one OpenROAD session for each mode and corner, two at a time.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +85,7 @@ that was not read again on clean3.
 
 Two of our own checks judge the views against the database that they were
 written from, which sign-off does not do. Both ran on the views of run
-clean3 and its database, beside its sign-off run:
+mend6 and its database, inside ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +99,15 @@ clean3 and its database, beside its sign-off run:
        database's, the order along each edge against the pin map, bit ``i``
        of the pass-through bus at one x on both edges, every M8 and M9 supply
        strap against a pin shape, and the obstructions
-     - clean3: passes on 926 signal pins and 205 supply pin shapes, as on
-       views19 (vt5) and views14 (eco6). Fails on a copy with two input
-       stream pins swapped (``-negative``)
+     - mend6: passes on 926 signal pins and 205 supply pin shapes. Fails on a
+       copy with two input stream pins swapped (``-negative``)
    * - ``make check-liberty-model``
      - Setup and hold slack at every stream, pass-through and register port,
        from the ``func`` pair in a wrapper with the port SDC, against flat
        timing of the routed netlist with the mode SDC, both without derates,
        within 5 ps
-     - clean3: passes at SS, TT and FF, every port within 0.05 ps, as
-       views19 on vt5 and views14e on eco6 did (section Liberty model
-       check). Both negative targets fail as they must
+     - mend6: passes at SS, TT and FF, every port within 0.05 ps (section
+       Liberty model check). Both negative targets fail as they must
 
 Liberty model check
 -------------------
@@ -163,7 +150,7 @@ delay at none. Flat timing puts the same driver on the pin's routed net, and
 the wire from the pin to the first cells belongs to the block, so it stays in
 the arcs. On ``clk`` at SS the flat driver and wire take 36.5 ps (late) and
 34.9 ps (early), against 29.9 ps lumped (run views14e on eco6, not read
-again on clean3).
+again since).
 
 The check puts the pair in a wrapper with the block's own ports, linked
 through the views' LEF, reads the views' port SDC for the same corner, and
@@ -235,12 +222,9 @@ less flat slack:
      - -0.03
      - -0.04
 
-On vt2, run views16 written by the same scripts gave the same worst
-differences as views14e in every row, except the streams' setup at FF, which
-read +0.04 ps in place of -0.04 ps. The views of run clean3 stay within
-0.05 ps in every row as well, as views19 did on vt5:
+The views of run mend6 stay within 0.05 ps in every row:
 
-.. list-table:: ``func`` models against flat timing, views of run clean3 (ps)
+.. list-table:: ``func`` models against flat timing, views of run mend6 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -249,29 +233,29 @@ read +0.04 ps in place of -0.04 ps. The views of run clean3 stay within
      - TT
      - FF
    * - streams, setup
-     - -0.03
-     - +0.02
-     - -0.03
-   * - streams, hold
-     - +0.05
-     - +0.04
-     - +0.05
-   * - pass-through, setup
-     - -0.03
-     - +0.02
-     - -0.03
-   * - pass-through, hold
-     - +0.05
-     - +0.04
-     - +0.05
-   * - register port, setup
-     - -0.02
+     - -0.05
      - +0.01
-     - -0.01
-   * - register port, hold
-     - +0.02
-     - -0.04
+     - +0.05
+   * - streams, hold
      - +0.03
+     - -0.02
+     - +0.02
+   * - pass-through, setup
+     - -0.05
+     - +0.01
+     - +0.05
+   * - pass-through, hold
+     - +0.03
+     - -0.02
+     - -0.02
+   * - register port, setup
+     - +0.02
+     - +0.05
+     - +0.04
+   * - register port, hold
+     - +0.05
+     - -0.01
+     - -0.03
 
 Run views14 missed the tolerance in every row but the register port's setup
 at FF, for three reasons that the flat paths show:
@@ -300,8 +284,7 @@ Two negative targets must fail. ``check-liberty-model-negative`` takes the
 ``s_axis_tdata`` arcs out of both SS models and fails on the ports timed on
 one side only. ``check-liberty-model-early-negative`` reads the late SS model
 as the early one too, as ``write_timing_model`` alone gives it, and fails the
-streams' hold (``m_axis_tvalid`` +263.6 ps at SS on the views of run
-clean3).
+streams' hold (``m_axis_tvalid`` +283.7 ps at SS on the views of run mend6).
 
 The check compares the models with the same flat timing that filled them, so
 its near-zero differences show that the tables, the pair, the port SDC and
@@ -346,10 +329,8 @@ bits sit over the 12 plane buffer banks, 23 to a bank and 0.672 um apart, and
 never over a collar channel.
 
 The table is generated by ``doc/tables.tcl`` (``make doc-tables``) from run
-clean3's database, and it equals the table generated from route12's. Neither
-the post-route ECO nor the swap stage moves a pin. The LEF of clean3's views,
-which ``make check-lef-pins`` holds to that database, is the same file, byte
-for byte, as the LEF of run views19 on vt5.
+mend6's final database. Neither the post-route ECO nor the swap stage moves a
+pin. ``make check-lef-pins`` holds the LEF of mend6's views to that database.
 
 .. include:: pin_map.inc
 
@@ -400,7 +381,7 @@ the block's clock pins by those arrivals, without derates and with the
 later and an output is required that much later. The arrivals, early and
 late:
 
-.. list-table:: Clock arrival at the reference register, views of run clean3 (ps)
+.. list-table:: Clock arrival at the reference register, views of run mend6 (ps)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -411,24 +392,24 @@ late:
      - FF
    * - ``clk``
      - ``func``, ``mbist``
-     - 396.7, 423.3
-     - 307.4, 326.6
-     - 258.4, 273.2
+     - 391.3, 419.0
+     - 303.6, 323.7
+     - 255.2, 270.8
    * - ``clk``
      - ``shift``
-     - 398.2, 421.9
-     - 319.5, 332.7
-     - 272.2, 289.4
+     - 378.2, 398.4
+     - 302.1, 319.7
+     - 260.7, 277.4
    * - ``reg_clk``
      - all
-     - 398.8, 416.1
-     - 293.9, 305.5
-     - 231.9, 240.0
+     - 346.6, 361.5
+     - 255.2, 265.4
+     - 201.1, 208.1
 
-The ``reg_clk`` arrivals follow the ``clk`` ones because of the pad chain at
-the ``reg_clk`` root (section Clocks). They match at SS and come earlier at TT
-and FF, because the pads gain more speed at the fast corner than the ``clk``
-tree's wires do.
+The ``reg_clk`` arrivals lie 45 to 58 ps before the ``clk`` ones at SS: the
+pad chain at the ``reg_clk`` root brings the ``reg_clk`` registers to the
+register file's ``clk`` registers, which the ``clk`` tree reaches early, and
+not to the mean of every register (section Clocks).
 
 
 Clocks
@@ -447,38 +428,32 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 Inside the block, a chain of clock pad buffers at the ``reg_clk`` root, added
 after the tree, brings the ``reg_clk`` registers' mean arrival to that of the
-register file's ``clk`` registers. On clean3, as on vt5 and eco6, the chain
-has 20 ``BUFx4f_ASAP7_75t_L`` pads, and clean3's sign-off run reads a mean
-register arrival at SS of 409.4 ps on ``reg_clk`` and 410.7 ps on ``clk``.
+register file's ``clk`` registers. On mend6 the chain
+has 17 ``BUFx4f_ASAP7_75t_L`` pads, and mend6's sign-off run reads a mean
+register arrival at SS of 355.9 ps on ``reg_clk`` and 405.8 ps on ``clk``.
 No pad count balances every corner, so the post-route ECO also repairs hold
 on the paths between the two clocks with ``scan_en`` and ``test_mode`` at 1
 and the clocks related as in shift. It counts 50 ps of hold uncertainty
 between the two clocks there, and scan inputs that still miss take delay
-cells. Shift hold passes on clean3 with +14.8 ps at SS, +12.0 ps at TT and
-+2.7 ps at FF (vt5 +13.9, +10.8 and +7.1 ps on so19). The threshold-voltage
+cells. Shift hold passes on mend6 with +18.4 ps at SS, +12.6 ps at TT and
++3.2 ps at FF. The threshold-voltage
 swap stage leaves every cell in place and the clock trees' wires as routed.
-On clean3 it gave SLVT twins to three buffers of the macro clock chains
-(below) and the RVT twin to one register, ``u_reg_file/resp_rdata[0]``,
-whose scan path into ``u_reg_file/brick_count_q[7]`` missed hold by 2.2 ps.
+On mend6 it gave four buffers of the macro clock chains their SLVT twins
+and one its RVT twin (below).
 
 Each lane has one clock gate. Each lane's five macros hang on chains of leaf
 buffers driven from the lane's gated clock, tuned to lead the mean register
 arrival by 70 to 80 ps at SS. The post-route ECO sets the leaves on the routed
-parasitics, and the swap stage then gives a buffer of a chain its SLVT twin
-where a pin of the chain lies outside the window. On clean3 that moved a
-chain 9.4 to 9.6 ps earlier at SS for a root or leaf buffer and 3.5 ps for a
-pad. On vt2 (so16) the pins led by 61.7 to 78.7 ps with 3 below the window.
-On vt3 to vt5 the swap stage changed one buffer in lane 0's chain and one in
-lane 2's, and on clean3 one buffer in each of two of lane 0's chains and one
-in lane 2's. On the SS parasitics of clean3's sign-off run the 18 macro clock
-pins lead by 71.9 to 79.8 ps (``make check-macro-lead``). Lane 1's row
-buffer read clock is 1.9 ps inside the lower edge, and the bank 2 clocks of
-lanes 1 and 2 are 0.2 ps inside the upper edge (vt5 71.0 to 78.9 ps on
-so19's).
-The port registers must land within 50 ps of the mean register arrival.
-Clean3's sign-off run reads +25.6 ps at SS (``u_passthrough/out_data[138]``),
-+36.0 ps at TT and +43.8 ps at FF (``u_demux/spare_data_q[100]``), which
-passes, and the clock slew is 47.1 ps at TT against the 60 ps goal.
+parasitics, and where a pin of a chain lies outside the window the swap stage
+gives the chain's buffers the flavours (RVT, LVT or SLVT) that bring its pins
+nearest 75 ps. A buffer's SLVT twin moves its chain about 9.5 ps earlier at
+SS; a faster buffer with a slower one moves it by less. On the SS parasitics
+of mend6's sign-off run the 18 macro clock pins lead by 70.7 to 79.2 ps, none
+outside the window (``make check-macro-lead``). The port registers must land
+within 50 ps of the mean register arrival. Mend6's sign-off run reads -29.6 ps
+at SS (``u_passthrough/out_data[253]``), +32.6 ps at TT and +42.8 ps at FF
+(``u_demux/spare_data_q[91]``), which passes, and the clock slew is 35.5 ps at
+TT (``u_passthrough/out_data[185]``) against the 60 ps goal.
 
 
 Resets
@@ -526,11 +501,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Sign-off measures power at SS
 (0.63 V, 100 C), the corner of the requirements' targets, on the sustained
-workload (``+test=workload``, 24,951 ns) in ``func``. The table is run
-irpre1, sign-off's power check on run mend1's routed database before its
-post-route ECO, whose repair buffers are not in it:
+workload (``+test=workload``, 24,951 ns) in ``func``. The table is sign-off's
+power check in run mend6, on the final database:
 
-.. list-table:: ``func``, SS, run irpre1 on mend1's database (mW)
+.. list-table:: ``func``, SS, run mend6 (mW)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -544,7 +518,7 @@ post-route ECO, whose repair buffers are not in it:
      - 18.1
      -
    * - combinational logic
-     - 14.8
+     - 14.9
      -
    * - macros
      - 69.6
@@ -552,7 +526,7 @@ post-route ECO, whose repair buffers are not in it:
        for each ``fakeram_256x128`` and 0.6 mW for each
        ``fakeregfile_64x64``. A row buffer draws 5.4 mW, a bank 2.8 mW
    * - total
-     - 121.8
+     - 121.9
      - of which leakage 4.8. Activity from a run without cell delays, so
        glitch power is left out
 
@@ -571,23 +545,23 @@ overlaps a strap of its own net. The chip must not route signals over the
 block on M8 or M9, and M1 to M7 are obstructed over the whole outline.
 
 Static IR drop is judged at SS (0.63 V, 100 C) with current sources at bump
-sites on the block's M9 straps, on a 50 um grid for each rail (``make power-sources`` writes them to
-``signoff/power_sources.toml``, 28 sites for each rail on the
-372.06 x 186.03 um die). The limit is 2.5% per rail, and the block takes the
-whole of it because it is judged from the bumps themselves, with no chip grid
-level between a bump and the block. The chip must therefore land its bumps on
-the block's M9 straps at a 50 um pitch per rail or finer. If the chip feeds
-the block through straps of its own instead, their drop adds to the block's,
-and the 2.5% must be split between the two levels and the block judged again
-against its share. Both rails are worst at lane 2's row buffer
-(366.09, 100.32 um), at the die's east edge, 48.6 um from the nearest VDD
-bump site. On run mend1's routed database, before its post-route ECO,
-sign-off's ir check at SS reads 2.34% (14.8 mV) on ``VDD`` and 1.89% (11.9 mV) on ``VSS`` with this grid built on it
-(trial irsd), and 2.69% (17.0 mV) on ``VDD`` and 2.00% on ``VSS`` with
-the grid before it, which had 1.6 um M8 and M9 straps and 0.12 um straps
-over the row buffers (run irpre1; runs/mend1.rst). No layout with this grid
-has been run yet. The row buffers' own grids take M5 straps of 0.216 um at
-a 0.9 um pitch, against 0.12 um at 2.7 um over the banks, to lower that
+sites on the block's M9 straps, on a 50 um grid for each rail (``make
+power-sources`` writes them to ``signoff/power_sources.toml``, 28 sites for
+each rail on the 372.06 x 186.03 um die). The limit is 2.5% per rail, and the
+block takes the whole of it because it is judged from the bumps themselves,
+with no chip grid level between a bump and the block. The chip must therefore
+land its bumps on the block's M9 straps at a 50 um pitch per rail or finer. If
+the chip feeds the block through straps of its own instead, their drop adds to
+the block's, and the 2.5% must be split between the two levels and the block
+judged again against its share. ``VDD`` is worst at lane 2's row buffer
+(366.09, 100.32 um), at the die's east edge, 48.6 um from the nearest VDD bump
+site, and ``VSS`` at ``macro_clock_buffer_0_2`` (115.18, 115.02 um), a buffer
+of lane 0's row buffer clock chain. Sign-off's ir check at SS in run mend6
+reads 2.34% (14.8 mV) on ``VDD`` and 1.90% (12.0 mV) on ``VSS``. Release 1.0's
+grid, which had 1.6 um M8 and M9 straps and 0.12 um straps over the row
+buffers, read 2.69% (17.0 mV) on ``VDD`` at SS (run irpre1, on mend1's
+database before its ECO). The row buffers' own grids take M5 straps of 0.216
+um at a 0.9 um pitch, against 0.12 um at 2.7 um over the banks, to lower that
 point. The figures rest on the macro power estimate.
 
 
@@ -596,10 +570,8 @@ Macro places
 
 Each row buffer sits at the east end of its lane, over the lane's last bank,
 on the first row above the macro band. The table is generated by
-``doc/tables.tcl`` (``make doc-tables``) from run clean3's database, and it
-equals the table generated from route12's. The post-route ECO and the swap
-stage move no macro. The table agrees with sign-off's placement survey of
-clean3, which gives every macro the place that it had on vt5.
+``doc/tables.tcl`` (``make doc-tables``) from run mend6's final database.
+The post-route ECO and the swap stage move no macro.
 
 .. include:: macro_places.inc
 
@@ -613,9 +585,9 @@ Compiled macros will replace them, and their timing, pins and power will
 differ. Every functional path into or out of a macro therefore keeps 50 ps of
 setup slack at SS, collar included. The flow repairs these paths to 50 ps
 inside the period with ``set_max_delay 950`` in its own constraints, and
-``make check-macro-margin`` reads the margin on sign-off's extraction: 511.9 ps
-into the macros and 681.2 ps out of them on clean3 (the SS parasitics of its
-sign-off run; vt5 497.6 and 680.5 ps on so19's), with none of the 3,618 timed
+``make check-macro-margin`` reads the margin on sign-off's extraction: 506.2 ps
+into the macros and 694.8 ps out of them on mend6 (the SS parasitics of its
+sign-off run), with none of the 3,618 timed
 pins under 50 ps (192 macro input pins are not timed in ``func``). The
 50 ps are room for a compiled macro's setup time on the paths in and its
 clock-to-output on the paths out to exceed the abstract views' figures.
@@ -674,9 +646,10 @@ read over the register port.
 Open items
 ==========
 
-The sign-off run of clean3 ends in SIGNOFF PASS, and no sign-off item is
-pending. One target of our own stays open, in ``signoff/pending`` as a row
-that sign-off does not judge and in the README's table:
+The sign-off run of mend6 ends in **SIGNOFF PASS** (28 checks passing), and no
+sign-off item is pending. One target of our own stays open, in
+``signoff/pending`` as a row that sign-off does not judge and in the README's
+table:
 
 .. list-table::
    :header-rows: 1
@@ -687,58 +660,32 @@ that sign-off does not judge and in the README's table:
      - Figure and run
    * - detailed routing memory
      - about 40 GB
-     - 47.1 GB in the flow's detailed routing of clean3's build on eight
-       threads (run clean1) and 47.6 GB at the router's peak in its ECO
-       (run clean2), against 43.9 GB in route12's detailed routing on eight
-       threads, 45.4 GB in the first iteration on four (run drt4) and
-       47.7 GB in eco9's ECO session. That is above what a 48 GB machine
-       without swap leaves, whatever the thread count
+     - 47.7 GB at the router's peak in the first pass of the flow's detailed
+       routing of mend6's build (run mend4, twelve threads) and 47.7 GB in its
+       post-route ECO (run mend5, twelve threads). That is above what a 48 GB
+       machine without swap leaves, whatever the thread count (43.9 GB on
+       eight threads in route12's detailed routing, 45.4 GB in the first
+       iteration on four in run drt4)
 
-Clean3 was built from an empty folder, but not by one uninterrupted
-``make signoff``. The build began as run clean1 at 72580a6, whose ECO stopped
-in global routing, and was resumed as clean2 at f5e99e4 and as clean3 at
-e6b1815, each keeping the stages that its commit left valid (run record of
-clean1 to clean3). Run release1 is one uninterrupted ``make signoff`` from a
-clean checkout of 84d1848, with SIGNOFF PASS and our own scripts passing, and
-the same databases (run record of release1).
+Setup at SS is met. Mend6's sign-off run reads +3.3 ps in ``func`` and
+``mbist`` (``g_lane[1].u_lane/u_fetch/in_flight_q[1]`` to ``value_u[10]``), as
+the swap stage's own extraction read. Hold is +3.2 ps at FF, +12.6 ps at TT
+and +18.4 ps at SS in every mode. Every worst hold path ends at a scan input:
+at FF from lane 1's coded packer register ``work_run_value[4]`` to
+``chunk_data[66]``, at TT within lane 1's neighbor fetch (``window_u_q[73]``
+to ``window_u_q[78]``), at SS from ``u_reg_file/brick_count_q[12]`` into lane
+0's coder. The 3.2 ps at FF is inside the limit but thin.
 
-Setup at SS is met. Clean3's sign-off run reads +16.4 ps in ``func`` and
-``mbist`` (``g_lane[1].u_lane/u_fetch/fetch_bank_q[3]`` to
-``row_wdata[35]``), against +18.7 ps on vt5 (so19) and -6.3 ps on 37
-endpoints on eco6 (so14). Hold is +2.7 ps at FF, +12.0 ps at TT and +14.8 ps
-at SS in every mode (vt5 +7.1, +10.8 and +13.9 ps on so19). At TT and SS the
-worst hold path runs from ``u_merge/spare_data_q[18]`` to a scan input in
-lane 2's coded packer. At FF it runs from the input ``pt_in_data[99]`` to its
-pass-through flop, so the pass-through inputs keep only 2.7 ps beyond the
-zero minimum input delay of section Port budgets. That margin and the data
-slew below are inside their limits, but thin.
+No pin stands over the data slew limit at any corner in mend6's sign-off run.
+The worst is 0.3029 ns at SS in lane 2's neighbor fetch
+(``g_lane[2].u_lane/u_fetch/_08334_/A2``) and 0.2907 ns at FF
+(``clkbuf_leaf_7_clk_regs/A``). A net's far pins are set by its wire once it
+is routed, so a faster driver cannot help, and the ECO splits every net of
+more than 80 loads before it routes every net again (13 nets on mend6); the
+swap stage then gives the drivers of pins still over the limit their SLVT
+twins.
 
-The data slew, the last item pending on vt4, is closed. So18 found 3 pins
-over at FF, worst 0.3234 ns, all on lane 0's coded packer net behind
-``wire37963``, whose 89 loads over 28.7 x 31.1 um lay one under the ECO's
-split rule of more than 90. A slew net's far pins are set by its wire (on vt3
-at FF ``wire37961``'s output edge was 12.5 ps and its far pin's 331 ps), so
-a faster driver cannot help, and the load must be split before routing. A
-stage that split such nets and routed only the changed nets over the kept
-wires (run split1) failed in detailed routing, which counted millions of
-markers on kept wires (runs/vt3.rst). The ECO now gives every net of more
-than 80 loads a second driver for its far half before it routes every net
-again, whatever the loads' spread (up to 24cdfac only nets spread over
-more than 25 um; run eco9 split 17 such nets, the coded packer net among
-them). Eco9's own extraction left 5 pins over the limit, all on one
-net from an inverter in lane 0's bank 1 collar into the neighbor fetch, and
-the swap stage gave that inverter its SLVT twin (runs/eco9.rst). On clean3
-the ECO split 19 nets, lane 2's reset net among them, and its own extraction
-left no pin over the limit, so the swap stage swapped no slew driver.
-Clean3's sign-off run reads no pin over the limit at any corner. The worst is
-0.320 ns at SS on lane 2's reset copy (``g_lane[2].u_lane/_091__far/A``),
-exactly at the limit, and 0.2718 ns at FF in lane 2's predictor (vt5 0.3146
-and 0.2901 ns on so19).
-
-Eco6 closed two misses of eco5 (run so13): shift hold, -30.4 ps at SS on eco5
-and +10.8 ps on so14, and clock slew, 76.0 ps at TT on eco5 and 48.1 ps on
-so14. Vt3 closed the macro clock lead, eco8 most of the data slew, and eco9
-with vt5 the rest. The views of run clean3 are built from clean3's final
-database, which its sign-off run signs off. Their timing through the macros
-rests on the abstract SRAM views and is an estimate until the compiled macros
-arrive (section Compiled SRAMs).
+The views of run mend6 are built from its final database, which its
+sign-off run signs off. Their timing through the macros rests on the
+abstract SRAM views and is an estimate until the compiled macros arrive
+(section Compiled SRAMs).

@@ -970,7 +970,7 @@ a quarter of them, which leaves the router about 30% of the tracks. As built
 2.7 um over the macros, M6 a pair every 5.4 um, M7 a pair of 0.544 um straps
 every 10.8 um, and M8 and M9 a pair of 1.7 um straps every 5.4 um. Over the
 banks the straps take 11.0% of the M5 tracks and 12.8% of the M7 tracks
-(``make check-straps`` on run mend1's database with this grid built on it).
+(``make check-straps`` on the floorplan of run mend4, the build of run mend6).
 
 The M5 and M7 straps are placed from the macros' pin edges, which the grid
 script finds in the database. No strap comes within 3.5 um of a pin edge on
@@ -979,8 +979,8 @@ with no supply shape in the way, and a strap pair is added on each side of
 that strip to feed the rails beside it. For example, lane 0's bank 1 (pins
 on its west edge at x = 45.684 um) has its nearest straps ending at
 42.184 um in the channel and starting at 49.184 um over the bank. The global
-route overflow map checks the track budget, and it is not yet measured on
-this grid.
+route checks the track budget: on run mend4, the build of run mend6, it ends
+with no overflow (M2 35.0%, M3 33.0% and M4 27.7% of their capacity used).
 
 IR drop is judged at SS (0.63 V, 100 C), the corner of every target, with
 current sources at bump sites on the M9 straps, not at every strap. The sites
@@ -992,18 +992,18 @@ full limit of 2.5% per rail. That holds only while the chip lands its bumps on
 the block's M9 straps at this pitch or finer (Gazelle-FPC integration notes).
 Macro power is what the macros' Liberty states plus the requirements'
 estimate of 1.5 mW per ``fakeram_256x128`` and 0.6 mW per
-``fakeregfile_64x64``. At SS that is 69.6 mW of the 121.8 mW that the
-workload draws (run irpre1), with 5.4 mW in each row buffer.
+``fakeregfile_64x64``. At SS that is 69.6 mW of the 121.9 mW that the
+workload draws (run mend6), with 5.4 mW in each row buffer.
 
 The worst point is lane 2's row buffer at the die's east edge, 48 um from the
 nearest VDD bump site, where a background that rises towards the edge meets
 the row buffer's own step. The M8 and M9 straps are therefore the widest that
 their pitch allows, and the row buffers' M5 straps stand every 0.9 um at
 0.216 um, which gives two cuts at each crossing with the macro's M4 supply
-stripes and with M6. On run mend1's database, sign-off's ir check reads VDD
-2.69% with the grid before these two changes (1.6 um and 0.12 um straps) and
-2.34% (14.8 mV) on VDD and 1.89% on VSS with this grid built on it (runs/mend1.rst). A layout with this grid
-has not been run yet.
+stripes and with M6. With the grid before these two changes (1.6 um and
+0.12 um straps), sign-off's ir check read VDD 2.69% at SS on run mend1's
+database (run irpre1). On run mend6, with this grid, it reads 2.34% (14.8 mV)
+on VDD and 1.90% (12.0 mV) on VSS at SS.
 
 
 Timing budgets

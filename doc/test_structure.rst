@@ -4,16 +4,13 @@ Gazelle-FPC test structure
 
 Gazelle-FPC has memory BIST for its 15 SRAM macros (three lanes of five) and
 16 scan chains over every flop. BIST runs at speed in the functional clocking
-and is started and read over the register port, so it needs no test port.
-Scan shifts at 200 MHz on both clocks. Release 1.0 (commit 84d1848, run
-release1) passes sign-off with the same databases as run clean3 (commit
-e6b1815), the build from an empty folder through the flow, the
-post-route ECO and the threshold-voltage swap stage, which moves no cell or
-wire. Clean3 was placed and stitched anew, and its scan chain report and
-order file came out equal to route12's. Sign-off's placement survey of clean3
-gives every flop, lockup latch, clock gate and macro the place that it had on
-run vt5. Each figure below names the run that made it, mostly clean3's
-sign-off run, which ends in SIGNOFF PASS, and our own checks beside it.
+and is started and read over the register port, so it needs no test port. Scan
+shifts at 200 MHz on both clocks. The figures below are those of run mend6,
+``make signoff`` at commit 3492d65 on the build of runs mend4 and mend5 (run
+record of mend6), through the flow, the post-route ECO and the
+threshold-voltage swap stage, which moves no cell or wire: its sign-off run,
+which ends in **SIGNOFF PASS** (28 checks passing), and our own scripts inside
+it. Each figure names its run.
 
 
 Test ports
@@ -245,8 +242,8 @@ takes ``2 * 10 * 256 = 5,120`` cycles, and the controller spends eight cycles
 each to enter, drain and leave the test. The count in ``BIST_RESULT_L`` is
 therefore 5,144 (``1418`` in hex) for every lane, against the limit of 40,000
 cycles. The testbench run ``+test=mbist`` measures exactly that on the RTL,
-and the same run passes on the routed netlist of clean3 in sign-off's netlist
-simulation, where every lane reads ``1418_0003``.
+and the same run passes on the routed netlist of mend6 in sign-off's netlist
+simulation, where every lane reads ``1418_0003`` from each of its four starts.
 
 What a fail reports
 -------------------
@@ -288,14 +285,15 @@ macro in turn and shows that every collar reports its own fail and no other.
 Scan
 ====
 
-Sixteen chains cover every flop, the pass-through stage and the
-synchronizers included. Every flop is swapped to ``SDFHx1_ASAP7_75t_L`` after
-the floorplan, and the chains are stitched by location after global
-placement. Clean3's stitching report gives 16,978 scan flops on 16 chains of
-1,061 to 1,062 flops (0.09% spread), 11 synchronizer pairs and four lockup
-latches, as route12's did. Repair and the swap stage later change a few of
-the flops within the same scan flop family. On clean3, 14 flops are
-``SDFHx2`` or ``SDFHx4``, 20 are SLVT and one is RVT.
+Sixteen chains cover every flop, the pass-through stage and the synchronizers
+included. Every flop is swapped to ``SDFHx1_ASAP7_75t_L`` after the floorplan,
+and the chains are stitched by location after global placement. Mend6's
+stitching report gives 16,982 scan flops on 16 chains of 1,061 to 1,062 flops
+(0.09% spread), 11 synchronizer pairs and 4 lockup latches. Repair and the
+swap stage later change a few of the flops within the same scan flop family.
+On mend6's final database its 16,982 scan flops are 16,944 ``SDFHx1`` LVT, 19
+``SDFHx1`` SLVT, 1 ``SDFHx2`` LVT, 12 ``SDFHx2`` SLVT, 3 ``SDFHx4`` LVT and 3
+``SDFHx4`` SLVT.
 
 Every ``SDFH`` flop has only a QN output, and each flop's QN drives the next
 flop's scan input, so a chain inverts at every flop. A bit shifted in at
@@ -308,9 +306,8 @@ flop's position, from which its polarity follows.
 Chains
 ------
 
-The table is generated from run clean3's database and stitching report, and
-it equals the one generated from route12's. Every first and last flop stands
-at the place that sign-off's placement survey of clean3 gives. The scan ports
+The table is generated from run mend6's final database and stitching report.
+The scan ports
 are on the west edge, so the first and last flops of a chain lie wherever
 stitching by location began and ended it.
 
@@ -324,8 +321,8 @@ Where a chain passes from ``reg_clk`` flops to ``clk`` flops, the
 clocked by ``reg_clk``, hands the last ``reg_clk`` flop's bit on. The latch
 is open while ``reg_clk`` is low, so it holds the bit through the high half of
 the cycle and the next ``clk`` flop samples it with half a cycle of hold
-margin. It takes no shift position. There are four, at the places of
-sign-off's placement survey of clean3, the same places as on vt5:
+margin. It takes no shift position. There are four, at these places on run
+mend6's final database:
 
 .. list-table::
    :header-rows: 1
@@ -336,16 +333,16 @@ sign-off's placement survey of clean3, the same places as on vt5:
      - Place (um)
    * - ``scan_lockup_11``
      - 11
-     - 7.13, 153.36
+     - 4.91, 154.17
    * - ``scan_lockup_12``
      - 12
-     - 3.62, 155.52
+     - 6.48, 157.68
    * - ``scan_lockup_13``
      - 13
-     - 13.88, 164.16
+     - 14.90, 163.62
    * - ``scan_lockup_14``
      - 14
-     - 16.47, 170.37
+     - 17.06, 170.10
 
 A synchronizer's first stage is stitched directly ahead of its second stage
 and never at a chain end, so the first stage still drives only its second
@@ -367,21 +364,19 @@ ECO therefore repairs hold on the crossings with ``scan_en`` and ``test_mode``
 at 1 and the two clocks related as in shift, and scan inputs that still miss
 take delay cells.
 
-On clean3, as on vt5 and eco6, the chain has 20 pads, and clean3's sign-off
-run reads a mean register arrival at SS of 410.7 ps on ``clk`` and 409.4 ps on
-``reg_clk``. The ECO repairs the crossings with 50 ps of hold uncertainty
-between the two clocks, against 8 ps elsewhere, because on eco5 the routed
-``reg_clk`` pin at the register bridge came about 40 ps later than the ECO
-had seen it before routing. On clean3 the crossings' worst hold is +59.6 ps
-on the ECO's own extraction after routing (vt5's ECO, run eco9, +60.7 ps).
-The swap stage moves no cell or wire. On clean3 its hold step gave
-``u_reg_file/resp_rdata[0]`` its RVT twin, because the shift path from it to
-the scan input of ``u_reg_file/brick_count_q[7]`` missed hold by 2.2 ps on
-the ECO's extraction. Sign-off's shift hold then passes on clean3 with
-+14.8 ps at SS, +12.0 ps at TT and +2.7 ps at FF, against +13.9, +10.8 and
-+7.1 ps on vt5 (so19). At FF the worst path is the input ``pt_in_data[99]``
-into its pass-through flop, and at SS and TT a scan input in lane 2's coded
-packer fed from ``u_merge/spare_data_q[18]``.
+On mend6 the chain has 17 pads, and mend6's sign-off run reads a mean register
+arrival at SS of 405.8 ps on ``clk`` and 355.9 ps on ``reg_clk``. The ECO
+repairs the crossings with 50 ps of hold uncertainty between the two clocks,
+against 8 ps elsewhere, because on eco5 the routed ``reg_clk`` pin at the
+register bridge came about 40 ps later than the ECO had seen it before
+routing. On mend6 the crossings' worst hold is +11.3 ps with the 50 ps of
+uncertainty and +53.3 ps with the usual 8 ps on the ECO's own extraction after
+its repair, and +47.4 ps on its extraction of the routed result. The swap
+stage moves no cell or wire. On mend6 its hold step found no path under 1 ps
+and slowed no cell. Sign-off's shift hold passes on mend6 with +18.4 ps at SS,
++12.6 ps at TT and +3.2 ps at FF. The worst shift hold path, at FF, runs from
+lane 1's coded packer register ``work_run_value[4]`` to the scan input of
+``chunk_data[66]``.
 
 Clock gates in test
 -------------------
@@ -391,8 +386,7 @@ most of a lane's flops are behind it. Its test enable is ``scan_en``, so in
 shift every gate passes every edge. In capture (``scan_en`` at 0) a gate
 passes the edge only if its functional enable is high. That enable is made by
 flops on the free clock, which are on the chains, so a pattern controls it.
-The places are those of sign-off's placement survey of clean3, the same places
-as on vt5.
+The places are those of run mend6's final database.
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +397,13 @@ as on vt5.
      - Place (um)
    * - ``g_lane[0].u_lane/u_clock_gate/u_icg``
      - 0
-     - 69.34, 104.76
+     - 69.44, 105.03
    * - ``g_lane[1].u_lane/u_clock_gate/u_icg``
      - 1
-     - 188.03, 104.76
+     - 188.30, 104.76
    * - ``g_lane[2].u_lane/u_clock_gate/u_icg``
      - 2
-     - 301.91, 104.49
+     - 301.70, 104.76
 
 Macros in test
 --------------
@@ -439,8 +433,8 @@ bit shifted into that register.
 
 Only shift is a signed-off mode. Capture uses the functional paths, which are
 timed at 1.0 GHz in function, so a 200 MHz capture has about 4 ns more setup
-margin than function. At 1.0 GHz, clean3's sign-off run meets setup with
-+16.4 ps at SS.
+margin than function. At 1.0 GHz, mend6's sign-off run meets setup with
++3.3 ps at SS.
 Capture hold between ``clk`` and ``reg_clk`` is timed in no mode, because the
 functional modes treat the two clocks as asynchronous and the shift mode holds
 ``scan_en`` at 1. Patterns should therefore treat as unknown after capture:
@@ -452,14 +446,13 @@ Scan flush
 ----------
 
 ``make check-scan-flush`` writes a netlist from the database, shifts a
-different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles in
-a zero-delay simulation of the cells' own models (Verilator), and compares
+different 16-bit LFSR sequence into each chain for ``2 * 1,062 + 64`` cycles
+in a zero-delay simulation of the cells' own models (Verilator), and compares
 every bit that leaves ``scan_out`` with the bit that entered the chain its
 length earlier, inverted where the chain's length is odd. On the routed
-netlist of clean3 all 16 chains pass, with 1,127 or 1,128 bits compared in
-each (our own scripts beside clean3's sign-off run).
-Its negative target swaps two flops between chains 2 and 9 and fails exactly
-those two chains. The flush shows that every chain is connected, has the
-length and polarity of the stitching report, and shifts through its lockup
-latch. It has no delays, so it shows nothing about shift timing, which the
-shift mode's sign-off covers.
+netlist of mend6 all 16 chains pass, with 1,127 or 1,128 bits compared in each
+(our own scripts in run mend6). Its negative target swaps two flops between
+chains 2 and 9 and fails exactly those two chains. The flush shows that every
+chain is connected, has the length and polarity of the stitching report, and
+shifts through its lockup latch. It has no delays, so it shows nothing about
+shift timing, which the shift mode's sign-off covers.

@@ -11,47 +11,31 @@ with OpenROAD-flow-scripts and our own floorplan, grid, scan and clock hooks.
 
 ![placed layout, run route11: macros grey, lanes 0 to 2 red, blue and green (each lane's collars in its two channels), shared logic yellow (the merge top right); each row buffer at its lane's east end above the band](runs/placed.png)
 
-![routed layout, run clean3 (the final report's routing view, scaled down): the build from an empty folder after the post-route ECO and the swap stage, every net routed again with no violation left](runs/routed.png)
+![routed layout, run mend6 (the final report's routing view of the swap stage's database, scaled down by `make flow-routed-image`): the post-route ECO routed every net again with no violation left](runs/routed.png)
 
-**This commit is not signed off.** It mends two faults at `m_axis` that
-release 1.0 has, and the static IR drop is now judged at SS, where
-release 1.0's grid misses the 2.5% limit on `VDD` (2.69%). No whole
-`make signoff` has run at this commit or at any commit with the mends, so
-the table below still gives release1's figures, each naming its run, where
-no later run measured the target. What the runs since the mends showed:
+**Commit 3492d65 is signed off.** Run mend6, `make signoff
+SIGNOFF_CORES=12 SIGNOFF_RECORD=1` at 3492d65, ended in **SIGNOFF PASS**:
+28 checks passing over `func`, `shift` and `mbist`, with power and static
+IR drop judged at SS, no sign-off item pending, and frozen, antenna,
+rebuilt, levels, faults and record not applicable (record because the run
+wrote its figures to runs/signoff.csv). Our own scripts passed beside it,
+and each of their negative tests failed as it must (runs/mend6.rst). Every
+figure in the table below is that run's unless its row names another.
+Commits after 3492d65 change only documents and run records.
 
-- Run mend2 (2676030) laid out the mends with this commit's grid (M8 and
-  M9 straps 1.7 um wide, the row buffers' M5 straps 0.216 um). Sign-off's
-  power and ir checks on its ECO's routed database (run irm2) pass at SS:
-  VDD 2.34% (14.8 mV) and VSS 1.89% at lane 2's row buffer, 121.9 mW. Its
-  swap stage left 52 pins of one `u_demux` net of 118 loads over the slew
-  limit (worst 349.5 ps), a net that the ECO's split passed by because its
-  loads spread over less than 25 um (runs/mend2.rst).
-- From 24cdfac the ECO splits every net of more than 80 loads. Run mend3
-  took mend2's routed flow database through that ECO and the swap stage:
-  no pin over the slew limit (worst 300.9 ps), setup +13.6 ps and hold
-  +5.0 ps in the swap stage's own extraction, macro clock leads 70.2 to
-  78.5 ps. The machine that held its build was shut down in its final
-  report, so no sign-off run read it (runs/mend3.rst).
-- Run mend4, `make signoff` from an empty build folder at 8101f75, was
-  stopped in the flow's detailed routing once its stage times showed that
-  a whole run on this machine would take about 7.8 h, more than a working
-  session (runs/mend4.rst). From f6f905c the flow's detailed routing ends
-  after its first pass, since the ECO routes every net again and needs the
-  flow's wires only for its extraction, and from 3747343 our own scripts
-  run beside the sign-off run; with both, a whole run is estimated at
-  about 6.1 h here. Run mend5 took mend4's build on at f6f905c: the flow's
-  one-pass routing took 33 min, and the ECO's own extraction of it read
-  setup -8.6 ps, hold -10.8 ps and 960 slew pins before its changes, where
-  on mend2's fully routed flow it had read -3.3 ps, -14.9 ps and 809 pins
-  (run mend3), and it split 13 nets, as mend3 did. After its routing and
-  the swap stage its own extraction reads setup -0.9 ps on 2 endpoints,
-  hold +2.5 ps, no slew pin and one macro clock pin at 80.6 ps, where
-  mend3 read +13.6 ps, +5.0 ps and none outside the window; whether the
-  one-pass view or mend4's placement cost the difference was not read
-  (runs/mend5.rst).
+Mend6 was not a run from an empty folder. It took on the build folder of
+runs mend4 (synthesis to global routing from an empty folder at 8101f75)
+and mend5 (the flow's one-pass detailed routing, final report and the
+post-route ECO at f6f905c). Between 8101f75 and 3492d65 the flow's inputs
+differ only in the routing setting under which mend5 routed and in the
+swap stage's script; `ECO_SOURCE` named the base results by their real
+path, so make did not ask the stock flow (which goes by file dates), kept
+the ECO's routed database by its content stamp, and ran the swap stage,
+the final report and GDS, the views, the sign-off run and our own scripts.
+No `make signoff` from an empty folder has run at 3492d65; by the stage
+times of mend4 to mend6 one takes about 5 h on this machine.
 
-The mends and the bench's new checks:
+What the layout of 3492d65 holds against release 1.0:
 
 - The merge sent two words of one TID on consecutive edges after a stall
   of `m_axis_tready` (interface document, section Output stream).
@@ -63,77 +47,74 @@ The mends and the bench's new checks:
 - The bench checks both rules at the port in every test, with
   `+test=stall_spacing` and `+test=tail_boundary`, which fail on the RTL
   before the mends (runs/mend1.rst).
+- Static IR drop is judged at SS (`[power] corner = "SS"` in the locked
+  limits). Release 1.0's grid read 2.69% on `VDD` there (run irpre1); the
+  M8 and M9 straps are now 1.7 um wide and the row buffers' M5 straps
+  0.216 um (0fe2961, runs/mend1.rst). Mend6 reads 2.34% on `VDD` and
+  1.90% on `VSS`.
+- The post-route ECO splits every net of more than 80 loads, whatever the
+  loads' spread (24cdfac): mend2 left 52 slew pins on a net of 118 loads
+  within 9.0 x 18.9 um (runs/mend2.rst, runs/mend3.rst).
+- The flow's detailed routing ends after its first pass (f6f905c), and
+  `make signoff` runs our own scripts beside the sign-off run (3747343).
+- The swap stage passes its setup and hold targets in ps, gives a path
+  still under target its registers' SLVT twins, and may give a macro
+  clock chain's cells any flavour (3492d65): on mend5's ECO database it
+  had left setup at -0.9 ps and one macro clock pin at 80.6 ps, and
+  mend6 reads +3.3 ps with every pin inside (runs/mend6.rst).
 
-Release 1.0 is commit 84d1848. Run release1, `make signoff SIGNOFF_CORES=12`
-from a clean checkout of that commit with an empty build folder, ended in
-**SIGNOFF PASS** (29 checks, no sign-off item pending) with power and IR
-judged at TT, and our own scripts passed on its build. Its final database
-equals clean3's byte for byte, its GDS differs from clean3's only in the
-date records, and `signoff run --release` at 84d1848 on clean3's build
-passed too (run rel1c; runs/release1.rst). Release 1.0 has the two faults
-above, and its drop at SS was not measured on its own layout.
-`make signoff` peaks at 47.7 GB in the ECO's detailed routing (release1),
-above the 40 GB that a 48 GB machine leaves without swap, so it needs the
-swap file that this machine has (`route_memory` in `signoff/pending`).
+Release 1.0 is commit 84d1848 (run release1, SIGNOFF PASS with power and IR
+at TT; runs/release1.rst). It has the two faults above, and its grid misses
+the drop at SS. `make signoff` peaks at 47.7 GB in detailed routing, above
+the 40 GB that a 48 GB machine leaves without swap, so it needs the swap
+file that this machine has (`route_memory` in `signoff/pending`).
 
 The table gives each target with the figure measured, the commit and the
-run that gave it. Rows that name 84d1848 were measured on release 1.0, whose
-RTL lacks the mends and whose grid is the one before the IR change; none of
-them has been measured on this commit's layout. Release1's database is the flow from an empty folder,
-the post-route ECO (which splits the load of every net of more than 80
-loads spread over more than 25 um and routes every net again) and the
-threshold-voltage swap stage, whose hold step slowed one register
-(runs/clean1.rst, runs/release1.rst). Before it, the same build resumed
-over three commits (runs clean1 to clean3, e6b1815) passed with the same
-figures, and run vt5 (sign-off run so19 at 72580a6, SIGNOFF PASS) was
-route12's routed database taken through the ECO and swap stage in a build
-folder of its own (runs/eco9.rst); vt4 (so18, runs/eco8.rst), vt3 (so17,
-runs/vt3.rst), vt2 (so16, runs/eco7.rst), eco6 (so14, runs/eco6.rst) and
-eco5 (so13, runs/eco5.rst) came before that. The hand-off views are
-release1's (`make views` in its build). The integration and test
-structure notes give clean3's figures, which release1 repeats, and their
-generated pin, macro and chain tables come from clean3's database (they
-equal route12's).
+run that gave it. The hand-off views are mend6's (`make views` inside its
+`make signoff`), and the integration and test structure notes give mend6's
+figures, with their pin, macro and chain tables generated from its final
+database (`make doc-tables DOC_RUN=mend6`).
 
 | target | limit | measured | commit, run | state |
 |---|---|---|---|---|
-| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane); brick-serial 0.50266 | 6e47b4f, `make function` (run function1); 84d1848, run release1 | closed on RTL |
-| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro; the MBIST run passes on the routed netlist in gatesim | b52e332, `+test=mbist`, `+test=mbist_stuck`; 84d1848, run release1 (gatesim) | closed |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items in 12 runs, with the port checks in every test and `+test=stall_spacing,tail_boundary` beside `backpressure`; coverage 6 of 6, mutants 2 of 2 (control mutant 109 survives) | 6e47b4f, `make function` (run function1); the two new tests fail on the RTL of 84d1848 | closed on RTL; survivor 109 is equivalent by our reading, not by a proof |
-| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST run included | 84d1848, run release1 | closed |
-| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | 84d1848, run release1 | closed |
-| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,099 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | 84d1848, run release1 | closed by the check |
-| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | 84d1848, run release1 | closed |
-| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 84d1848, our own scripts in run release1 | closed on RTL (see the weaknesses below) |
-| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 116,150 cells counted by the check (buffers and ties aside), 127,748 after synthesis, 2 of 2 items | 84d1848, run release1 | closed |
-| setup, func and mbist at SS | WNS 0 with 5% OCV | +16.4 ps (lane 1's fetch, `fetch_bank_q[3]` to `row_wdata[35]`); vt5 +18.7 ps (so19), vt4 +19.3 ps (so18), eco6 -6.3 ps before the swap stage (so14), eco5 +14.0 ps (so13) | 84d1848, run release1 | closed |
-| hold, func and mbist | 0 | +2.7 ps at FF (the input `pt_in_data[99]` to `u_passthrough/out_data[99]`), +12.0 ps at TT, +14.8 ps at SS; before the swap stage's hold step the ECO's own extraction read -2.2 ps (clean2); vt5 +7.1, +10.8, +13.9 ps (so19) | 84d1848, run release1 | closed, with 2.7 ps to spare at FF |
-| hold, shift | 0 | +2.7 ps at FF, +12.0 ps at TT, +14.8 ps at SS (the same paths); the crossings repaired with 50 ps of hold uncertainty in the ECO (eco5: -30.4 ps at SS on `scan_in[13]` into the register bridge; route12 -64.7 ps) | 84d1848, run release1 | closed |
-| shift at 200 MHz, setup | WNS 0 | +512.1 ps at SS | 84d1848, run release1 | closed |
-| port-register skew | within 50 ps of the mean | passes in every mode and corner: +25.6 ps at SS (`u_passthrough/out_data[138]`), +36.0 ps at TT, +43.8 ps at FF (`u_demux/spare_data_q[100]`) | 84d1848, run release1 | closed |
-| clock slew | 60 ps | 47.1 ps at TT (`u_reg_file/error_q[0]`), 0 of 16,982 pins over (vt5 44.4 ps, route12 71.8 ps) | 84d1848, run release1 | closed |
-| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.320 ns at SS (lane 2's reset copy `_091__far`, exactly at the limit), 0.2718 ns at FF. Release1's ECO split every net of more than 80 loads over more than 25 um (19 nets), and the swap stage gives slew drivers their SLVT twins; vt5 0.3146 ns at SS (so19), route12 824 pins over at SS | 84d1848, run release1 (runs/clean1.rst) | closed, at the limit on one pin |
-| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 71.9 to 79.8 ps over the 18 macro clock pins, 0 outside, sign-off's SS parasitics (`make check-macro-lead`); the swap stage gave one buffer of three macro clock chains its SLVT twin (vt5 71.0 to 78.9 ps; route12 68.5 to 81.8 ps, 7 outside) | 84d1848, our own scripts in run release1 | closed, 0.2 ps inside at lane 1's and lane 2's bank 2 (79.8 ps) and 1.9 ps at lane 1's row buffer; negative test fails as it must |
-| 50 ps setup margin at macros | 50 ps | 511.9 ps in, 681.2 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | 84d1848, our own scripts in run release1 | closed; negative test fails as it must |
-| SLVT share | at most 35% of cells | 23.32% of 132,498 cells | 84d1848, `make check-vt-share` in run release1 | closed; negative test fails as it must |
-| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.13% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | 84d1848, `make check-utilization` in run release1 | closed; negative test fails as it must |
-| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | 84d1848, views of run release1, `make check-lef-pins` | closed |
-| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair (views14, the models as `write_timing_model` wrote them: output hold up to +271.8 ps optimistic at SS on `m_axis_tvalid`, register port hold +145.2 ps, pass-through setup +16.3 ps and hold +34.3 ps, stream setup -11.0 ps); both negative tests fail as they must | 84d1848, views of run release1, `make check-liberty-model` (first on eco6, run views14e) | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
-| CI time | 20 minutes | 2,098 s on the CI service for 0401b2b, which changed nothing that CI runs but documents, against 1,066 s for the landing before it and 840 s and 902 s earlier; 1,041 s here from an empty build and an empty home folder with a routing run of eight threads beside it (run ci6, f8919f8). Why the service took twice as long was not read: its log is not kept for a run that passed | 0401b2b, CI service; f8919f8, ci6, `.ci/run` (`make ci`) | open |
-| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 84d1848, `make check-scan-flush` in run release1 | closed |
-| floorplan and settings | the check's rules | all 18 rules pass at global placement; the negative test fails on the macro orientation rule | 06ada81, ci2, `make ci` | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run passes on the globally placed database (ci3); sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 0846d7b, ci3; 84d1848, run release1 | closed |
-| power, sustained workload | reported | 121.9 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, on mend2's routed database after its ECO and before the swap stage's 16 SLVT swaps (sign-off's power check, run irm2; activity without cell delays, so no glitch power; macro power only as their views and the estimate state). Mend1's database before its ECO read 121.8 mW (irpre1); release1 read 129.5 mW at TT | 2676030, run irm2 on mend2's ECO database; 84d1848, run release1 (TT) | measured at SS on this commit's layout, before the swap stage |
-| static IR drop | 2.5% a rail at SS | VDD 2.3448% (14.8 mV) and VSS 1.894% (11.9 mV) at lane 2's row buffer, at SS with bump-site sources, on mend2's routed database after its ECO (this commit's grid, built again by the ECO); release 1.0's grid on mend1's database read VDD 2.69% (17.0 mV, run irpre1), and the trial irsd of this grid 2.34%; release1 read 2.24% and 1.66% at TT | 2676030, run irm2 on mend2's ECO database | closed on this commit's layout by sign-off's ir check (0.95 mV to spare); the whole sign-off run has not judged it |
-| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass (clean2's ECO, kept by its stamp in clean3); sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 84d1848, run release1, runs/clean1.rst | closed |
-| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.7 GB at the router's peak in the first pass of mend4's flow routing on twelve threads, and 46.7 GB in mend3's ECO on twelve; 47.1 GB in the flow's routing step and 47.6 GB in the ECO's on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 8101f75, mend4; 24cdfac, mend3; 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
+| lane rate, sustained workload | at least 0.5 values a cycle | 0.50000 (slowest lane); brick-serial 0.50266 | 3492d65, run mend6 | closed |
+| March C- on every macro | under 40,000 cycles | 5,144, every macro passes; a planted stuck bit fails only its macro (lane 2's bank 1, lane 0's row buffer); the MBIST runs pass on the routed netlist in gatesim, every lane reading `1418_0003` | 3492d65, run mend6 (bench and gatesim) | closed |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench 16 of 16 items in 12 runs, with the port checks in every test and `+test=stall_spacing,tail_boundary` beside `backpressure`; coverage 6 of 6 (100% of lines and branches); mutants 2 of 2 (30 of 30 and 19 of 20 caught; control mutant 109 survives) | 3492d65, run mend6; the two new tests fail on the RTL of 84d1848 (runs/mend1.rst) | closed; survivor 109 is equivalent by our reading, not by a proof |
+| bench on the netlists (gatesim) | every run passes from random and all-ones starts | 24 of 24 items, synthesised and routed netlists, the MBIST runs included | 3492d65, run mend6 | closed |
+| netlist equal to synthesis (equiv) | proved | 6 of 6 items, routed netlist | 3492d65, run mend6 | closed |
+| netlist against the RTL (rtl) | proved | 7 of 7 items on the routed netlist, with scan_en and test_mode at 0; 54 of 17,103 registers' next states rest on 64 random runs of 20,000 cycles, not on a proof | 3492d65, run mend6 | closed by the check |
+| structure, crossings | nothing unlisted | structure 7 of 7, crossings 9 of 9 on the routed netlist | 3492d65, run mend6 | closed |
+| four-state run after reset | no unknown control output | passes; fails on two broken copies (`make four-state four-state-negative`) | 3492d65, our own scripts in run mend6 | closed on RTL (see the weaknesses below) |
+| size | at most 255,000 cells (1.5 x the corrected estimate of 170,000) | 116,965 cells counted by the check (buffers and ties aside), 128,755 after synthesis, 2 of 2 items | 3492d65, run mend6 | closed |
+| setup, func and mbist at SS | WNS 0 with 5% OCV | +3.3 ps (lane 1's fetch, `in_flight_q[1]` to `value_u[10]`), as the swap stage's own extraction read; mend5's swap stage, before 3492d65, had left -0.9 ps on the same paths | 3492d65, run mend6 | closed, with 3.3 ps to spare |
+| hold, func and mbist | 0 | +3.2 ps at FF (lane 1's coded packer, `work_run_value[4]` to the scan input of `chunk_data[66]`), +12.6 ps at TT, +18.4 ps at SS | 3492d65, run mend6 | closed, with 3.2 ps to spare at FF |
+| hold, shift | 0 | +3.2 ps at FF, +12.6 ps at TT, +18.4 ps at SS (the same paths); the crossings repaired with 50 ps of hold uncertainty in the ECO | 3492d65, run mend6 | closed |
+| shift at 200 MHz, setup | WNS 0 | +517.1 ps at SS | 3492d65, run mend6 | closed |
+| port-register skew | within 50 ps of the mean | passes in every mode and corner: -29.6 ps at SS (`u_passthrough/out_data[253]`), +32.6 ps at TT, +42.8 ps at FF (`u_demux/spare_data_q[91]`) | 3492d65, run mend6 | closed |
+| clock slew | 60 ps | 35.5 ps at TT (`u_passthrough/out_data[185]`), 0 of 16,986 pins over | 3492d65, run mend6 | closed |
+| data slew | Liberty's 0.32 ns | 0 pins over at SS, TT and FF; worst 0.3029 ns at SS (lane 2's fetch, `_08334_/A2`), 0.2907 ns at FF. The ECO split 13 nets of more than 80 loads, and the swap stage gave one slew driver its SLVT twin | 3492d65, run mend6 | closed |
+| macro clock lead (plan) | 70 to 80 ps ahead of the mean | 70.7 to 79.2 ps over the 18 macro clock pins, 0 outside, on sign-off's SS parasitics (`make check-macro-lead`); the swap stage set four chains, one of them with an SLVT and an RVT twin (mend5 left one pin at 80.6 ps) | 3492d65, our own scripts in run mend6 | closed, 0.7 ps inside at lane 0's bank 3 and 0.8 ps at lane 1's bank 0; negative test fails as it must |
+| 50 ps setup margin at macros | 50 ps | 506.2 ps in, 694.8 ps out, 0 of 3,618 pins under 50 ps (192 macro input pins untimed) | 3492d65, our own scripts in run mend6 | closed; negative test fails as it must |
+| SLVT share | at most 35% of cells | 23.36% of 133,079 cells | 3492d65, `make check-vt-share` in run mend6 | closed; negative test fails as it must |
+| utilisation, 2:1 outline | 54% within one point, die twice as wide as tall | 54.28% of the 368.82 x 182.52 um core of the 372.06 x 186.03 um outline | 3492d65, `make check-utilization` in run mend6 | closed; negative test fails as it must |
+| LEF abstract against the database | every port's name, side, order, layer and place | 926 signal pins and 205 supply pin shapes pass; the negative test (two pins swapped) fails | 3492d65, views of run mend6, `make check-lef-pins` | closed |
+| Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair; both negative tests fail as they must (the late model read as the early one: `m_axis_tvalid` hold +283.7 ps off at SS) | 3492d65, views of run mend6, `make check-liberty-model` | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
+| CI time | 20 minutes | 980 s on the CI service for 7e9a818, the last landing; 2,098 s for 0401b2b, which changed only documents, and 1,066 s for the landing before it. Why 0401b2b took twice as long was not read: the service keeps no log of a run that passed | 7e9a818 and 0401b2b, CI service | closed on the last landing; the one slow landing is not explained |
+| scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 3492d65, `make check-scan-flush` in run mend6 | closed |
+| floorplan and settings | the check's rules | all 18 rules pass at global placement (utilisation 50.4%, 16,982 scan flops on 16 chains of 1,061 to 1,062); the negative test fails on the macro orientation rule | 8101f75, run floor4 on the globally placed database of mend6's build (run mend4) | closed at global placement |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run on the globally placed database of mend6's build: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33; the whole run: sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 8101f75, run early4; 3492d65, run mend6 | closed |
+| power, sustained workload | reported | 121.9 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, sign-off's power check: clock network 19.2, registers 18.1, logic 14.9, macros 69.6 mW; leakage 4.8 mW. Activity without cell delays, so no glitch power; macro power only as their views and the estimate state | 3492d65, run mend6 | measured at SS |
+| static IR drop | 2.5% a rail at SS | VDD 2.3446% (14.8 mV) at lane 2's row buffer and VSS 1.9025% (12.0 mV) at `macro_clock_buffer_0_2`, at SS with bump-site sources; release 1.0's grid read VDD 2.69% at SS (run irpre1) | 3492d65, run mend6 | closed at SS, with 0.98 mV to spare on VDD |
+| routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass; sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 3492d65, run mend6 (the ECO's routing: f6f905c, run mend5) | closed |
+| detailed routing memory | about 40 GB (a 48 GB machine without swap) | 47.7 GB at the router's peak in the first pass of the flow's routing of mend6's build (run mend4) and in its ECO (run mend5), both on twelve threads; 47.1 GB in the flow's routing step and 47.6 GB in the ECO's on eight threads with the swap file in use (clean1, clean2); 43.9 GB on eight threads in route12's routing step (42.9 on ten, 44.7 on twelve, 45.4 GB in the first iteration on four, run drt4) | 8101f75, mend4; f6f905c, mend5; 72580a6 and f5e99e4, clean1 and clean2; route12, drt4 | open (`signoff/pending`, our own row): no thread count brings it under 40 GB (runs/vt3.rst) |
 
-The last whole sign-off run is release1's at 84d1848: **SIGNOFF PASS**,
-29 checks passing (slack's 54 timing items, electrical's 19, routing, DRC,
-LVS, clocks, IR, gatesim and record among them), with frozen, antenna,
-rebuilt, levels and faults not applicable, and no sign-off item pending.
-Our own scripts pass on its database. Clean3 at e6b1815 had given the same
-verdict and figures. Run so19 on vt5 had passed 28 checks
+The last whole sign-off run is mend6's at 3492d65: **SIGNOFF PASS**, 28
+checks passing (slack's 54 timing items, electrical's 19, routing, DRC, LVS,
+clocks, IR, power and gatesim among them), with frozen, antenna, rebuilt,
+levels, faults and record not applicable, and no sign-off item pending.
+Our own scripts pass on its database. Release1 at 84d1848 had passed 29
+checks, record among them, with power and IR at TT; clean3 at e6b1815 had
+given the same verdict and figures. Run so19 on vt5 had passed 28 checks
 (record then not applicable); so18 on vt4 had ended in SIGNOFF OPEN on 3
 slew pins at FF (runs/eco8.rst), so17 on vt3 on 23 (runs/vt3.rst); so16 on
 vt2 failed slack only on a stale pending row; so15 on vt1 was stopped after
@@ -183,7 +164,14 @@ Since route10, at the causes that its reports showed:
   each of two chains, runs/vt3.rst).
   From e6b1815 it ends with a hold step: a path under 1 ps of hold slack
   steps its cells and launching register to the next slower flavour where
-  func setup through them stays above 2 ps (runs/clean1.rst).
+  func setup through them stays above 2 ps (runs/clean1.rst). From 3492d65
+  its targets reach the timer in ps (up to then, as 2e-12 and 1e-12 in a
+  session whose unit is the ps, they held every round to paths under
+  0 ps); a path still under target with every data cell swapped gives its
+  capturing and launching registers their SLVT twins, and its launching
+  clock leaf where that gains setup and keeps hold; and a macro clock
+  chain's cells may take any of the three flavours, so that a chain can
+  also lead less (mend5 left one pin at 80.6 ps; runs/mend6.rst).
 - From fcbe05b the ECO splits the load of every net of more than 90 loads
   spread over more than 25 um before it routes again: such nets' far pins
   were set by their wires (vt3: 12.5 ps at the driver, 331 ps at the far
@@ -199,8 +187,9 @@ Since route10, at the causes that its reports showed:
   before), the widest that their 5.4 um pitch allows, and the row buffers'
   M5 straps 0.216 um (0.12 before): VDD 2.69% -> 2.34% at SS in sign-off's
   ir check on mend1's database with the grid rebuilt by `flow/ir_trial.tcl`
-  (runs/mend1.rst), and 2.34% on mend2's routed database after its ECO
-  (run irm2, runs/mend2.rst).
+  (runs/mend1.rst; the script stays in the tree outside make and CI, and
+  ran at 0fe2961), 2.34% on mend2's routed database after its ECO (run
+  irm2, runs/mend2.rst), and 2.34% on mend6's final database (VSS 1.90%).
 - Sign-off's clocks check measures port skew, so our own port-skew script is
   gone; the macro clock lead is read on extracted parasitics
   (`make check-macro-lead`); CI stops after global placement.
@@ -241,7 +230,7 @@ run route11 on.
 
 The design is flat, so flat timing across a hierarchy does not apply. Open
 items stand in `signoff/pending` with their figures. No sign-off item is
-open on clean3 (nor on vt5), and the file holds one row of our own, the routing memory
+open on mend6, and the file holds one row of our own, the routing memory
 (`route_memory`), which sign-off does not judge. runs/index.rst lists
 every run.
 
@@ -265,8 +254,8 @@ every run.
   of the core of the 372.06 x 186.03 um outline, close to its floor.
 
 - `make check-macro-lead-negative` narrows the window to 85 to 95 ps. On
-  vt3 to vt5 and clean3 the check passes (71.5 to 79.5, 71.8 to 79.8, 71.0
-  to 78.9 and 71.9 to 79.8 ps) and the
+  vt3 to vt5, clean3 and mend6 the check passes (71.5 to 79.5, 71.8 to 79.8,
+  71.0 to 78.9, 71.9 to 79.8 and 70.7 to 79.2 ps) and the
   narrowed window fails, as it must; on route10 to vt2, where pins already lay outside 70 to 80 ps,
   the negative test showed nothing beyond the check itself.
 - Until 83539fc, the macro clock lead and macro margin
@@ -287,35 +276,33 @@ every run.
   estimates and came out worse than eco6 (-26.4 against -6.3 ps), so the
   estimates were taken out again (runs/eco7.rst). The threshold-voltage
   swap stage after it changes no wire, so its view is the routed one, but it
-  can only speed cells up, so a pin whose slew the wire sets needs the
-  ECO's split before routing (vt3, vt4). Routing only the nets that a split changes, over the kept wires,
+  speeds data cells up only (it slows cells for hold and in the macro clock
+  chains), so a pin whose slew the wire sets needs the ECO's split before
+  routing (vt3, vt4). Routing only the nets that a split changes, over the kept wires,
   failed in the detailed router in every form tried (eco2, route12's first
   ECO, split1: millions of markers on wires it had read back). Its swaps of
   hold buffers on setup paths leave hold at the figure shown, with less
   margin on those paths. The macro clock lead is set on the routed
   parasitics by swaps in the macro clock chains, which move each chain by
-  about 9.5 ps at SS, so a chain whose pins spread by more than about 10 ps
-  could not be brought inside by swaps alone.
+  about 9.5 ps at SS a swap, or by less where a faster and a slower twin
+  are mixed, so a chain whose pins spread by more than about 10 ps could
+  not be brought inside by swaps alone. Up to 3492d65 the stage passed its
+  setup and hold targets (2 ps and 1 ps) to the timer as 2e-12 and 1e-12
+  in a session whose unit is the ps, so in every run before mend6,
+  release1 included, its rounds acted only on paths under 0 ps, and the
+  records' "under 2 ps" mean under 0 ps.
 - Run release1 is the one uninterrupted `make signoff` from a clean
   checkout. Before it, runs clean1 to clean3 were one build from an empty
-  folder resumed over three commits. Clean1 (`make signoff` at 72580a6)
-  reached the flow's final report in 2 h 20 min, and its ECO then stopped
-  in the incremental global route after the splits (GRT-0232), a step that
-  had passed on route12's database in every ECO run. From f5e99e4 the ECO
-  lets that congestion pass to detailed routing (clean2: routed with no
-  violation, one hold miss of -2.2 ps), and from e6b1815 the swap stage
-  slows a path's cells and launching register by one threshold-voltage
-  step where hold slack is under 1 ps and setup allows (clean3: SIGNOFF
-  PASS; runs/clean1.rst). On this machine a whole run takes about
-  5 h 50 min (release1: flow 2 h 32 min to its final report, ECO 1 h 38 min, swap stage, final report and GDS 12 min, views and sign-off 58 min, then our own scripts about 30 min). On the machine of runs mend1 and mend2 the flow took 3 h 46 min to its final report
-  on eight threads (mend1, detailed routing 2 h 12 min of it). On this
-  machine mend4's flow steps ran about 1.4 times slower than release1's,
-  and its stage times with mend2's and mend3's put a whole run at about
-  7.8 h, more than a working session (runs/mend4.rst). From f6f905c the
-  flow's detailed routing stops after its first pass, and from 3747343
-  our own scripts run beside the sign-off run, which brings the estimate
-  to about 6.1 h, still over the six hours that a session leaves for a
-  run and its landing. No whole run has yet been made with them.
+  folder resumed over three commits (runs/clean1.rst), and mend6 at
+  3492d65 is mend4's build from an empty folder resumed over mend5 and
+  mend6 (runs/mend6.rst); no run from an empty folder has been made at
+  3492d65. On this machine the flow took 90 min to its global route
+  (mend4), the one-pass detailed routing, final report and GDS 42 min and
+  the ECO 1 h 40 min (mend5), and the swap stage, final report, GDS,
+  views, sign-off run and our own scripts 68 min (mend6), about 5 h in
+  all. Mend4's stage times had been about 1.4 times release1's, and with
+  the flow's detailed routing finished (mend1, mend2) and our own scripts
+  after the sign-off run a whole run had come to about 7.8 h.
 - From f6f905c the flow's detailed routing ends after its first pass, so
   the ECO decides its changes on the extraction of a routing that still
   has about 50,000 violations, whose later passes would move some wires.
@@ -324,13 +311,17 @@ every run.
   ECO's view before routing is rougher. On run mend5 it read setup -8.6 ps
   and 960 slew pins against -3.3 ps and 809 on mend2's finished routing,
   and after the ECO's routing and the swap stage setup stood at -0.9 ps
-  (mend3: +13.6 ps). The cause of that difference was not read, so a
-  whole run at this commit may miss setup.
-- Release1 (as clean3) passes with thin margins: hold +2.7 ps at FF on the input
-  `pt_in_data[99]` into the pass-through register, and data slew exactly
-  at the 0.320 ns limit at SS on lane 2's reset copy `_091__far/A`. Both
-  are inside their limits as sign-off reads them, but a change of a few
-  picoseconds in routing or extraction would turn either into a miss.
+  (mend3: +13.6 ps). Its failing paths ran through cells that were all
+  SLVT already into LVT registers, launched 68 ps after their capture;
+  with the swap stage of 3492d65 (targets in ps, register swaps) mend6
+  reads +3.3 ps. Whether the one-pass view or mend4's placement cost the
+  difference to mend3 was still not read.
+- Mend6 passes with thin margins: setup +3.3 ps at SS in lane 1's fetch,
+  hold +3.2 ps at FF on a scan path in lane 1's coded packer, the drop on
+  `VDD` 0.98 mV under its limit at SS, and macro clock pins 0.7 and 0.8 ps
+  inside the lead window. All are inside their limits as sign-off and our
+  own scripts read them, but a change of a few picoseconds, or of a
+  millivolt, in routing or extraction would turn one into a miss.
 - The ECO's line "global route after the changes without congestion"
   (f5e99e4 to e6b1815) read a missing congestion report as none, but in
   incremental mode the router writes no report, so the line was wrong
@@ -344,12 +335,11 @@ every run.
   `func` only, the tables are exact at the 5 fF load only, and the arcs
   assume the `BUFx2` drivers at the pins (integration notes, section
   Liberty model check).
-- doc/integration.rst and doc/test_structure.rst give clean3's figures,
-  and earlier runs' where a figure was not read again on clean3, each with
+- doc/integration.rst and doc/test_structure.rst give mend6's figures,
+  and earlier runs' where a figure was not read again on mend6, each with
   its run. Their generated tables (pin map, macro places, scan chains) come
-  from clean3's database and equal those generated from route12's. Their
-  power table and drop are at SS, on mend1's database before its ECO (run
-  irpre1, trial irsd), and `mbist` and `shift` power are not measured.
+  from mend6's final database (`make doc-tables DOC_RUN=mend6`). `mbist`
+  and `shift` power are not measured.
 
 - The four-state run's log shows the frequency model's full-total assertion
   failing in every lane in the first six cycles of the power-up phase,
@@ -477,11 +467,13 @@ folder, the flow took 90 min to its global route (run mend4: synthesis 5
 min, floorplan 2, global placement and stitching 13, detailed placement
 13, clock tree 22, global route and repair 34). Detailed routing, the ECO
 and the final stage run on twelve threads (`ROUTE_CORES`); the flow's
-detailed routing ends after its first pass (`FLOW_ROUTE_END_ITERATION`, 37
-min on mend4 with the pin access), and the ECO took 2 h 14 min on the
-machine before (mend3, its routing 1 h 41 min). A whole run is estimated
-at about 6.1 h here; none has run whole since these changes. It runs
-outside CI; detailed routing needs about 47 GB.
+detailed routing ends after its first pass (`FLOW_ROUTE_END_ITERATION`, 33
+min on mend5 with the pin access), fill, final report and GDS took 9 min,
+and the ECO 1 h 40 min (mend5, its routing 1 h 20 min). The swap stage,
+final report and GDS, views, sign-off run and our own scripts took 68 min
+(mend6), so a whole run from an empty folder comes to about 5 h here;
+none has run whole from an empty folder at 3492d65. It runs outside CI;
+detailed routing needs about 47 GB.
 `make signoff SIGNOFF_RECORD=1` (or `make signoff-record` for the sign-off
 run alone) adds `--record`, which writes the run's main figures to
 runs/signoff.csv for the record check.
