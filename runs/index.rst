@@ -968,3 +968,23 @@ taps and repair buffers, without fill and decap, plus macros.
      - 0 (the ECO's routing, mend5; sign-off's routing, DRC and LVS pass)
      - 36,299.3 (18,743.3 in 133,079 cells, 17,556 macros)
      - mend6.rst
+   * - floor6
+     - d63dfbd, the globally placed and floorplan databases of mend6's build (``make check-floorplan check-floorplan-negative check-straps check-straps-negative``)
+     - floorplan check: all 18 rules pass (utilisation 50.4%, 16,982 scan flops on 16 chains of 1,061 to 1,062); strap check passes (M5 459 of 4,176, M7 400 of 3,132 tracks over the banks); both negative tests fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend6.rst
+   * - early6
+     - d63dfbd, the globally placed database of mend6's build (``signoff run --early``, eight jobs)
+     - SIGNOFF PARTIAL as an early run is: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mend6.rst

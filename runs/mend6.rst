@@ -162,6 +162,25 @@ All passed, and each negative test failed as it must:
 - ``make check-extracted-negative`` fails on its renamed nets (1,012
   drivers without parasitics), as it must.
 
+Floor6 and early6
+-----------------
+
+After the landing of the records, at d63dfbd (which changes only documents
+and run records after 3492d65), the checks of the globally placed and
+floorplan databases of the same build ran again, in the run checkout:
+``make -k check-floorplan check-floorplan-negative check-straps
+check-straps-negative`` (run floor6) and ``signoff run
+signoff/gazelle_fpc.toml -j 8 --early`` on ``3_3_place_gp.odb`` (run
+early6). Floor6: all 18 rules pass (utilisation 50.4%, 16,982 scan flops
+on 16 chains of 1,061 to 1,062, spread 0.09%), and the negative test fails
+on the macro orientation and band rules; the strap check passes with all
+15 pin edges clear by 3.5 um (M5 459 of 4,176 tracks over the banks, M7
+400 of 3,132), and its negative test fails on the strap 0.94 um from a pin
+edge. Early6: SIGNOFF PARTIAL, as an early run is, with lock 2 of 2,
+placement 2 of 2, constrained 26 of 26, exceptions 3 of 3 and sdc 33 of 33.
+Both read what floor4 and early4 had read on the same databases at
+8101f75.
+
 What was not run
 ----------------
 

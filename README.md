@@ -101,8 +101,8 @@ database (`make doc-tables DOC_RUN=mend6`).
 | Liberty model against flat timing | within 5 ps at every stream, pass-through and register port | passes at SS, TT and FF: every port within 0.05 ps, with a late and an early model read as a pair; both negative tests fail as they must (the late model read as the early one: `m_axis_tvalid` hold +283.7 ps off at SS) | 3492d65, views of run mend6, `make check-liberty-model` | closed on `func`; the tables are exact at the 5 fF load only, and the check reads the flat timing the models are filled from (weaknesses below) |
 | CI time | 20 minutes | 980 s on the CI service for 7e9a818, the last landing; 2,098 s for 0401b2b, which changed only documents, and 1,066 s for the landing before it. Why 0401b2b took twice as long was not read: the service keeps no log of a run that passed | 7e9a818 and 0401b2b, CI service | closed on the last landing; the one slow landing is not explained |
 | scan | 16 chains within 5%, every flop | 16 chains of 1,061 to 1,062 flops; the flush through all 16 chains of the routed netlist passes, and fails on chains 2 and 9 with two flops swapped | 3492d65, `make check-scan-flush` in run mend6 | closed |
-| floorplan and settings | the check's rules | all 18 rules pass at global placement (utilisation 50.4%, 16,982 scan flops on 16 chains of 1,061 to 1,062); the negative test fails on the macro orientation rule | 8101f75, run floor4 on the globally placed database of mend6's build (run mend4) | closed at global placement |
-| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run on the globally placed database of mend6's build: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33; the whole run: sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | 8101f75, run early4; 3492d65, run mend6 | closed |
+| floorplan and settings | the check's rules | all 18 rules pass at global placement (utilisation 50.4%, 16,982 scan flops on 16 chains of 1,061 to 1,062); the negative test fails on the macro orientation rule; the strap check passes (M5 459 of 4,176 tracks over the banks, M7 400 of 3,132) and its negative test fails | d63dfbd (the checks of 3492d65), run floor6 on the globally placed database of mend6's build (made by run mend4; floor4 at 8101f75 read the same) | closed at global placement |
+| constraints | `signoff --early`, and the whole run's sdc, exceptions, constrained | early run on the globally placed database of mend6's build: lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33; the whole run: sdc 33 of 33, exceptions 3 of 3, constrained 26 of 26 | d63dfbd (the constraints of 3492d65), run early6 (early4 at 8101f75 read the same); 3492d65, run mend6 | closed |
 | power, sustained workload | reported | 121.9 mW at SS (0.63 V, 100 C) at 1.0 GHz in func on the bench's workload, sign-off's power check: clock network 19.2, registers 18.1, logic 14.9, macros 69.6 mW; leakage 4.8 mW. Activity without cell delays, so no glitch power; macro power only as their views and the estimate state | 3492d65, run mend6 | measured at SS |
 | static IR drop | 2.5% a rail at SS | VDD 2.3446% (14.8 mV) at lane 2's row buffer and VSS 1.9025% (12.0 mV) at `macro_clock_buffer_0_2`, at SS with bump-site sources; release 1.0's grid read VDD 2.69% at SS (run irpre1) | 3492d65, run mend6 | closed at SS, with 0.98 mV to spare on VDD |
 | routing on M2 to M7, DRC, LVS | no violation | the ECO's detailed routing ends with none after its ninth pass; sign-off's routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass | 3492d65, run mend6 (the ECO's routing: f6f905c, run mend5) | closed |
